@@ -1,0 +1,200 @@
+Sezana-MMSE design review
+=========================
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it: ordinary traffic, limits, errors and mode changes,
+and the area, timing, clock and power budgets. Findings R1 to R12 come from
+that review. A second review of the plan added N1 to N6. Each row gives the
+failing case, its severity, the fix now in the specification or the reason
+for none, and the testbench run or script that covers it. Status reads open
+until the covering run has passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The 18 hyperbolic micro-rotations converge only while
+       ``|v_k| / L_kk`` is below 0.807. A downdate of ratio 0.9 on
+       ``L00`` = 1.0 is still positive definite (new ``L00`` = 0.436), but
+       the group was flagged and lost its update and downdate for good.
+     - Serious
+     - Exact pre-rotation by ``n ln 2`` ahead of the micro-rotations. A group
+       is flagged only when ``|v_k| >= L_kk`` or a stored diagonal falls
+       below 1.
+     - downdate
+     - open
+   * - R2
+     - Nothing initialised the factor store. After power-up, scan shift or a
+       core reset, groups tracked random words for good.
+     - Serious
+     - INIT_DIAG register, sweep after every core reset and on the INIT
+       command with the input held off, no macro write while ``test_mode``
+       is 1.
+     - core_reset, both_resets, registers
+     - open
+   * - R3
+     - The input had no group marker. A core reset inside a group, or one
+       early ``tlast``, shifted every later group's factor and label by one,
+       and nothing realigned them.
+     - Serious
+     - Group number on ``s_axis_tuser[7:0]``, checked on every beat. After a
+       reset or a framing error the port discards beats to the next group
+       start and sets FRAMING.
+     - framing
+     - open
+   * - R4
+     - A synchronous reset behind a closed clock gate. With
+       ``m_axis_tready`` low the output bank's gate stayed shut through the
+       reset, and a stale beat left after release.
+     - Serious
+     - Synchronised reset ORed into every clock gate's enable,
+       ``s_axis_tready`` and ``m_axis_tvalid`` forced low in reset, minimum
+       reset length stated.
+     - reset_backpressure
+     - open
+   * - R5
+     - Toggle handshakes across a reset of one domain. After an even number
+       of writes a core reset left the core on defaults while the registers
+       read back the programmed values, and a write during core reset was
+       lost.
+     - Serious
+     - Configuration kept in the fabric domain and copied whole by a
+       four-phase handshake on every change and after either reset, with
+       level requests that outlast a reset.
+     - core_reset, fabric_reset, both_resets
+     - open
+   * - R6
+     - One factor register handed from forward to back substitution. Back
+       substitution could start only 4 to 5 cycles after forward's last
+       operation, so a group cost 196 to 197 cycles at LANES = 2.
+     - Serious
+     - The factor store is the handoff. Registers A and B are loaded from
+       the store when each pass starts.
+     - workload (``group_cycles`` at most 192)
+     - open
+   * - R7
+     - No admission rule. Back-to-back groups finished factors every 80
+       cycles with nowhere to keep them, and at LANES = 3 the shared
+       reciprocal got two requests in one cycle.
+     - Serious
+     - Admission rule with a spacing of 125 cycles, same-group interlock,
+       result registers written back on the verdict, reciprocal request
+       queue.
+     - burst, and workload and burst built with LANES = 3
+     - open
+   * - R8
+     - Each buffer pair was drawn side by side with pins on the same edge, so
+       206 pins of one macro faced the other's back with no channel for hold
+       buffers.
+     - Serious
+     - Pairs stacked with their pins toward the logic they serve, no pin
+       edge facing a macro, a channel of at least 10 um at every pin edge.
+     - ``make check-floorplan``
+     - open
+   * - R9
+     - Insertion delay. An LVT tree of about 300 ps plus a gate stage of
+       43 ps and the 5% derate gives about 360 ps, over the 350 ps limit.
+       The plan also counted 10 macro clock pins where there are 16.
+     - Serious
+     - SLVT clock buffers and gates, tree budgeted at 300 ps before derate
+       (315 ps after), all 16 macro clock pins counted as sinks.
+     - Insertion-delay script over every sink at SS (with the clock tree)
+     - open
+   * - R10
+     - The locked cell ceiling of 102,000 lets the size check accept a
+       synthesis far above the planned 51,000 cells.
+     - Minor
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by about half. LANES steers the size toward
+       51,000 placed cells, and the README reports the placed count.
+     - Placed cell count in the run table
+     - open
+   * - R11
+     - The macros' Liberty charges 1.345 pJ per clock edge, up to 2.3 mW per
+       ungated clock pin, on top of the stated 0.5 to 1.4 mW per macro.
+     - Minor
+     - Macro clocks gated off in idle cycles. IR drop is judged with both
+       parts.
+     - Sign-off power and IR checks on the workload activity
+     - open
+   * - R12
+     - Not worked through in the plan. A full-scale update on a saturated
+       factor might exceed the 20-bit datapath and wrap instead of
+       saturating.
+     - Not rated
+     - Overflow detection on every result in every cell, a group with an
+       overflow keeps its factor and sets OVERFLOW. The headroom for groups
+       within range is derived in the specification.
+     - saturate
+     - open
+   * - N1
+     - The group was judged at column 3's definiteness check, before
+       column 3's new diagonal existed. With ``L33`` = 1000 and
+       ``|v3|`` = 990 the group passed and wrote columns 0 to 2, and then the
+       new ``L33`` of 141 fell below the floor, so the store held new columns
+       0 to 2 with the old column 3.
+     - Serious
+     - The verdict is raised after column 3's new diagonal has been checked,
+       and nothing is written before it. The admission spacing is derived
+       from that point (125 cycles).
+     - downdate
+     - open
+   * - N2
+     - A downdate that loses definiteness wrapped the datapath and was
+       accepted. With ``L = 16384 I`` and ``v = (16380, 4096, 0, 0)`` the
+       pre-rotation of row 1 reached ``-2^20``, which a 20-bit register holds
+       as 0, and a wrong factor was stored unflagged.
+     - Serious
+     - Overflow detection in every cell (negation, micro-rotations,
+       pre-rotation with 21-bit sums, gain correction). Any overflow keeps the
+       group. The no-wrap bound is stated for accepted downdates only.
+     - saturate, downdate
+     - open
+   * - N3
+     - Discarding up to the next ``tlast`` after a reset threw away a
+       complete good group. When the tracker and the block left reset
+       together, group 0 was lost from the symbol and its change from every
+       later symbol.
+     - Serious
+     - First-beat marker ``s_axis_tuser[8]`` on ``u``. After a reset or an
+       error the port discards only until a marked beat and accepts that
+       beat.
+     - framing, core_reset
+     - open
+   * - N4
+     - A framing error after the group had entered the array and the ring.
+       With an early ``tlast`` at beat 20 the factor was still written, and
+       forward substitution either hung waiting for 24 vectors or took the
+       next group's.
+     - Serious
+     - The verdict waits for the group's 26th beat without error. On an
+       abort the factor write is cancelled and the ring's write pointer
+       returns to the group's first ``y``.
+     - framing
+     - open
+   * - N5
+     - An INIT command, or a SCALE change, applied under groups in flight.
+       Back substitution solved with INIT_DIAG against a ``z`` formed with
+       the old factor, and a group judged later overwrote the initial value.
+     - Serious
+     - On a configuration word or command the core stops new groups at a
+       group boundary, drains the array and both substitution passes, and
+       only then applies the word or sweeps.
+     - registers
+     - open
+   * - N6
+     - The sweep after a core reset started before the programmed INIT_DIAG
+       reached the core, so some or all groups started from the reset value
+       of 256.
+     - Serious
+     - After a core reset the sweep waits for the first configuration
+       transfer, and the input stays closed until the sweep ends.
+     - registers, core_reset
+     - open

@@ -1,0 +1,99 @@
+# Sezana-MMSE block limits, from the block implementation specification
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling at twice the planned 51,000 placed cells
+cells = 102000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x128 = 1.4
+fakeram_256x64 = 0.9
+fakeram7_256x32 = 0.6
+fakeregfile_64x64 = 0.5
+
+[timing]
+max_delay_ns = 1.176
+
+# Functional clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Scan shift clocks at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# Input stream, tracker abutting on the west
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Output stream, demapper across a channel on the east
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# AHB-Lite register port, north edge
+[[timing.port]]
+name = ["h*"]
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan shift, scan ports with the register port's budget
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan, clock and reset ports in the functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Sustained throughput from the workload run
+[[goal]]
+figure = "bench_group_cycles"
+max = 192
