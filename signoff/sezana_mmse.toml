@@ -8,15 +8,18 @@ synth = "build/flow/results/asap7/sezana_mmse/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sezana_mmse/base/6_final.odb"
 gds = "build/flow/results/asap7/sezana_mmse/base/6_final.gds"
 
-# Macros: the kit's fakeram models serve; the fakeregfile's shipped model has the wrong ports
+# Macros, each with the project's own behavioural model
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"

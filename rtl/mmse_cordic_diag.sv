@@ -1,0 +1,269 @@
+// CORDIC diagonal cell
+
+module mmse_cordic_diag
+  import mmse_pkg::*;
+(
+  input  logic             clk,
+  input  logic             scan_en,
+
+  // step control from the column sequencer
+  input  logic             start,
+  input  logic             capture_factor,
+  input  logic             load_phase,
+  input  logic             load_magnitude,
+  input  logic             prerotate_sum,
+  input  logic             prerotate_apply,
+  input  logic             rotate,
+  input  logic             hyperbolic,
+  input  logic [4:0]       shift,
+  input  logic             correct_phase,
+  input  logic             correct_magnitude,
+
+  // operands
+  input  logic [WIDTH-1:0] factor,
+  input  logic [WIDTH-1:0] phase_real,
+  input  logic [WIDTH-1:0] phase_imaginary,
+
+  // decisions shared with the column's off-diagonal cells
+  output logic             direction_sign,
+  output logic             negate,
+  output logic [3:0]       steps,
+
+  // results
+  output logic [WIDTH-1:0] diagonal,
+  output logic             indefinite,
+  output logic             overflow
+);
+
+  localparam int SUM = WIDTH + 1;
+  localparam int PRODUCT = WIDTH + 17;
+  localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
+
+  logic [WIDTH-1:0] x;
+  logic [WIDTH-1:0] y;
+  logic [SUM-1:0]   magnitude;
+  logic [SUM-1:0]   held;
+  logic [3:0]       steps_next;
+  logic             overflow_event;
+
+  // Scale by the inverse CORDIC gain, rounding half up. The low product
+  // bits only carry into the result, so their sum bits go unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [SUM-1:0] correct(input logic [WIDTH-1:0] value, input logic scale_hyperbolic);
+    logic [PRODUCT-1:0] wide;
+    logic [PRODUCT-1:0] doubled;
+    logic [PRODUCT-1:0] row [7];
+    logic [PRODUCT-1:0] level1 [4];
+    logic [PRODUCT-1:0] level2 [2];
+    logic [PRODUCT-1:0] level3 [2];
+    logic [PRODUCT-1:0] level4 [2];
+    logic [PRODUCT-1:0] total;
+    wide = PRODUCT'($signed(value));
+    doubled = scale_hyperbolic ? wide << 1 : wide;
+
+    // Form the seven signed-digit terms of 39797 or 79135
+    row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
+    row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
+    row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
+    row[3] = scale_hyperbolic ? wide << 10 : ~(wide << 7);
+    row[4] = scale_hyperbolic ? wide << 8 : ~(wide << 4);
+    row[5] = scale_hyperbolic ? wide << 5 : wide << 2;
+    row[6] = scale_hyperbolic ? ~wide : wide;
+
+    // Reduce with carry-save adders
+    level1[0] = row[0] ^ row[1] ^ row[2];
+    level1[1] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    level1[2] = row[3] ^ row[4] ^ row[5];
+    level1[3] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    level3[0] = level2[0] ^ level2[1] ^ level1[3];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level1[3]) | (level2[1] & level1[3])) << 1;
+    level4[0] = level3[0] ^ level3[1] ^ row[6];
+    level4[1] = ((level3[0] & level3[1]) | (level3[0] & row[6]) | (level3[1] & row[6])) << 1;
+
+    total = level4[0] + level4[1];
+    return total[PRODUCT-1:16];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Find the leading one of a positive value
+  function automatic logic [4:0] leading_one(input logic [WIDTH-1:0] value);
+    logic [WIDTH-1:0] above;
+    logic [WIDTH-1:0] first;
+    logic [4:0]       index;
+    above[WIDTH-1] = 1'b0;
+    for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--) begin
+      above[bit_index] = |(value >> (bit_index + 1));
+    end
+    first = value & ~above;
+    index = '0;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      index = index | (first[bit_index] ? 5'(bit_index) : 5'd0);
+    end
+    return index;
+  endfunction
+
+  // Micro-rotation
+  logic [WIDTH:0]   x_step;
+  logic [WIDTH:0]   y_step;
+  logic             x_subtract;
+  logic             y_subtract;
+  logic [SUM-1:0]   x_sum;
+  logic [SUM-1:0]   y_sum;
+
+  assign x_step = $signed({y, 1'b0}) >>> shift;
+  assign y_step = $signed({x, 1'b0}) >>> shift;
+  assign x_subtract = y[WIDTH-1] ^ hyperbolic;
+  assign y_subtract = ~y[WIDTH-1];
+  assign x_sum = {x[WIDTH-1], x} + ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}) + SUM'(x_step[0] ^ x_subtract);
+  assign y_sum = {y[WIDTH-1], y} + ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}) + SUM'(y_step[0] ^ y_subtract);
+
+  // Quadrant pre-rotation
+  logic [WIDTH-1:0] phase_x;
+  logic [WIDTH-1:0] phase_y;
+
+  assign negate = phase_real[WIDTH-1];
+  assign phase_x = negate ? -phase_real : phase_real;
+  assign phase_y = negate ? -phase_imaginary : phase_imaginary;
+
+  // Range pre-rotation, sum and difference
+  logic [SUM-1:0] total;
+  logic [SUM-1:0] difference;
+  logic [4:0]     total_lead;
+  logic [4:0]     difference_lead;
+  logic [5:0]     lead_gap;
+
+  assign total = {held[WIDTH-1], held[WIDTH-1:0]} + {magnitude[WIDTH-1], magnitude[WIDTH-1:0]};
+  assign difference = {held[WIDTH-1], held[WIDTH-1:0]} - {magnitude[WIDTH-1], magnitude[WIDTH-1:0]};
+  assign total_lead = leading_one(total[WIDTH-1:0]);
+  assign difference_lead = leading_one(difference[WIDTH-1:0]);
+  assign lead_gap = {1'b0, total_lead} - {1'b0, difference_lead};
+  assign indefinite = prerotate_sum & (difference[SUM-1] | ~|difference);
+
+  always_comb begin
+    steps_next = '0;
+    // Leave n at zero when the difference leads the sum, which only a wrapped magnitude can cause
+    if (!total[SUM-1] && |total && !difference[SUM-1] && |difference && !lead_gap[5]) begin
+      steps_next = 4'(lead_gap >> 1);
+    end
+  end
+
+  // Range pre-rotation, shift by n ln 2
+  logic [SUM-1:0]   total_shifted;
+  logic [SUM-1:0]   difference_shifted;
+  logic [WIDTH-1:0] difference_spill;
+  logic [SUM:0]     rotated_x;
+  logic [SUM:0]     rotated_y;
+
+  assign total_shifted = $signed(magnitude) >>> steps;
+  assign difference_shifted = held << steps;
+  assign difference_spill = (held[WIDTH-1:0] ^ {WIDTH{held[SUM-1]}}) & ~({WIDTH{1'b1}} >> steps);
+  assign rotated_x = {total_shifted[SUM-1], total_shifted} + {difference_shifted[SUM-1], difference_shifted};
+  assign rotated_y = {total_shifted[SUM-1], total_shifted} - {difference_shifted[SUM-1], difference_shifted};
+
+  // Gain correction
+  logic [SUM-1:0] corrected;
+
+  assign corrected = correct(x, hyperbolic);
+
+  // Overflow beside the datapath
+  always_comb begin
+    overflow_event = 1'b0;
+    if (load_phase && negate && (phase_real == MOST_NEGATIVE || phase_imaginary == MOST_NEGATIVE)) begin
+      overflow_event = 1'b1;
+    end
+    if (rotate && (x_sum[SUM-1] != x_sum[SUM-2] || y_sum[SUM-1] != y_sum[SUM-2])) begin
+      overflow_event = 1'b1;
+    end
+    if (prerotate_apply && (|difference_spill || rotated_x[SUM] != rotated_x[SUM-1] || rotated_y[SUM] != rotated_y[SUM-1])) begin
+      overflow_event = 1'b1;
+    end
+    if ((correct_phase || correct_magnitude) && corrected[SUM-1] != corrected[SUM-2]) begin
+      overflow_event = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow <= (overflow & ~start) | overflow_event;
+    steps <= steps_next;
+  end
+
+  // Rotator pair
+  logic pair_enable;
+  logic pair_clk;
+
+  assign pair_enable = load_phase | load_magnitude | prerotate_apply | rotate;
+
+  mmse_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (rotate) begin
+      x <= x_sum[WIDTH-1:0];
+      y <= y_sum[WIDTH-1:0];
+    end else if (load_phase) begin
+      x <= phase_x;
+      y <= phase_y;
+    end else if (load_magnitude) begin
+      x <= held[WIDTH-1:0];
+      y <= magnitude[WIDTH-1:0];
+    end else begin
+      x <= rotated_x[SUM-1:1];
+      y <= rotated_y[SUM-1:1];
+    end
+  end
+
+  assign direction_sign = y[WIDTH-1];
+
+  // Corrected magnitude, or the sum during pre-rotation
+  logic magnitude_enable;
+  logic magnitude_clk;
+
+  assign magnitude_enable = correct_phase | prerotate_sum;
+
+  mmse_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    if (prerotate_sum) begin
+      magnitude <= total;
+    end else begin
+      magnitude <= corrected;
+    end
+  end
+
+  // Diagonal entry, or the difference during pre-rotation
+  logic held_enable;
+  logic held_clk;
+
+  assign held_enable = capture_factor | correct_magnitude | prerotate_sum;
+
+  mmse_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (capture_factor) begin
+      held <= {factor[WIDTH-1], factor};
+    end else if (prerotate_sum) begin
+      held <= difference;
+    end else begin
+      held <= corrected;
+    end
+  end
+
+  assign diagonal = held[WIDTH-1:0];
+
+endmodule

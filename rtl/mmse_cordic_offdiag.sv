@@ -1,0 +1,323 @@
+// CORDIC off-diagonal cell
+
+module mmse_cordic_offdiag
+  import mmse_pkg::*;
+(
+  input  logic             clk,
+  input  logic             scan_en,
+
+  // step control of the diagonal cell, delayed here by one cycle
+  input  logic             start,
+  input  logic             load_phase,
+  input  logic             load_magnitude,
+  input  logic             prerotate_sum,
+  input  logic             prerotate_apply,
+  input  logic             rotate,
+  input  logic             magnitude_step,
+  input  logic             hyperbolic,
+  input  logic [4:0]       shift,
+  input  logic             correct_phase,
+  input  logic             correct_magnitude,
+  input  logic             correct_lower,
+
+  // factor capture, not delayed because the read data lasts one cycle
+  input  logic             capture_factor,
+
+  // decisions of the diagonal cell, delayed here by one cycle
+  input  logic             direction_sign,
+  input  logic             negate,
+  input  logic [3:0]       steps,
+
+  // operands
+  input  logic [WIDTH-1:0] factor_real,
+  input  logic [WIDTH-1:0] factor_imaginary,
+  input  logic [WIDTH-1:0] phase_real,
+  input  logic [WIDTH-1:0] phase_imaginary,
+
+  // results
+  output logic [WIDTH-1:0] element_real,
+  output logic [WIDTH-1:0] element_imaginary,
+  output logic [WIDTH-1:0] lower_real,
+  output logic [WIDTH-1:0] lower_imaginary,
+  output logic             overflow
+);
+
+  localparam int SUM = WIDTH + 1;
+  localparam int PRODUCT = WIDTH + 17;
+  localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
+
+  // Scale by the inverse CORDIC gain, rounding half up. The low product
+  // bits only carry into the result, so their sum bits go unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [SUM-1:0] correct(input logic [WIDTH-1:0] value, input logic scale_hyperbolic);
+    logic [PRODUCT-1:0] wide;
+    logic [PRODUCT-1:0] doubled;
+    logic [PRODUCT-1:0] row [7];
+    logic [PRODUCT-1:0] level1 [4];
+    logic [PRODUCT-1:0] level2 [2];
+    logic [PRODUCT-1:0] level3 [2];
+    logic [PRODUCT-1:0] level4 [2];
+    logic [PRODUCT-1:0] total;
+    wide = PRODUCT'($signed(value));
+    doubled = scale_hyperbolic ? wide << 1 : wide;
+
+    // Form the seven signed-digit terms of 39797 or 79135
+    row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
+    row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
+    row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
+    row[3] = scale_hyperbolic ? wide << 10 : ~(wide << 7);
+    row[4] = scale_hyperbolic ? wide << 8 : ~(wide << 4);
+    row[5] = scale_hyperbolic ? wide << 5 : wide << 2;
+    row[6] = scale_hyperbolic ? ~wide : wide;
+
+    // Reduce with carry-save adders
+    level1[0] = row[0] ^ row[1] ^ row[2];
+    level1[1] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    level1[2] = row[3] ^ row[4] ^ row[5];
+    level1[3] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    level3[0] = level2[0] ^ level2[1] ^ level1[3];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level1[3]) | (level2[1] & level1[3])) << 1;
+    level4[0] = level3[0] ^ level3[1] ^ row[6];
+    level4[1] = ((level3[0] & level3[1]) | (level3[0] & row[6]) | (level3[1] & row[6])) << 1;
+
+    total = level4[0] + level4[1];
+    return total[PRODUCT-1:16];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Delay the diagonal cell's control by one cycle
+  logic       start_late;
+  logic       load_phase_late;
+  logic       load_magnitude_late;
+  logic       prerotate_sum_late;
+  logic       prerotate_apply_late;
+  logic       rotate_late;
+  logic       magnitude_step_late;
+  logic       hyperbolic_late;
+  logic [4:0] shift_late;
+  logic       correct_phase_late;
+  logic       correct_magnitude_late;
+  logic       correct_lower_late;
+  logic       negate_late;
+  logic [3:0] steps_late;
+
+  // Keep one direction copy per cell to avoid a single flop with a column-wide fan-out
+  (* keep *) logic direction_late;
+
+  always_ff @(posedge clk) begin
+    start_late <= start;
+    load_phase_late <= load_phase;
+    load_magnitude_late <= load_magnitude;
+    prerotate_sum_late <= prerotate_sum;
+    prerotate_apply_late <= prerotate_apply;
+    rotate_late <= rotate;
+    magnitude_step_late <= magnitude_step;
+    hyperbolic_late <= hyperbolic;
+    shift_late <= shift;
+    correct_phase_late <= correct_phase;
+    correct_magnitude_late <= correct_magnitude;
+    correct_lower_late <= correct_lower;
+    direction_late <= direction_sign;
+    negate_late <= negate;
+    steps_late <= steps;
+  end
+
+  // Pair 0 carries the real parts, pair 1 the imaginary parts
+  logic [WIDTH-1:0] x [2];
+  logic [WIDTH-1:0] y [2];
+  logic [SUM-1:0]   element [2];
+  logic [SUM-1:0]   lower [2];
+  logic [1:0]       pair_overflow;
+  logic [WIDTH-1:0] correct_input [2];
+  logic [SUM-1:0]   corrected [2];
+  logic [1:0]       corrected_overflow;
+
+  logic x_subtract;
+  logic y_subtract;
+
+  assign x_subtract = direction_late ^ hyperbolic_late;
+  assign y_subtract = ~direction_late;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : rotator
+
+    // Micro-rotation
+    logic [WIDTH:0] x_step;
+    logic [WIDTH:0] y_step;
+    logic [SUM-1:0] x_sum;
+    logic [SUM-1:0] y_sum;
+    logic           active;
+
+    assign x_step = $signed({y[pair], 1'b0}) >>> shift_late;
+    assign y_step = $signed({x[pair], 1'b0}) >>> shift_late;
+    assign x_sum = {x[pair][WIDTH-1], x[pair]} + ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}) + SUM'(x_step[0] ^ x_subtract);
+    assign y_sum = {y[pair][WIDTH-1], y[pair]} + ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}) + SUM'(y_step[0] ^ y_subtract);
+    assign active = (pair == 0) | magnitude_step_late;
+
+    // Range pre-rotation, sum and difference
+    logic [SUM-1:0] total;
+    logic [SUM-1:0] difference;
+
+    assign total = {lower[pair][WIDTH-1], lower[pair][WIDTH-1:0]} + {element[pair][WIDTH-1], element[pair][WIDTH-1:0]};
+    assign difference = {lower[pair][WIDTH-1], lower[pair][WIDTH-1:0]} - {element[pair][WIDTH-1], element[pair][WIDTH-1:0]};
+
+    // Range pre-rotation, shift by n ln 2
+    logic [SUM-1:0]   total_shifted;
+    logic [SUM-1:0]   difference_shifted;
+    logic [WIDTH-1:0] difference_spill;
+    logic [SUM:0]     rotated_x;
+    logic [SUM:0]     rotated_y;
+
+    assign total_shifted = $signed(element[pair]) >>> steps_late;
+    assign difference_shifted = lower[pair] << steps_late;
+    assign difference_spill = (lower[pair][WIDTH-1:0] ^ {WIDTH{lower[pair][SUM-1]}}) & ~({WIDTH{1'b1}} >> steps_late);
+    assign rotated_x = {total_shifted[SUM-1], total_shifted} + {difference_shifted[SUM-1], difference_shifted};
+    assign rotated_y = {total_shifted[SUM-1], total_shifted} - {difference_shifted[SUM-1], difference_shifted};
+
+    always_comb begin
+      pair_overflow[pair] = 1'b0;
+      if (rotate_late && active && (x_sum[SUM-1] != x_sum[SUM-2] || y_sum[SUM-1] != y_sum[SUM-2])) begin
+        pair_overflow[pair] = 1'b1;
+      end
+      if (prerotate_apply_late && (|difference_spill || rotated_x[SUM] != rotated_x[SUM-1] || rotated_y[SUM] != rotated_y[SUM-1])) begin
+        pair_overflow[pair] = 1'b1;
+      end
+    end
+
+    // Rotator pair
+    logic pair_enable;
+    logic pair_clk;
+
+    if (pair == 0) begin : enable_real
+      assign pair_enable = load_phase_late | load_magnitude_late | prerotate_apply_late | rotate_late;
+    end else begin : enable_imaginary
+      assign pair_enable = load_magnitude_late | prerotate_apply_late | (rotate_late & magnitude_step_late);
+    end
+
+    mmse_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    logic [WIDTH-1:0] x_held;
+    logic [WIDTH-1:0] y_held;
+
+    always_ff @(posedge pair_clk) begin
+      if (rotate_late) begin
+        x_held <= x_sum[WIDTH-1:0];
+        y_held <= y_sum[WIDTH-1:0];
+      end else if (load_phase_late) begin
+        x_held <= negate_late ? -phase_real : phase_real;
+        y_held <= negate_late ? -phase_imaginary : phase_imaginary;
+      end else if (load_magnitude_late) begin
+        x_held <= lower[pair][WIDTH-1:0];
+        y_held <= element[pair][WIDTH-1:0];
+      end else begin
+        x_held <= rotated_x[SUM-1:1];
+        y_held <= rotated_y[SUM-1:1];
+      end
+    end
+
+    assign x[pair] = x_held;
+    assign y[pair] = y_held;
+
+    // Element of the vector, or the sum during pre-rotation
+    logic element_enable;
+    logic element_clk;
+
+    assign element_enable = correct_phase_late | correct_magnitude_late | prerotate_sum_late;
+
+    mmse_clock_gate u_element_gate (
+      .clk         (clk),
+      .enable      (element_enable),
+      .test_enable (scan_en),
+      .gated_clk   (element_clk)
+    );
+
+    logic [SUM-1:0] element_held;
+
+    always_ff @(posedge element_clk) begin
+      if (prerotate_sum_late) begin
+        element_held <= total;
+      end else begin
+        element_held <= corrected[pair];
+      end
+    end
+
+    assign element[pair] = element_held;
+
+    // Factor entry, or the difference during pre-rotation
+    logic lower_enable;
+    logic lower_clk;
+
+    assign lower_enable = capture_factor | correct_lower_late | prerotate_sum_late;
+
+    mmse_clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (lower_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk)
+    );
+
+    logic [SUM-1:0] lower_held;
+
+    always_ff @(posedge lower_clk) begin
+      if (capture_factor) begin
+        lower_held <= pair == 0 ? {factor_real[WIDTH-1], factor_real} : {factor_imaginary[WIDTH-1], factor_imaginary};
+      end else if (prerotate_sum_late) begin
+        lower_held <= difference;
+      end else begin
+        lower_held <= corrected[pair];
+      end
+    end
+
+    assign lower[pair] = lower_held;
+
+  end
+
+  // Gain correction, two values a cycle
+
+  always_comb begin
+    if (correct_magnitude_late) begin
+      correct_input[0] = y[0];
+      correct_input[1] = y[1];
+    end else if (correct_phase_late) begin
+      correct_input[0] = x[0];
+      correct_input[1] = y[0];
+    end else begin
+      correct_input[0] = x[0];
+      correct_input[1] = x[1];
+    end
+  end
+
+  assign corrected[0] = correct(correct_input[0], hyperbolic_late);
+  assign corrected[1] = correct(correct_input[1], hyperbolic_late);
+  assign corrected_overflow[0] = corrected[0][SUM-1] != corrected[0][SUM-2];
+  assign corrected_overflow[1] = corrected[1][SUM-1] != corrected[1][SUM-2];
+
+  // Overflow beside the datapath
+  logic overflow_event;
+
+  always_comb begin
+    overflow_event = |pair_overflow;
+    if (load_phase_late && negate_late && (phase_real == MOST_NEGATIVE || phase_imaginary == MOST_NEGATIVE)) begin
+      overflow_event = 1'b1;
+    end
+    if ((correct_phase_late || correct_magnitude_late || correct_lower_late) && |corrected_overflow) begin
+      overflow_event = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    overflow <= (overflow & ~start_late) | overflow_event;
+  end
+
+  assign element_real = element[0][WIDTH-1:0];
+  assign element_imaginary = element[1][WIDTH-1:0];
+  assign lower_real = lower[0][WIDTH-1:0];
+  assign lower_imaginary = lower[1][WIDTH-1:0];
+
+endmodule
