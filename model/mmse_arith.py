@@ -102,7 +102,8 @@ def vectoring(diagonal, others, hyperbolic, flag):
         difference = x - y
         steps = 0
         if total > 0 and difference > 0:
-            steps = (leading_one(total) - leading_one(difference)) >> 1
+            # a wrapped magnitude can put D above S; the overflow flag already keeps that group
+            steps = max(0, (leading_one(total) - leading_one(difference)) >> 1)
         x, y = prerotate((x, y), steps, flag)
         others = [prerotate(pair, steps, flag) for pair in others]
         shifts = HYPERBOLIC_SHIFTS

@@ -44,8 +44,9 @@ module mmse_ahb_regs
   localparam logic [3:0] LANES_FIELD = 4'(LANES);
   localparam logic [31:0] ID_VALUE = {16'h53A7, 8'h00, LANES_FIELD, 4'h0};
 
-  // zero wait states, always OKAY
-  assign hreadyout = 1'b1;
+  // Hold the bus with wait states until the synchronised reset has ended, so that
+  // an access in the first cycles after fabric_rst_n rises is taken, not lost.
+  assign hreadyout = ~reset;
   assign hresp = 1'b0;
 
   // address phase
@@ -312,7 +313,7 @@ module mmse_ahb_regs
       GROUP_COUNT_INDEX: read_word = {24'd0, group_count};
       SCALE_INDEX: read_word = {22'd0, uv_shift, x_shift, z_shift};
       INIT_DIAG_INDEX: read_word = {17'd0, init_diag};
-      STATUS_INDEX: read_word = {22'd0, config_pending, core_ready, 5'd0, overflow, framing, kept};
+      STATUS_INDEX: read_word = {22'd0, config_pending, core_ready & ~needs_config_seen, 5'd0, overflow, framing, kept};
       LAST_KEPT_INDEX: read_word = {23'd0, last_kept_valid, last_kept_group};
       default: read_word = 32'd0;
     endcase

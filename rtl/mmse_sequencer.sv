@@ -20,6 +20,7 @@ module mmse_sequencer
 
   output logic        accept_enable,
   input  logic        holding_valid,
+  input  logic        stream_receiving,
   input  logic [7:0]  holding_group,
   input  logic [5:0]  holding_ring_base,
   output logic        holding_take,
@@ -90,6 +91,7 @@ module mmse_sequencer
   config_t pending_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0] init_diag;
+  logic [14:0] pending_diag;
   logic changed;
   logic drained;
   logic apply;
@@ -110,11 +112,14 @@ module mmse_sequencer
     pending_word <= config_word;
   end
 
+  // Take an initial diagonal of 0 as 1.
+  assign pending_diag = {pending_word.init_diag[14:1], pending_word.init_diag[0] | (pending_word.init_diag == 15'd0)};
+
   assign changed = (pending_word.group_count != group_count)
                  | (pending_word.z_shift != z_shift)
                  | (pending_word.x_shift != x_shift)
                  | (pending_word.uv_shift != uv_shift)
-                 | (pending_word.init_diag != init_diag);
+                 | (pending_diag != init_diag);
 
   assign running = (phase == RUN) & ~pending_valid;
   assign accept_enable = running;
@@ -188,7 +193,6 @@ module mmse_sequencer
     .gated_clk   (shadow_clk)
   );
 
-  // Take an initial diagonal of 0 as 1.
   always_ff @(posedge shadow_clk) begin
     if (reset) begin
       group_count <= GROUP_COUNT_RESET;
@@ -201,7 +205,7 @@ module mmse_sequencer
       z_shift <= pending_word.z_shift;
       x_shift <= pending_word.x_shift;
       uv_shift <= pending_word.uv_shift;
-      init_diag <= {pending_word.init_diag[14:1], pending_word.init_diag[0] | (pending_word.init_diag == 15'd0)};
+      init_diag <= pending_diag;
     end
   end
 
@@ -247,7 +251,22 @@ module mmse_sequencer
   assign entry_valid[0] = count[1] | (count[0] & ~head);
   assign entry_valid[1] = count[1] | (count[0] & head);
 
-  assign admit = holding_valid & admit_ready & running & ~blocked & ~count[1];
+  // A group that started before a configuration change still runs on the old settings
+  logic finish_started;
+  logic admit_allowed;
+
+  assign admit_allowed = running | ((phase == DRAIN) & finish_started);
+  assign admit = holding_valid & admit_ready & admit_allowed & ~blocked & ~count[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      finish_started <= 1'b0;
+    end else if ((phase == RUN) & (phase_next == DRAIN)) begin
+      finish_started <= holding_valid | (stream_receiving & ~open_admitted);
+    end else if (admit | group_abort) begin
+      finish_started <= 1'b0;
+    end
+  end
   assign admit_group = holding_group;
   assign holding_take = admit;
 
@@ -584,6 +603,7 @@ module mmse_sequencer
 
   // drain
   assign drained = array_idle
+                 & ~finish_started
                  & (count == 2'd0)
                  & (committed_count == 3'd0)
                  & ~|forward_busy

@@ -30,6 +30,7 @@ module mmse_stream_in (
 
   output logic         group_complete,
   output logic         group_abort,
+  output logic         receiving,
   output logic         framing_event
 );
 
@@ -41,6 +42,7 @@ module mmse_stream_in (
   logic quiet;
 
   assign s_axis_tready = ready & ~reset;
+  assign receiving = in_group;
 
   // beat decode
   logic accept;

@@ -84,6 +84,8 @@ module sezana_mmse
   logic group_abort;
   logic framing_event;
 
+  logic stream_receiving;
+
   mmse_stream_in u_stream_in (
     .clk                 (core_clk),
     .reset               (core_reset),
@@ -109,6 +111,7 @@ module sezana_mmse
     .holding_take        (holding_take),
     .group_complete      (group_complete),
     .group_abort         (group_abort),
+    .receiving           (stream_receiving),
     .framing_event       (framing_event)
   );
 
@@ -430,6 +433,7 @@ module sezana_mmse
     .uv_shift                  (uv_shift),
     .accept_enable             (accept_enable),
     .holding_valid             (holding_valid),
+    .stream_receiving          (stream_receiving),
     .holding_group             (holding_group),
     .holding_ring_base         (holding_ring_base),
     .holding_take              (holding_take),
