@@ -60,9 +60,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=downdate",
+      "+test=framing",
+      "+test=reset_backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=burst",
+      "+test=saturate",
+      "+test=registers",
+      "+test=random",
+      "+test=wide"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,9 @@ READ_ID = 0x15
 FIGURE = 0x16
 WATCHDOG = 0x17
 NOTE = 0x18
+READS_THROUGH_RESET = 0x19
+PROBE_AFTER_RESET = 0x1A
+INPUT_OPENS = 0x1B
 END = 0x1F
 
 # m_axis_tready modes
@@ -77,6 +80,7 @@ CONFIG_PENDING = 1 << 9
 EVENTS = KEPT | FRAMING | OVERFLOW
 
 DEFAULT_SCALE = 0x088
+STATUS_RESET = CONFIG_PENDING
 MARKER = 1 << 8
 
 
@@ -180,6 +184,20 @@ class Case:
     def vector(self, amplitude):
         return [(self.random.randint(-amplitude, amplitude), self.random.randint(-amplitude, amplitude))
                 for _ in range(4)]
+
+    def wide_vector(self, peak=32767):
+        """Entries of any size up to peak, spread evenly over their bit lengths."""
+        entries = []
+        for _ in range(4):
+            pair = []
+            for _ in range(2):
+                bound = min(peak, (1 << self.random.randint(0, 15)) - 1)
+                pair.append(max(-32768, self.random.randint(-bound - 1, bound)))
+            entries.append(tuple(pair))
+        return entries
+
+    def wide_vectors(self):
+        return [self.wide_vector() for _ in range(VECTORS)]
 
     def beats(self, number, update, downdate, vectors):
         """The 26 beats of a group as [word, tuser, tlast]."""
@@ -294,12 +312,16 @@ class Case:
             self.write(addresses[name], value)
             self.settle()
 
-    def initialise(self):
+    def initialise(self, idle=False):
         """Run the initialisation command with the input stopped at a group boundary."""
         self.settle_input()
         self.op(WRITE_READ, CONTROL, 1, 1)
-        self.idle_fabric(24)
         self.poll(CONTROL, 0, 1)
+        if idle:
+            # one reciprocal (at most 20 cycles) and one sweep (137 cycles), with room for the handshake
+            self.op(INPUT_OPENS, 200)
+            self.budget += 200
+        self.idle_fabric(24)
         self.poll(STATUS, CORE_READY, CORE_READY | CONFIG_PENDING)
         self.take_configuration()
         self.model.initialise()
@@ -344,20 +366,35 @@ class Case:
         self.lose_outputs()
         self.model = SezanaModel(self.registers.configuration())
 
-    def fabric_reset(self, cycles=2):
-        self.op(FABRIC_RESET, cycles)
+    def forget_fabric(self):
         self.registers.reset()
         self.last_kept = 0
         self.flags = 0
         self.loose = 0
 
+    def fabric_reset(self, cycles=2):
+        # transfers sampled at the first two edges after the release are ignored
+        self.op(FABRIC_RESET, cycles)
+        self.idle_fabric(2)
+        self.forget_fabric()
+
+    def reads_through_reset(self, address, cycles=3):
+        """Read a register back to back while the fabric reset comes and goes."""
+        before = self.registers.value(address)
+        self.forget_fabric()
+        self.op(READS_THROUGH_RESET, address, before, self.registers.value(address), cycles)
+        self.budget += 40 * cycles + 200
+
+    def probe_after_reset(self, address, value, edge, cycles=2):
+        self.op(PROBE_AFTER_RESET, address, value, edge, cycles)
+        self.forget_fabric()
+        self.budget += 3 * cycles + 40
+
     def both_resets(self, core_cycles=2, fabric_cycles=2, flush=None):
         self.op(BOTH_RESETS, core_cycles, fabric_cycles, 0 if flush is None else flush + 1)
+        self.idle_fabric(2)
         self.lose_outputs()
-        self.registers.reset()
-        self.last_kept = 0
-        self.flags = 0
-        self.loose = 0
+        self.forget_fabric()
         self.model = SezanaModel(self.registers.configuration())
 
     def finish(self):
@@ -453,11 +490,179 @@ def downdate_vector(case, number, column, ratio, uv_shift):
     return update, best[1], best[2]
 
 
+def failing_vector(case, number, column):
+    """A small update and a downdate whose entry in column is about 5% above the updated diagonal."""
+    factor = case.model.factors[number]
+    uv_shift = case.model.configuration.uv_shift
+    update = case.vector(40)
+    downdate = case.vector(6)
+    downdate[column] = (1000, 0)
+    for _ in range(4):
+        updated, magnitude, _ = trace(factor, update, downdate, uv_shift)[0][column]
+        downdate[column] = (min(32767, round(1.05 * updated * downdate[column][0] / max(1, magnitude))), 0)
+    updated, magnitude, _ = trace(factor, update, downdate, uv_shift)[0][column]
+    assert magnitude >= updated, (column, updated, magnitude)
+    return update, downdate
+
+
+def prerotation_steps(updated, magnitude):
+    """Step count n of the range pre-rotation on the diagonal pair (L_kk, |v_k|)."""
+    total = updated + magnitude
+    difference = updated - magnitude
+    if total <= 0 or difference <= 0:
+        return 0
+    return max(0, (arith.leading_one(total) - arith.leading_one(difference)) >> 1)
+
+
+def steps_vector(case, number, column, steps, update):
+    """A downdate of one entry whose pre-rotation in its column takes the given step count, or None."""
+    factor = case.model.factors[number]
+    uv_shift = case.model.configuration.uv_shift
+
+    def measure(real, imaginary):
+        downdate = [(0, 0)] * 4
+        downdate[column] = (real, imaginary)
+        updated, magnitude, _ = trace(factor, update, downdate, uv_shift)[0][column]
+        return downdate, magnitude, prerotation_steps(updated, magnitude)
+
+    # aim |v_k| so that the difference leads the sum by 2n bits
+    updated = trace(factor, update, [(0, 0)] * 4, uv_shift)[0][column][0]
+    if steps == 0:
+        target = updated // 8
+    else:
+        lead = arith.leading_one(2 * updated) - 2 * steps
+        if lead < 0:
+            return None
+        target = updated - (1 << lead)
+    real = min(32390, (7 * target) // 40)
+
+    # raise the imaginary part until the magnitude reaches the target, then look around that point
+    low, high = 0, 32767
+    while low < high:
+        middle = (low + high) // 2
+        if measure(real, middle)[1] >= target:
+            high = middle
+        else:
+            low = middle + 1
+    nearby = sorted(((dr, di) for dr in range(-12, 13) for di in range(-12, 13)), key=lambda p: abs(p[0]) + abs(p[1]))
+    for dr, di in nearby:
+        if max(abs(real + dr), abs(low + di)) <= 32767:
+            downdate, _, found = measure(real + dr, low + di)
+            if found == steps:
+                return downdate
+    return None
+
+
+def logged_corrections(function, *arguments, nudge=None):
+    """Run function with every gain correction logged as (value, constant), nudging one result by a code."""
+    log = []
+    plain = arith.correct
+
+    def correct(value, constant, flag):
+        result = plain(value, constant, flag)
+        if nudge is not None and len(log) == nudge[0]:
+            result = flag.check(result + nudge[1])
+        log.append((value, constant))
+        return result
+
+    arith.correct = correct
+    try:
+        result = function(*arguments)
+    finally:
+        arith.correct = plain
+    return result, log
+
+
+def rounding_groups(case, number, margin=8, rounds=600):
+    """Updates whose column 0 phase step rounds a gain correction within margin of half a code.
+
+    Every target is a cell of column 0 (row 0 is the diagonal), the side of the rounding point and the parity
+    of the value corrected. A group is taken only when nudging that correction by one code changes the stored
+    factor or the verdict, so that the rounding shows at the output.
+    """
+    factor = case.model.factors[number]
+    uv_shift = case.model.configuration.uv_shift
+    flag = arith.Overflow()
+    constant = arith.CIRCULAR_CORRECTION
+    found = {}
+
+    def scaled(entry):
+        return (arith.scale_input(entry[0], uv_shift), arith.scale_input(entry[1], uv_shift))
+
+    def side_of(value):
+        residue = (value * constant + (1 << 15)) & 0xFFFF
+        return 1 if residue >= (1 << 16) - margin else -1 if residue < margin else 0
+
+    def try_group(target, update, call):
+        downdate = case.wide_vector(4000)
+        plain, log = logged_corrections(arith.update_factor, factor, update, downdate, uv_shift)
+        value = log[call][0]
+        if (side_of(value), value & 1) != target[1:]:
+            return False
+        nudged, _ = logged_corrections(arith.update_factor, factor, update, downdate, uv_shift,
+                                       nudge=(call, target[1]))
+        if nudged != plain:
+            found[target] = (update, downdate)
+            return True
+        return False
+
+    def full_pair():
+        return (case.random.randint(-32768, 32767), case.random.randint(-32768, 32767))
+
+    # aim |u_0| of the diagonal cell at a value that rounds near half a code
+    inverse = pow(constant, -1, 1 << 16)
+    gain = 4 * arith.circular_gain()
+    for side in (1, -1):
+        for parity in (0, 1):
+            residues = [((1 << 16) - 1 - offset if side > 0 else offset) for offset in range(margin)]
+            values = [((residue - (1 << 15)) * inverse) % (1 << 16) for residue in residues]
+            values = [value for value in values if value & 1 == parity]
+            for _ in range(12):
+                value = case.random.choice(values) + (1 << 16) * case.random.randint(1, 2)
+                real = int(value / gain) - 2
+                low, high = 0, 2000
+                while low < high:
+                    middle = (low + high) // 2
+                    _, log = logged_corrections(arith.vectoring, scaled((real, middle)), [], False, flag)
+                    if log[-1][0] >= value:
+                        high = middle
+                    else:
+                        low = middle + 1
+                for imaginary in sorted(range(low - 24, low + 25), key=lambda near: abs(near - low)):
+                    _, log = logged_corrections(arith.vectoring, scaled((real, imaginary)), [], False, flag)
+                    if log[-1][0] == value:
+                        break
+                update = [(real, imaginary)] + case.wide_vector()[1:]
+                if log[-1][0] == value and try_group((0, side, parity), update, 6):
+                    break
+
+    # rotate a pool of pairs with the directions of one u_0, any pair fits any off-diagonal row
+    for _ in range(rounds):
+        head = (case.random.randint(0, 32767), case.random.randint(-32768, 32767))
+        pool = [full_pair() for _ in range(128)]
+        _, log = logged_corrections(arith.vectoring, scaled(head), [scaled(pair) for pair in pool], False, flag)
+        for index, (value, _) in enumerate(log[:-1]):
+            side = side_of(value)
+            if not side:
+                continue
+            for row in (1, 2, 3):
+                target = (row, side, value & 1)
+                for _ in range(3):
+                    if target in found:
+                        break
+                    update = [head] + case.wide_vector()[1:]
+                    update[row] = pool[index // 2]
+                    try_group(target, update, 2 * (row - 1) + index % 2)
+        if len(found) == 16:
+            break
+    return [found[target] for target in sorted(found)]
+
+
 def downdate():
     case = Case('downdate', 2)
     case.start()
     case.configure(scale=scale_word(12, 12, 0), init_diag=16384)
-    case.initialise()
+    case.initialise(idle=True)
     ratios = (0.85, 0.95, 0.999, 1.0, 1.05)
     number = 0
     for column in (0, 3):
@@ -489,6 +694,50 @@ def downdate():
     case.note('second pass')
     for number in range(12):
         case.group(number, case.vector(60), case.vector(40), [case.vector(20000) for _ in range(VECTORS)])
+    case.drain()
+    case.check_status()
+    case.clear_status()
+
+    # cover every pre-rotation step count in every column
+    case.configure(scale=scale_word(15, 15, 0), init_diag=32767)
+    case.initialise(idle=True)
+    number = 20
+    for column in range(4):
+        case.note(f'steps col {column}')
+        for steps in range(10):
+            update = [(0, 0)] * 4
+            update[column] = (25000, 20000)
+            vector = steps_vector(case, number, column, steps, update)
+            assert vector is not None or steps == 9, (column, steps)
+            if vector is not None:
+                case.group(number, update, vector, case.wide_vectors())
+                number += 1
+        case.drain()
+    case.check_status()
+    case.clear_status()
+
+    # fail each column in turn with more groups right behind
+    case.configure(init_diag=16384)
+    case.initialise(idle=True)
+    for column in range(4):
+        case.note(f'kept col {column}')
+        for index in range(5):
+            number = 70 + 5 * column + index
+            if index in (0, 2):
+                update, vector = failing_vector(case, number, column)
+                _, (kept, _) = case.group(number, update, vector, case.wide_vectors())
+                assert kept
+            else:
+                case.group(number, case.vector(3000), case.vector(2000), case.wide_vectors())
+        case.drain()
+        case.check_status()
+        case.clear_status()
+
+    # round column 0 gain corrections near half a code
+    case.note('rounding')
+    start = 100
+    for offset, (update, vector) in enumerate(rounding_groups(case, start)):
+        case.group(start + offset, update, vector, case.wide_vectors())
     case.drain()
     case.check_status()
     case.finish()
@@ -577,6 +826,22 @@ def framing():
     case.flags |= FRAMING
     flagged()
     good_group(9)
+
+    # send one stray beat after a group, at both cycle parities
+    case.note('single stray')
+    for gap in (40, 41):
+        case.group(9)
+        case.push([[pack(case.vector(3000)), 9, 0]], [gap])
+        case.flags |= FRAMING
+        case.drain()
+        case.check_status(settle=200)
+        case.clear_status()
+
+    # send a marked beat with tlast
+    case.push([[pack(case.vector(3000)), MARKER | 8, 1]])
+    case.flags |= FRAMING
+    flagged()
+    good_group(8)
 
     # group number at or above GROUP_COUNT
     case.note('count limit')
@@ -765,6 +1030,30 @@ def fabric_reset():
     case.poll(STATUS, CORE_READY, CORE_READY | CONFIG_PENDING)
     case.read(STATUS, CORE_READY, EVENTS | CORE_READY | CONFIG_PENDING)
     case.drain()
+
+    # read back to back through a fabric reset
+    case.note('reads in reset')
+    case.write(SCALE, scale_word(3, 2, 1))
+    case.write(GROUP_COUNT, 40)
+    case.settle()
+    case.reads_through_reset(SCALE)
+    case.settle()
+    case.write(INIT_DIAG, 1000)
+    case.reads_through_reset(INIT_DIAG, cycles=5)
+    case.settle()
+
+    # read at the second and third edges after release
+    case.note('first edges')
+    case.write(GROUP_COUNT, 12)
+    case.probe_after_reset(GROUP_COUNT, GROUPS, 2)
+    case.probe_after_reset(GROUP_COUNT, GROUPS, 3)
+    case.probe_after_reset(STATUS, STATUS_RESET, 2, cycles=4)
+    case.probe_after_reset(STATUS, STATUS_RESET, 3)
+    case.settle()
+    for number in (9, 19, 29):
+        case.group(number)
+    case.drain()
+    case.check_status()
 
     # the core must have dropped INIT_DIAG 500 with the reset
     case.note('init default')
@@ -1068,9 +1357,39 @@ def random_traffic():
     return case
 
 
+def wide():
+    case = Case('wide', 12)
+    case.start()
+    count = 12
+    window = 3
+    case.configure(group_count=count)
+    case.op(READY, RANDOM, 70)
+
+    # downdate each update three symbols later, some of them scaled up
+    for uv_shift, peak in ((0, 24000), (2, 32767), (1, 32767), (3, 32767)):
+        case.note(f'uv shift {uv_shift}')
+        history = {number: [] for number in range(count)}
+        for _ in range(4):
+            case.configure(scale=scale_word(case.random.randint(4, 15), case.random.randint(4, 15), uv_shift))
+            for number in case.random.sample(range(count), count):
+                update = case.wide_vector(peak)
+                downdate = [(0, 0)] * 4
+                if len(history[number]) == window:
+                    downdate = history[number].pop(0)
+                    if case.random.random() < 0.15:
+                        downdate = [tuple(arith.saturate(5 * part // 4) for part in pair) for pair in downdate]
+                history[number].append(update)
+                gaps = [0 if case.random.random() < 0.8 else case.random.randint(1, 6) for _ in range(BEATS)]
+                case.group(number, update, downdate, case.wide_vectors(), gaps=gaps)
+            case.drain(slow=2)
+    case.check_status()
+    case.finish()
+    return case
+
+
 def main():
     builders = (workload, downdate, framing, reset_backpressure, core_reset, fabric_reset, both_resets,
-                burst, saturate, registers, random_traffic)
+                burst, saturate, registers, random_traffic, wide)
     for builder in builders:
         builder().write_files()
 

@@ -41,6 +41,9 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_FIGURE = 8'h16;
   localparam logic [7:0] OP_WATCHDOG = 8'h17;
   localparam logic [7:0] OP_NOTE = 8'h18;
+  localparam logic [7:0] OP_READS_THROUGH_RESET = 8'h19;
+  localparam logic [7:0] OP_PROBE_AFTER_RESET = 8'h1A;
+  localparam logic [7:0] OP_INPUT_OPENS = 8'h1B;
   localparam logic [7:0] OP_END = 8'h1F;
 
   // m_axis_tready modes
@@ -55,6 +58,7 @@ module sezana_mmse_tb;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [2:0] WORD = 3'b010;
   localparam int WAIT_STATE_WINDOW = 6;
+  localparam int RELEASE_EDGES = 3;
   localparam realtime FABRIC_PHASE = 0.37ns;
 
   // clocks and resets
@@ -132,6 +136,27 @@ module sezana_mmse_tb;
   longint unsigned group_end [0:GROUP_DEPTH-1];
   realtime group_end_time [0:GROUP_DEPTH-1];
 
+  // internal resets as the pins define them, counted in rising edges since release
+  int core_edges_released;
+  int fabric_edges_released;
+  int fabric_resets;
+
+  // register port bus state
+  typedef struct packed {
+    logic ignored;
+    logic later;
+    logic [31:0] data;
+  } read_record_t;
+
+  logic own_data_phase;
+  logic read_data_phase;
+  logic read_ignored;
+  logic read_later;
+  bit fabric_settled;
+  bit recording;
+  int recorded_resets;
+  read_record_t read_records [$];
+
   sezana_mmse dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -163,8 +188,9 @@ module sezana_mmse_tb;
     .scan_out(scan_out)
   );
 
-  // single slave on the bus
-  assign hready = hreadyout;
+  // The other slaves on the bus take every transfer with no wait state. hready follows this slave only in its
+  // data phases.
+  assign hready = own_data_phase ? hreadyout : 1'b1;
 
   task automatic fail(input string message);
     if (!failed && !finished) begin
@@ -238,6 +264,7 @@ module sezana_mmse_tb;
   // output stream checker
   always @(posedge core_clk) begin
     int index;
+    int released;
     logic [143:0] beat;
     logic [31:0] shuffled;
     index = out_index;
@@ -245,12 +272,16 @@ module sezana_mmse_tb;
       skip_seen <= skip_requests;
       index = skip_target;
     end
-    if (checking && !core_rst_n) begin
+
+    // The internal core reset covers every edge while the pin is low and the two edges after it rises.
+    released = !core_rst_n ? 0 : core_edges_released < RELEASE_EDGES ? core_edges_released + 1 : RELEASE_EDGES;
+    core_edges_released <= released;
+    if (checking && released < RELEASE_EDGES) begin
       if (m_axis_tvalid) begin
-        fail("m_axis_tvalid is high while core_rst_n is asserted");
+        fail($sformatf("m_axis_tvalid is high in the core reset (%0d edges after release)", released));
       end
       if (s_axis_tready) begin
-        fail("s_axis_tready is high while core_rst_n is asserted");
+        fail($sformatf("s_axis_tready is high in the core reset (%0d edges after release)", released));
       end
       holding <= 1'b0;
     end else if (checking) begin
@@ -297,11 +328,51 @@ module sezana_mmse_tb;
     endcase
   end
 
-  // register port protocol
-  always @(posedge fabric_clk) begin
-    if (checking && fabric_rst_n && hresp) begin
-      fail("hresp is not OKAY");
+  // Check that both stream handshakes drop as soon as core_rst_n falls, before any clock edge.
+  always @(negedge core_rst_n) begin
+    #(core_period * 0.02);
+    if (checking && s_axis_tready) begin
+      fail("s_axis_tready stays high after core_rst_n falls");
     end
+    if (checking && m_axis_tvalid) begin
+      fail("m_axis_tvalid stays high after core_rst_n falls");
+    end
+  end
+
+  // register port monitor
+  always @(posedge fabric_clk) begin
+    int released;
+    bit in_reset;
+    released = !fabric_rst_n ? 0 : fabric_edges_released < RELEASE_EDGES ? fabric_edges_released + 1 : RELEASE_EDGES;
+    in_reset = released < RELEASE_EDGES;
+    if (checking) begin
+      if (hresp) begin
+        fail("hresp is not OKAY");
+      end
+      if (!in_reset && !hreadyout) begin
+        fail("hreadyout is low outside the fabric reset");
+      end
+
+      // Judge hrdata only once a reset edge has cleared the state the flops started in. A transfer sampled
+      // in the fabric reset is ignored, and its data phase reads 0 like every idle cycle.
+      if (fabric_settled && !(read_data_phase && !read_ignored) && hrdata != '0) begin
+        fail($sformatf("hrdata reads %08h outside the data phase of a read (%0d fabric edges after release)", hrdata,
+                       released));
+      end
+    end
+
+    // advance the bus pipeline
+    if (hready) begin
+      if (recording && read_data_phase) begin
+        read_records.push_back({read_ignored, read_later, hrdata});
+      end
+      read_data_phase <= hsel && htrans[1] && !hwrite;
+      read_ignored <= in_reset;
+      read_later <= fabric_resets != recorded_resets;
+      own_data_phase <= hsel;
+    end
+    fabric_edges_released <= released;
+    fabric_settled <= fabric_settled || in_reset;
   end
 
   // resets
@@ -336,6 +407,7 @@ module sezana_mmse_tb;
   task automatic assert_fabric_reset();
     clear_of_fabric_edge();
     fabric_rst_n = 1'b0;
+    fabric_resets = fabric_resets + 1;
     fabric_reset_time = $realtime;
     checking = 1'b1;
   endtask
@@ -464,6 +536,108 @@ module sezana_mmse_tb;
     bus_hold(ready, data);
   endtask
 
+  // Present one read of this slave, or one read of another slave on the bus.
+  task automatic present_read(input bit own, input logic [11:0] address);
+    hsel = own;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = 1'b0;
+    hsize = WORD;
+  endtask
+
+  task automatic check_records(input logic [11:0] address, input int count, input logic [31:0] old_value,
+                               input logic [31:0] new_value);
+    int ignored;
+    if (read_records.size() != count) begin
+      fail($sformatf("%0d reads completed, expected %0d", read_records.size(), count));
+    end
+    ignored = 0;
+    foreach (read_records[index]) begin
+      read_record_t record;
+      logic [31:0] value;
+      record = read_records[index];
+      value = record.ignored ? 32'd0 : record.later ? new_value : old_value;
+      ignored = ignored + int'(record.ignored);
+      if (record.data != value) begin
+        fail($sformatf("read %0d of %03h around the fabric reset returns %08h, expected %08h (%s)", index, address,
+                       record.data, value, record.ignored ? "sampled in reset" : record.later ? "after" : "before"));
+      end
+    end
+    $display("[%0d] %0d reads around the fabric reset, %0d of them sampled in it", cycle, count, ignored);
+  endtask
+
+  // Read one register in every other bus cycle, with reads of another slave in between, and pull
+  // fabric_rst_n low in the address phase of one of them. That read is sampled in the reset.
+  task automatic reads_through_reset(input logic [11:0] address, input logic [31:0] old_value,
+                                     input logic [31:0] new_value, input int low_cycles);
+    localparam int TRANSFERS = 24;
+    localparam int RESET_AT = 8;
+    int taken;
+    bit asserted;
+    bit released;
+    logic ready;
+    bus_idle();
+    repeat (2) @(negedge fabric_clk);
+    read_records.delete();
+    recorded_resets = fabric_resets;
+    recording = 1'b1;
+    taken = 0;
+    asserted = 1'b0;
+    released = 1'b0;
+    while (taken < TRANSFERS) begin
+      if (asserted && !released && $realtime >= fabric_reset_time + low_cycles * fabric_period) begin
+        release_fabric_reset(0);
+        released = 1'b1;
+      end
+      present_read(taken % 2 == 0, address);
+      if (taken == RESET_AT && !asserted) begin
+        assert_fabric_reset();
+        asserted = 1'b1;
+      end
+
+      // sample hready just ahead of the edge
+      #(fabric_period * 0.4);
+      ready = hready;
+      @(negedge fabric_clk);
+      taken = taken + int'(ready);
+      if (fabric_cycle - fabric_release_cycle > 64'(64) && released) begin
+        fail("the register port stays stalled after the fabric reset");
+      end
+    end
+    bus_idle();
+    repeat (3) @(negedge fabric_clk);
+    recording = 1'b0;
+    check_records(address, TRANSFERS / 2, old_value, new_value);
+  endtask
+
+  // Hold the bus idle through a fabric reset and read one register at a given edge after the release.
+  task automatic probe_after_reset(input logic [11:0] address, input logic [31:0] value, input int probe_edge,
+                                   input int low_cycles);
+    bus_idle();
+    repeat (2) @(negedge fabric_clk);
+    assert_fabric_reset();
+    repeat (low_cycles) @(negedge fabric_clk);
+    release_fabric_reset(0);
+    read_records.delete();
+    recorded_resets = fabric_resets;
+    recording = 1'b1;
+    for (int edge_index = 1; edge_index <= probe_edge; edge_index++) begin
+      if (edge_index == probe_edge) begin
+        present_read(1'b1, address);
+      end else begin
+        bus_idle();
+      end
+      @(negedge fabric_clk);
+    end
+    bus_idle();
+    repeat (3) @(negedge fabric_clk);
+    recording = 1'b0;
+    if (read_records.size() != 1 || read_records[0].ignored != (probe_edge < RELEASE_EDGES)) begin
+      fail($sformatf("the read at edge %0d after the fabric reset was not sampled as expected", probe_edge));
+    end
+    check_records(address, 1, value, value);
+  endtask
+
   // script steps
   task automatic wait_input(input int count, input int timeout);
     longint unsigned deadline;
@@ -527,6 +701,16 @@ module sezana_mmse_tb;
         fail("no output beat offered");
       end
     end while (!m_axis_tvalid);
+  endtask
+
+  task automatic input_opens(input int limit);
+    longint unsigned start;
+    start = cycle;
+    wait (s_axis_tready || cycle > start + 64'(limit));
+    if (!s_axis_tready) begin
+      fail($sformatf("the input is still closed %0d core cycles after the command was taken", limit));
+    end
+    $display("[%0d] input open after %0d core cycles", cycle, cycle - start);
   endtask
 
   task automatic figure(input int first, input int last);
@@ -630,6 +814,9 @@ module sezana_mmse_tb;
       OP_FIGURE: figure(int'(first), int'(second));
       OP_WATCHDOG: watchdog_limit = cycle + 64'(first);
       OP_NOTE: $display("[%0d] %s: %s", cycle, test_name, {first, second, third, fourth});
+      OP_READS_THROUGH_RESET: reads_through_reset(first[11:0], second, third, int'(fourth));
+      OP_PROBE_AFTER_RESET: probe_after_reset(first[11:0], second, int'(third), int'(fourth));
+      OP_INPUT_OPENS: input_opens(int'(first));
       OP_END: finish(int'(first));
       default: fail($sformatf("unknown script step %02h", code));
     endcase
@@ -665,6 +852,16 @@ module sezana_mmse_tb;
     held_last = 1'b0;
     core_reset_time = 0.0;
     fabric_reset_time = 0.0;
+    core_edges_released = RELEASE_EDGES;
+    fabric_edges_released = RELEASE_EDGES;
+    fabric_resets = 0;
+    own_data_phase = 1'b0;
+    read_data_phase = 1'b0;
+    read_ignored = 1'b0;
+    read_later = 1'b0;
+    fabric_settled = 1'b0;
+    recording = 1'b0;
+    recorded_resets = 0;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     s_axis_tvalid = 1'b0;

@@ -155,9 +155,10 @@ def design_groups(rng):
                 downdate = full_scale_vector(rng)
                 uv_shift = rng.choice([0, 0, 1])
             elif kind == 'overflow':
-                factor = random_factor(rng, 32767)
-                update = random_vector(rng, 1000)
-                downdate = target_ratio(rng, factor, update, uv_shift, rng.choice([0, 3]), rng.uniform(0.99, 0.9995))
+                factor = saturated_factor(rng)
+                update = full_scale_vector(rng)
+                downdate = random_vector(rng, 100)
+                uv_shift = 0
             elif kind == 'small':
                 factor = random_factor(rng, 12)
                 update = random_vector(rng, 3)
@@ -238,6 +239,7 @@ def main():
         record |= int(kept) << 587
         record |= int(reason == 'overflow') << 588
         record |= delay << 592
+        record |= 1 << 607
         lines.append('%0152x' % record)
 
     with open(os.path.join(HERE, 'cases.hex'), 'w') as handle:
