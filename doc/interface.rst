@@ -131,7 +131,7 @@ Ports
      - out
      - 1
      - ``fabric_clk``
-     - Always 1 (no wait states). North edge.
+     - 0 while the register port is in reset, else 1. North edge.
    * - ``hrdata``
      - out
      - 32
@@ -246,8 +246,11 @@ buffer and both substitution passes, and in the end the input.
 Register port
 -------------
 
-The port is an AHB-Lite slave with no wait states. ``hreadyout`` is always 1
-and ``hresp`` always 0 (OKAY). A transfer acts when ``hsel``, ``hready`` and
+The port is an AHB-Lite slave with no wait states once it is out of reset.
+``hreadyout`` is 0 while the fabric's internal reset is asserted, that is while
+``fabric_rst_n`` is low and for two ``fabric_clk`` edges after it rises, so a
+master that starts a transfer then is held until the port can take it.
+``hresp`` is always 0 (OKAY). A transfer acts when ``hsel``, ``hready`` and
 ``htrans[1]`` (NONSEQ or SEQ) are 1 at the end of its address phase. IDLE and
 BUSY transfers do nothing.
 
@@ -481,8 +484,9 @@ STATUS (0x014)
      - OVERFLOW
      - W1C
      - 0
-     - A kept group had its overflow flag set, whether or not it also failed
-       the definiteness rule.
+     - A group was kept because a register of the rotation array
+       overflowed while the definiteness rule held. A group that fails the
+       definiteness rule sets KEPT only, even if it also overflowed.
    * - 1
      - FRAMING
      - W1C
@@ -582,6 +586,10 @@ still cancels it.
 Group numbers are checked against the GROUP_COUNT that the core holds when
 the beat arrives.
 
+FRAMING is set once for each run of discarded beats, at its first beat, and
+again at every abort. Clearing FRAMING in the middle of a run of discarded
+beats leaves it clear until the next run or abort.
+
 
 Resets at the ports
 -------------------
@@ -615,8 +623,9 @@ domain's own clock (2.35 ns for ``core_rst_n``, 5 ns for ``fabric_rst_n``).
    * - Register port
      - Not affected. Writes are kept and reach the core after its reset.
      - Transfers sampled while the internal reset is asserted are ignored.
-       Their reads return 0 and their writes are lost. ``hreadyout`` stays 1
-       and ``hresp`` 0.
+       A transfer on the shared bus that is not to this port passes, and
+       one to this port is held by ``hreadyout`` = 0 until the reset ends.
+       ``hresp`` stays 0.
 
 Groups that were inside the core at a core reset are lost, including a group
 partly received. Every group accepted after the reset starts from the initial
@@ -749,8 +758,9 @@ until the core has taken its configuration.
 Reads during fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read sampled while the fabric's internal reset is asserted returns 0 in its
-data phase, with ``hreadyout`` 1 and ``hresp`` OKAY. A read sampled at the
+A read sampled while the fabric's internal reset is asserted (a transfer
+whose address phase another slave completed) is ignored and reads 0, with
+``hresp`` OKAY. A read sampled at the
 third edge after ``fabric_rst_n`` rises, or later, returns the register's
 reset value. STATUS then shows CONFIG_PENDING = 1 until the reset values have
 reached the core, and CORE_READY = 0 until the first status transfer. Both

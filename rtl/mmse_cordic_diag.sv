@@ -43,7 +43,6 @@ module mmse_cordic_diag
   logic [WIDTH-1:0] y;
   logic [SUM-1:0]   magnitude;
   logic [SUM-1:0]   held;
-  logic [3:0]       steps_next;
   logic             overflow_event;
 
   // Scale by the inverse CORDIC gain, rounding half up. The low product
@@ -61,7 +60,8 @@ module mmse_cordic_diag
     wide = PRODUCT'($signed(value));
     doubled = scale_hyperbolic ? wide << 1 : wide;
 
-    // Form the seven signed-digit terms of 39797 or 79135
+    // Form the seven signed-digit terms of 39797 or 79135. The free low bits of
+    // rows 0 and 1 hold the rounding constant 2^15 plus one per complemented row.
     row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
     row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
     row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
@@ -109,6 +109,8 @@ module mmse_cordic_diag
   logic [WIDTH:0]   y_step;
   logic             x_subtract;
   logic             y_subtract;
+  logic             x_carry;
+  logic             y_carry;
   logic [SUM-1:0]   x_sum;
   logic [SUM-1:0]   y_sum;
 
@@ -116,8 +118,23 @@ module mmse_cordic_diag
   assign y_step = $signed({x, 1'b0}) >>> shift;
   assign x_subtract = y[WIDTH-1] ^ hyperbolic;
   assign y_subtract = ~y[WIDTH-1];
-  assign x_sum = {x[WIDTH-1], x} + ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}) + SUM'(x_step[0] ^ x_subtract);
-  assign y_sum = {y[WIDTH-1], y} + ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}) + SUM'(y_step[0] ^ y_subtract);
+  assign x_carry = x_step[0] ^ x_subtract;
+  assign y_carry = y_step[0] ^ y_subtract;
+
+  // Use an explicit prefix adder in the loop; a plain + maps to a ripple chain
+  mmse_prefix_adder #(.WIDTH(SUM)) u_x_adder (
+    .augend   ({x[WIDTH-1], x}),
+    .addend   ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}),
+    .carry_in (x_carry),
+    .sum      (x_sum)
+  );
+
+  mmse_prefix_adder #(.WIDTH(SUM)) u_y_adder (
+    .augend   ({y[WIDTH-1], y}),
+    .addend   ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}),
+    .carry_in (y_carry),
+    .sum      (y_sum)
+  );
 
   // Quadrant pre-rotation
   logic [WIDTH-1:0] phase_x;
@@ -127,40 +144,58 @@ module mmse_cordic_diag
   assign phase_x = negate ? -phase_real : phase_real;
   assign phase_y = negate ? -phase_imaginary : phase_imaginary;
 
-  // Range pre-rotation, sum and difference
-  logic [SUM-1:0] total;
-  logic [SUM-1:0] difference;
-  logic [4:0]     total_lead;
-  logic [4:0]     difference_lead;
-  logic [5:0]     lead_gap;
-
-  assign total = {held[WIDTH-1], held[WIDTH-1:0]} + {magnitude[WIDTH-1], magnitude[WIDTH-1:0]};
-  assign difference = {held[WIDTH-1], held[WIDTH-1:0]} - {magnitude[WIDTH-1], magnitude[WIDTH-1:0]};
-  assign total_lead = leading_one(total[WIDTH-1:0]);
-  assign difference_lead = leading_one(difference[WIDTH-1:0]);
-  assign lead_gap = {1'b0, total_lead} - {1'b0, difference_lead};
-  assign indefinite = prerotate_sum & (difference[SUM-1] | ~|difference);
-
-  always_comb begin
-    steps_next = '0;
-    // Leave n at zero when the difference leads the sum, which only a wrapped magnitude can cause
-    if (!total[SUM-1] && |total && !difference[SUM-1] && |difference && !lead_gap[5]) begin
-      steps_next = 4'(lead_gap >> 1);
-    end
-  end
-
   // Range pre-rotation, shift by n ln 2
   logic [SUM-1:0]   total_shifted;
   logic [SUM-1:0]   difference_shifted;
   logic [WIDTH-1:0] difference_spill;
-  logic [SUM:0]     rotated_x;
-  logic [SUM:0]     rotated_y;
 
   assign total_shifted = $signed(magnitude) >>> steps;
   assign difference_shifted = held << steps;
   assign difference_spill = (held[WIDTH-1:0] ^ {WIDTH{held[SUM-1]}}) & ~({WIDTH{1'b1}} >> steps);
-  assign rotated_x = {total_shifted[SUM-1], total_shifted} + {difference_shifted[SUM-1], difference_shifted};
-  assign rotated_y = {total_shifted[SUM-1], total_shifted} - {difference_shifted[SUM-1], difference_shifted};
+
+  // Share one adder pair between the sum step (L and |v|) and the apply step (S' and D')
+  logic [SUM:0] augend;
+  logic [SUM:0] addend;
+  logic [SUM:0] rotated_x;
+  logic [SUM:0] rotated_y;
+
+  assign augend = prerotate_apply ? {total_shifted[SUM-1], total_shifted} : {{2{held[WIDTH-1]}}, held[WIDTH-1:0]};
+  assign addend = prerotate_apply ? {difference_shifted[SUM-1], difference_shifted} : {{2{magnitude[WIDTH-1]}}, magnitude[WIDTH-1:0]};
+  assign rotated_x = augend + addend;
+  assign rotated_y = augend - addend;
+
+  // Range pre-rotation, leading ones of the sum and difference
+  logic [SUM-1:0] total;
+  logic [SUM-1:0] difference;
+  logic           both_positive;
+
+  assign total = rotated_x[SUM-1:0];
+  assign difference = rotated_y[SUM-1:0];
+  assign indefinite = prerotate_sum & (difference[SUM-1] | ~|difference);
+
+  // Register the leading ones and take their difference in the apply step,
+  // because the adder and detectors fill the sum step
+  logic [4:0] total_lead_held;
+  logic [4:0] difference_lead_held;
+  logic       both_positive_held;
+  logic [5:0] lead_gap;
+
+  assign both_positive = !total[SUM-1] && |total && !difference[SUM-1] && |difference;
+  assign lead_gap = {1'b0, total_lead_held} - {1'b0, difference_lead_held};
+
+  always_ff @(posedge clk) begin
+    total_lead_held <= leading_one(total[WIDTH-1:0]);
+    difference_lead_held <= leading_one(difference[WIDTH-1:0]);
+    both_positive_held <= both_positive;
+  end
+
+  always_comb begin
+    steps = '0;
+    // Leave n at zero when the difference leads the sum, which only a wrapped magnitude can cause
+    if (both_positive_held && !lead_gap[5]) begin
+      steps = 4'(lead_gap >> 1);
+    end
+  end
 
   // Gain correction
   logic [SUM-1:0] corrected;
@@ -184,9 +219,12 @@ module mmse_cordic_diag
     end
   end
 
+  // Register the events before the sticky flag to keep the corrector path short
+  logic overflow_seen;
+
   always_ff @(posedge clk) begin
-    overflow <= (overflow & ~start) | overflow_event;
-    steps <= steps_next;
+    overflow_seen <= overflow_event;
+    overflow <= (overflow & ~start) | overflow_seen;
   end
 
   // Rotator pair

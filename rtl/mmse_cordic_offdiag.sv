@@ -61,7 +61,8 @@ module mmse_cordic_offdiag
     wide = PRODUCT'($signed(value));
     doubled = scale_hyperbolic ? wide << 1 : wide;
 
-    // Form the seven signed-digit terms of 39797 or 79135
+    // Form the seven signed-digit terms of 39797 or 79135. The free low bits of
+    // rows 0 and 1 hold the rounding constant 2^15 plus one per complemented row.
     row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
     row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
     row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
@@ -106,7 +107,25 @@ module mmse_cordic_offdiag
   // Keep one direction copy per cell to avoid a single flop with a column-wide fan-out
   (* keep *) logic direction_late;
 
-  always_ff @(posedge clk) begin
+  // Clock the copies through this cell's own gate, which also stops flat
+  // synthesis from merging them with the copies of the other cells
+  logic follow_enable;
+  logic follow_clk;
+
+  assign follow_enable = start | load_phase | load_magnitude | prerotate_sum | prerotate_apply | rotate
+                       | correct_phase | correct_magnitude | correct_lower
+                       | start_late | load_phase_late | load_magnitude_late | prerotate_sum_late
+                       | prerotate_apply_late | rotate_late | correct_phase_late | correct_magnitude_late
+                       | correct_lower_late;
+
+  mmse_clock_gate u_follow_gate (
+    .clk         (clk),
+    .enable      (follow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk) begin
     start_late <= start;
     load_phase_late <= load_phase;
     load_magnitude_late <= load_magnitude;
@@ -145,35 +164,57 @@ module mmse_cordic_offdiag
     // Micro-rotation
     logic [WIDTH:0] x_step;
     logic [WIDTH:0] y_step;
+    logic           x_carry;
+    logic           y_carry;
     logic [SUM-1:0] x_sum;
     logic [SUM-1:0] y_sum;
     logic           active;
 
     assign x_step = $signed({y[pair], 1'b0}) >>> shift_late;
     assign y_step = $signed({x[pair], 1'b0}) >>> shift_late;
-    assign x_sum = {x[pair][WIDTH-1], x[pair]} + ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}) + SUM'(x_step[0] ^ x_subtract);
-    assign y_sum = {y[pair][WIDTH-1], y[pair]} + ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}) + SUM'(y_step[0] ^ y_subtract);
+    assign x_carry = x_step[0] ^ x_subtract;
+    assign y_carry = y_step[0] ^ y_subtract;
+
+    // Use an explicit prefix adder in the loop; a plain + maps to a ripple chain
+    mmse_prefix_adder #(.WIDTH(SUM)) u_x_adder (
+      .augend   ({x[pair][WIDTH-1], x[pair]}),
+      .addend   ({x_step[WIDTH], x_step[WIDTH:1]} ^ {SUM{x_subtract}}),
+      .carry_in (x_carry),
+      .sum      (x_sum)
+    );
+
+    mmse_prefix_adder #(.WIDTH(SUM)) u_y_adder (
+      .augend   ({y[pair][WIDTH-1], y[pair]}),
+      .addend   ({y_step[WIDTH], y_step[WIDTH:1]} ^ {SUM{y_subtract}}),
+      .carry_in (y_carry),
+      .sum      (y_sum)
+    );
+
     assign active = (pair == 0) | magnitude_step_late;
-
-    // Range pre-rotation, sum and difference
-    logic [SUM-1:0] total;
-    logic [SUM-1:0] difference;
-
-    assign total = {lower[pair][WIDTH-1], lower[pair][WIDTH-1:0]} + {element[pair][WIDTH-1], element[pair][WIDTH-1:0]};
-    assign difference = {lower[pair][WIDTH-1], lower[pair][WIDTH-1:0]} - {element[pair][WIDTH-1], element[pair][WIDTH-1:0]};
 
     // Range pre-rotation, shift by n ln 2
     logic [SUM-1:0]   total_shifted;
     logic [SUM-1:0]   difference_shifted;
     logic [WIDTH-1:0] difference_spill;
-    logic [SUM:0]     rotated_x;
-    logic [SUM:0]     rotated_y;
 
     assign total_shifted = $signed(element[pair]) >>> steps_late;
     assign difference_shifted = lower[pair] << steps_late;
     assign difference_spill = (lower[pair][WIDTH-1:0] ^ {WIDTH{lower[pair][SUM-1]}}) & ~({WIDTH{1'b1}} >> steps_late);
-    assign rotated_x = {total_shifted[SUM-1], total_shifted} + {difference_shifted[SUM-1], difference_shifted};
-    assign rotated_y = {total_shifted[SUM-1], total_shifted} - {difference_shifted[SUM-1], difference_shifted};
+
+    // Share one adder pair between the sum step (L and x) and the apply step (S' and D')
+    logic [SUM:0]   augend;
+    logic [SUM:0]   addend;
+    logic [SUM:0]   rotated_x;
+    logic [SUM:0]   rotated_y;
+    logic [SUM-1:0] total;
+    logic [SUM-1:0] difference;
+
+    assign augend = prerotate_apply_late ? {total_shifted[SUM-1], total_shifted} : {{2{lower[pair][WIDTH-1]}}, lower[pair][WIDTH-1:0]};
+    assign addend = prerotate_apply_late ? {difference_shifted[SUM-1], difference_shifted} : {{2{element[pair][WIDTH-1]}}, element[pair][WIDTH-1:0]};
+    assign rotated_x = augend + addend;
+    assign rotated_y = augend - addend;
+    assign total = rotated_x[SUM-1:0];
+    assign difference = rotated_y[SUM-1:0];
 
     always_comb begin
       pair_overflow[pair] = 1'b0;
@@ -311,8 +352,12 @@ module mmse_cordic_offdiag
     end
   end
 
+  // Register the events before the sticky flag to keep the corrector path short
+  logic overflow_seen;
+
   always_ff @(posedge clk) begin
-    overflow <= (overflow & ~start_late) | overflow_event;
+    overflow_seen <= overflow_event;
+    overflow <= (overflow & ~start_late) | overflow_seen;
   end
 
   assign element_real = element[0][WIDTH-1:0];

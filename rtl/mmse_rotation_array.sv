@@ -53,16 +53,17 @@ module mmse_rotation_array
   output logic [15:0]      init_recip_result
 );
 
-  // Issue counts of each step; off-diagonal cells finish two cycles after
-  // the diagonal, so a column with off-diagonal cells closes later.
+  // Issue counts of each step. A column closes once its cells' overflow flags
+  // have settled, which takes two cycles longer with off-diagonal cells.
   localparam int LAST_ROTATION = 18;
   localparam int CORRECT_COUNT = 19;
   localparam int HYPERBOLIC_CORRECT_COUNT = 20;
   localparam int PASS_COUNT = 21;
-  localparam int DONE_COUNT = 24;
-  localparam int LAST_DONE_COUNT = 22;
+  localparam int DONE_COUNT = 25;
+  localparam int LAST_DONE_COUNT = 23;
 
-  // A new group's column 0 closes no earlier than the previous group's verdict
+  // Cycles from admission to the verdict and to the close of column 0. A new
+  // group's column 0 closes no earlier than the previous group's verdict.
   localparam int VERDICT_LATENCY = 211;
   localparam int COLUMN0_LATENCY = 85;
   localparam int SPACING = VERDICT_LATENCY - COLUMN0_LATENCY;
@@ -168,7 +169,7 @@ module mmse_rotation_array
     uv_shift_held <= uv_shift;
   end
 
-  // Cross-column signals
+  // Column hand-over
   logic [2:0]       u_pass;
   logic [2:0]       v_pass;
   logic [3:0]       column_done;
@@ -187,14 +188,15 @@ module mmse_rotation_array
   logic [WIDTH-1:0] source_imaginary [4];
   logic [127:0]     read_word [4];
 
-  logic [3:0] result_valid;
-  logic [3:0] result_slot;
-  logic [3:0] recip_valid;
-  logic [3:0] pending_transfer;
-  logic [3:0] pending_slot;
-  logic [3:0] written;
-  logic [3:0] transfer;
-  logic [3:0] discard_column;
+  // Result registers and write-back
+  logic [3:0]       result_valid;
+  logic [3:0]       result_slot;
+  logic [3:0]       recip_valid;
+  logic [3:0]       pending_transfer;
+  logic [3:0]       pending_slot;
+  logic [3:0]       written;
+  logic [3:0]       transfer;
+  logic [3:0]       discard_column;
   logic [3:0]       recip_done;
   logic [3:0][15:0] recip_operand;
   logic [15:0]      recip_result;
@@ -322,6 +324,16 @@ module mmse_rotation_array
             end
           end
         endcase
+      end
+    end
+
+    // Check that the spacing rule keeps a column free for the next group
+    always_ff @(posedge clk) begin
+      if (!reset && u_go) begin
+        assert (stage == IDLE);
+      end
+      if (!reset && column_done[k]) begin
+        assert (!pending_transfer[k]);
       end
     end
 
@@ -754,6 +766,16 @@ module mmse_rotation_array
 
   always_ff @(posedge admit_clk) begin
     record_group[admit_slot] <= admit_group;
+  end
+
+  // Check the handshakes
+  always_ff @(posedge clk) begin
+    if (!reset && admit) begin
+      assert (admit_ready);
+    end
+    if (!reset && (verdict_commit || verdict_cancel)) begin
+      assert (verdict_valid);
+    end
   end
 
 endmodule

@@ -1,7 +1,7 @@
 # Testbench, model and sign-off targets
 
 BENCH_DIR   := build/bench
-BENCH_RUNS  := workload downdate framing reset_backpressure core_reset fabric_reset both_resets burst saturate registers random
+BENCH_RUNS  := workload downdate framing reset_backpressure core_reset fabric_reset both_resets burst saturate registers random wide
 BENCH_FILES := -f rtl/files.f -f rtl/models.f tests/models/ICGx1_ASAP7_75t_R.v tests/sezana_mmse_tb.sv
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal --top-module sezana_mmse_tb --build-jobs 4 -j 4 -o tb
 

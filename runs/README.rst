@@ -1,0 +1,43 @@
+Runs
+====
+
+Each run is named, and the table gives the commit it was made from. Timing
+is at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, with
+wires estimated from placement and an ideal clock until the clock tree is
+built. Figures that rest on the macros' typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-1
+     - 083618a
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,300 with macros (101,013 cells)
+   * - place-1
+     - 083618a
+     - detailed placement
+     - -3.9
+     - -39.0
+     - -15.8 (not repaired before the tree)
+     - not routed
+     - not routed
+     - 18,734 (111,334 cells, 53%)
+
+Records:
+
+- `place-1.rst`: first synthesis and placement of the full design, cell
+  count and LANES setting.
