@@ -844,10 +844,10 @@ counting cells, taps and macros against the core area, the core needs
 194 x 129 um. The first synthesis replaces the cell estimate, and the outline
 is fixed at RTL freeze.
 
-.. note::
-
-   **Outline at RTL freeze.** The outline fixed at RTL freeze is recorded in
-   runs/ once measured.
+With the cell area of the first synthesis (12,030 um2) the same rule asks
+for (12,030 + 5,267) / 0.53 = 32,640 um2, which the flow takes as a core of
+229.6 x 153.1 um (3:2) inside a die of 233.9 x 157.4 um. This outline is the
+working one until RTL freeze, where it is fixed.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -959,8 +959,11 @@ half). LANES is the sizing parameter. It is planned at 2 and allowed from 1
 (carriers up to 50 MHz) to 3 (128 cycles a group). It is set once the first
 synthesis has counted the cells, to come nearest 51,000 placed cells.
 
-.. note::
-
-   **Cell count at first synthesis.** The cell count at first synthesis, with
-   the LANES setting chosen from it and the reason, is recorded in runs/ once
-   measured.
+The first synthesis of the whole design (run synth-1 in runs/) gave 101,013
+cells and 12,030 um2 of cells, and placement (place-1) brought the count to
+111,334. LANES is set to 2. It is the smallest setting that meets the
+throughput goal of 192 cycles a group, and no setting comes near 51,000
+cells: LANES = 1 would save roughly 14,000 cells and double the group period
+to 384 cycles, below the carrier's 3.8 M groups/s. The estimate of the plan
+was low, mostly in the rotation array and the substitution lanes, and the
+design is neither padded nor cut to meet it.

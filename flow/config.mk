@@ -1,0 +1,79 @@
+# Sezana-MMSE flow settings
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = sezana_mmse
+export DESIGN_NICKNAME = sezana_mmse
+export PLATFORM        = asap7
+
+# One SDC serves both modes, and the flow closes the functional one
+export SDC_FILE     = $(PROJECT_ROOT)/constraints/sezana_mmse.sdc
+export SEZANA_SDC   = $(SDC_FILE)
+export SIGNOFF_MODE = func
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Sources
+RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f
+RTL_ENTRIES   := $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILE_LIST) 2>/dev/null)
+rtl_path       = $(if $(filter /%,$(1)),$(1),$(PROJECT_ROOT)/$(1))
+
+export VERILOG_FILES        = $(foreach entry,$(filter-out +% -%,$(RTL_ENTRIES)),$(call rtl_path,$(entry)))
+export VERILOG_INCLUDE_DIRS = $(foreach entry,$(patsubst +incdir+%,%,$(filter +incdir+%,$(RTL_ENTRIES))),$(call rtl_path,$(entry)))
+
+# Macros
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_BLACKBOXES     = fakeregfile_64x64
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_ARGS           = -noabc
+export ADDER_MAP_FILE       =
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+
+# Repair corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 20
+
+# Floorplan
+CORE_WIDTH  ?= 229.608
+CORE_HEIGHT ?= 153.09
+CORE_MARGIN_UM ?= 2.16
+export CORE_WIDTH CORE_HEIGHT
+export DIE_AREA  = $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM) }')
+export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); printf "%.3f %.3f %.3f %.3f", m, m, m + $(CORE_WIDTH), m + $(CORE_HEIGHT) }')
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/io.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_supply.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# Macro halos
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# Scan chains, stitched after global placement
+export SCAN_CORE_CHAINS   = 8
+export SCAN_FABRIC_CHAINS = 1
+
+# Placement
+export PLACE_DENSITY       = 0.58
+export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
