@@ -137,8 +137,16 @@ module mmse_stream_out
 
   always_ff @(posedge output_clk) begin
     m_axis_tdata <= buffer_read_data;
-    m_axis_tlast <= pending_last;
     m_axis_tuser <= pending_user;
+  end
+
+  // Reset tlast with the valid bit, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (move) begin
+      m_axis_tlast <= pending_last;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,74 @@
+# Scan chain trace and netlist for the flush simulation
+
+read_db $::env(SCAN_ODB)
+set block [ord::get_db_block]
+set out_dir $::env(SCAN_DIR)
+
+# Follow a net to the next scan flop or scan output, counting inversions
+proc next_stop {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set follow ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match "SDF*" $master] && $pin eq "SI"} {
+        return [list flop $inst $inversions]
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set follow $inst
+        if {[string match "INV*" $master]} {
+          incr inversions
+        }
+      }
+    }
+    if {$follow eq ""} {
+      return [list none "" $inversions]
+    }
+    foreach iterm [$follow getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list none "" $inversions]
+}
+
+# Trace every chain from its scan input
+set chains [open $out_dir/chains.txt w]
+set index 0
+while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+  set length 0
+  set inversions 0
+  set net [$bterm getNet]
+  while {1} {
+    lassign [next_stop $net] kind object step
+    incr inversions $step
+    if {$kind eq "flop"} {
+      incr length
+      incr inversions
+      set net [[$object findITerm QN] getNet]
+    } else {
+      break
+    }
+  }
+  if {$kind ne "port" || $object ne "scan_out\[$index\]"} {
+    error "scan chain $index: after $length flops it reaches '$object' instead of scan_out\[$index\]"
+  }
+  puts "Scan chain $index: $length flops, [expr {$inversions % 2 ? "inverting" : "non-inverting"}]"
+  puts $chains "$index $length [expr {$inversions % 2}]"
+  incr index
+}
+close $chains
+
+# Leave out the physical-only cells, which have no function
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R} $out_dir/netlist.v
