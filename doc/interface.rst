@@ -164,6 +164,13 @@ Ports
      - see description
      - Chain outputs, as ``scan_in``. North edge.
 
+Each scan input and output passes an AND gate with ``test_mode``, so
+``scan_out`` reads 0 in functional operation and the scan ports have no path
+in that mode. The chains are stitched by the flow after placement, eight on
+``core_clk`` and one on ``fabric_clk``. ASAP7's scan flop has only an
+inverting output, so a chain inverts when its flop count is odd; the chain
+lengths and polarities of a database are printed by ``make scan-flush``.
+
 In functional operation ``scan_en`` and ``test_mode`` must both be 0. The
 external share of each cycle is 470 ps on the input stream, 590 ps on the
 output stream and 1,125 ps on the register port, for inputs and outputs

@@ -143,6 +143,19 @@ foreach tie $ties {
   }
 }
 
+# Gate a scan port with test_mode, so that the mission mode has no path
+# through it: the 1125 ps port budget leaves no time for one at 1176 ps.
+set test_mode_net [port_net $block test_mode]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+proc test_gate {block master test_mode_net input name} {
+  set gate [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $output
+  return $output
+}
+
 # Stitch each chain from scan_in[n] to scan_out[n]. No chain may end on a
 # synchroniser's first stage, so such a flop trades places with its neighbour.
 set index 0
@@ -151,7 +164,7 @@ foreach chain $chains {
   if {[string match "*_sync*stage1*" [$last getName]]} {
     set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
   }
-  set previous [port_net $block "scan_in\[$index\]"]
+  set previous [test_gate $block $gate_master $test_mode_net [port_net $block "scan_in\[$index\]"] scan_in_gate_$index]
   foreach flop $chain {
     set si [$flop findITerm SI]
     $si disconnect
@@ -159,7 +172,7 @@ foreach chain $chains {
     set previous [output_net $block $flop]
   }
   set bterm [$block findBTerm "scan_out\[$index\]"]
-  $bterm connect $previous
+  $bterm connect [test_gate $block $gate_master $test_mode_net $previous scan_out_gate_$index]
   puts "Scan stitch: chain $index, [llength $chain] flops, ends on [[lindex $chain end] getName]"
   incr index
 }

@@ -469,7 +469,7 @@ proc root_driver {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
+    if {![string match BUF* $master] && ![string match AND2* $master]} {
       return [list cell $master [plain_name $inst]]
     }
     set net [[$inst findITerm A] getNet]

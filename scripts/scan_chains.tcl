@@ -24,7 +24,7 @@ proc next_stop {net} {
       if {[string match "SDF*" $master] && $pin eq "SI"} {
         return [list flop $inst $inversions]
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|AND2)} $master]} {
         set follow $inst
         if {[string match "INV*" $master]} {
           incr inversions

@@ -40,3 +40,11 @@ PICTURE_ODB ?= build/flow/results/asap7/sezana_mmse/base/3_place.odb
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=build/placed_full.png openroad -no_splash -exit scripts/layout_picture.tcl
 	convert build/placed_full.png -resize 640x -colors 16 runs/placed.png
+
+# Own checks on the placed database: scan flush and four-state reset
+.PHONY: scan-flush reset-check
+scan-flush:
+	scripts/scan_flush.sh $(PLACED_ODB) build/scan
+
+reset-check:
+	scripts/reset_xcheck.sh $(PLACED_ODB) build/xcheck

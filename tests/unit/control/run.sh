@@ -26,9 +26,9 @@ for lanes in ${LANES_LIST:-2 1 3}; do
     "$root/rtl/mmse_sequencer.sv" \
     "$root/rtl/models/fakeregfile_64x64.v" \
     "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
-    "$here/fakeram_256x128.sv" \
-    "$here/fakeram_256x64.sv" \
-    "$here/fakeram7_256x32.sv" \
+    "$root/rtl/models/fakeram_256x128.v" \
+    "$root/rtl/models/fakeram_256x64.v" \
+    "$root/rtl/models/fakeram7_256x32.v" \
     "$here/array_model.sv" \
     "$here/subst_model.sv" \
     "$here/tb_control.sv" > "$build/build_lanes$lanes.txt" 2>&1 || { cat "$build/build_lanes$lanes.txt"; exit 1; }
