@@ -4,43 +4,48 @@ read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 set out_dir $::env(SCAN_DIR)
 
-# Follow a net to the next scan flop or scan output, counting inversions
-proc next_stop {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[string match "scan_out*" [$bterm getName]]} {
-        return [list port [$bterm getName] $inversions]
-      }
+# Search a net's fan-out, through buffers, inverters and the test_mode
+# gates, for the next scan flop or scan output; count the inversions
+proc next_stop {net {depth 0}} {
+  if {$depth > 16} {
+    return [list none "" 0]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      return [list port [$bterm getName] 0]
     }
-    set follow ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match "SDF*" $master] && $pin eq "SI"} {
-        return [list flop $inst $inversions]
-      }
-      if {[regexp {^(BUF|INV|HB|AND2)} $master]} {
-        set follow $inst
-        if {[string match "INV*" $master]} {
-          incr inversions
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [$iterm getInst] 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|AND2)} $master]} {
+      continue
+    }
+    if {[string match "AND2*" $master] && ![string match "scan_*_gate_*" [$inst getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [next_stop [$output getNet] [expr {$depth + 1}]] kind object inversions
+        if {$kind ne "none"} {
+          if {[string match "INV*" $master]} {
+            incr inversions
+          }
+          return [list $kind $object $inversions]
         }
       }
     }
-    if {$follow eq ""} {
-      return [list none "" $inversions]
-    }
-    foreach iterm [$follow getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
   }
-  return [list none "" $inversions]
+  return [list none "" 0]
 }
 
 # Trace every chain from its scan input
