@@ -29,7 +29,7 @@ until the covering run has passed on the design.
        is flagged only when ``|v_k| >= L_kk`` or a stored diagonal falls
        below 1.
      - downdate
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R2
      - Nothing initialised the factor store. After power-up, scan shift or a
        core reset, groups tracked random words for good.
@@ -38,7 +38,7 @@ until the covering run has passed on the design.
        command with the input held off, no macro write while ``test_mode``
        is 1.
      - core_reset, both_resets, registers
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R3
      - The input had no group marker. A core reset inside a group, or one
        early ``tlast``, shifted every later group's factor and label by one,
@@ -48,7 +48,7 @@ until the covering run has passed on the design.
        reset or a framing error the port discards beats to the next group
        start and sets FRAMING.
      - framing
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R4
      - A synchronous reset behind a closed clock gate. With
        ``m_axis_tready`` low the output bank's gate stayed shut through the
@@ -58,7 +58,7 @@ until the covering run has passed on the design.
        ``s_axis_tready`` and ``m_axis_tvalid`` forced low in reset, minimum
        reset length stated.
      - reset_backpressure
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R5
      - Toggle handshakes across a reset of one domain. After an even number
        of writes a core reset left the core on defaults while the registers
@@ -69,7 +69,7 @@ until the covering run has passed on the design.
        four-phase handshake on every change and after either reset, with
        level requests that outlast a reset.
      - core_reset, fabric_reset, both_resets
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R6
      - One factor register handed from forward to back substitution. Back
        substitution could start only 4 to 5 cycles after forward's last
@@ -78,7 +78,7 @@ until the covering run has passed on the design.
      - The factor store is the handoff. Registers A and B are loaded from
        the store when each pass starts.
      - workload (``group_cycles`` at most 192)
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R7
      - No admission rule. Back-to-back groups finished factors every 80
        cycles with nowhere to keep them, and at LANES = 3 the shared
@@ -88,7 +88,7 @@ until the covering run has passed on the design.
        result registers written back on the verdict, reciprocal request
        queue.
      - burst, and workload and burst built with LANES = 3
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - R8
      - Each buffer pair was drawn side by side with pins on the same edge, so
        206 pins of one macro faced the other's back with no channel for hold
@@ -97,7 +97,7 @@ until the covering run has passed on the design.
      - Pairs stacked with their pins toward the logic they serve, no pin
        edge facing a macro, a channel of at least 10 um at every pin edge.
      - ``make check-floorplan``
-     - passed on the placed database (make check-floorplan)
+     - passed on place-3 (make check-floorplan)
    * - R9
      - Insertion delay. An LVT tree of about 300 ps plus a gate stage of
        43 ps and the 5% derate gives about 360 ps, over the 350 ps limit.
@@ -115,7 +115,7 @@ until the covering run has passed on the design.
        alone move the count by about half. LANES steers the size toward
        51,000 placed cells, and the README reports the placed count.
      - Placed cell count in the run table
-     - recorded: 101,013 cells at synthesis, 111,334 placed (place-1)
+     - recorded: 99,497 cells at synthesis, 99,787 placed (place-3)
    * - R11
      - The macros' Liberty charges 1.345 pJ per clock edge, up to 2.3 mW per
        ungated clock pin, on top of the stated 0.5 to 1.4 mW per macro.
@@ -133,7 +133,7 @@ until the covering run has passed on the design.
        overflow keeps its factor and sets OVERFLOW. The headroom for groups
        within range is derived in the specification.
      - saturate
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N1
      - The group was judged at column 3's definiteness check, before
        column 3's new diagonal existed. With ``L33`` = 1000 and
@@ -145,7 +145,7 @@ until the covering run has passed on the design.
        and nothing is written before it. The admission spacing is derived
        from that point (125 cycles).
      - downdate
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N2
      - A downdate that loses definiteness wrapped the datapath and was
        accepted. With ``L = 16384 I`` and ``v = (16380, 4096, 0, 0)`` the
@@ -156,7 +156,7 @@ until the covering run has passed on the design.
        pre-rotation with 21-bit sums, gain correction). Any overflow keeps the
        group. The no-wrap bound is stated for accepted downdates only.
      - saturate, downdate
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N3
      - Discarding up to the next ``tlast`` after a reset threw away a
        complete good group. When the tracker and the block left reset
@@ -167,7 +167,7 @@ until the covering run has passed on the design.
        error the port discards only until a marked beat and accepts that
        beat.
      - framing, core_reset
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N4
      - A framing error after the group had entered the array and the ring.
        With an early ``tlast`` at beat 20 the factor was still written, and
@@ -178,7 +178,7 @@ until the covering run has passed on the design.
        abort the factor write is cancelled and the ring's write pointer
        returns to the group's first ``y``.
      - framing
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N5
      - An INIT command, or a SCALE change, applied under groups in flight.
        Back substitution solved with INIT_DIAG against a ``z`` formed with
@@ -188,7 +188,7 @@ until the covering run has passed on the design.
        group boundary, drains the array and both substitution passes, and
        only then applies the word or sweeps.
      - registers
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)
    * - N6
      - The sweep after a core reset started before the programmed INIT_DIAG
        reached the core, so some or all groups started from the reset value
@@ -197,4 +197,4 @@ until the covering run has passed on the design.
      - After a core reset the sweep waits for the first configuration
        transfer, and the input stays closed until the sweep ends.
      - registers, core_reset
-     - passed on the RTL at LANES 2 and 3 (commit of place-2)
+     - passed on the RTL at LANES 2 and 3 (commit 7cef884)

@@ -37,7 +37,29 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - not routed
      - 18,734 (111,334 cells, 53%)
 
+   * - place-2
+     - 3815ce4
+     - detailed placement
+     - -103.5 (scan ports)
+     - -1,039.6
+     - -11.8 (not repaired before the tree)
+     - not routed
+     - not routed
+     - 18,112 (99,641 cells, 52%)
+   * - place-3
+     - 7cef884
+     - detailed placement
+     - -5.9
+     - -14.8
+     - -11.5 (not repaired before the tree)
+     - not routed
+     - not routed
+     - 18,088 (99,787 cells, 51.3%)
+
 Records:
 
-- `place-1.rst`: first synthesis and placement of the full design, cell
+- place-1.rst: first synthesis and placement of the full design, cell
   count and LANES setting.
+- place-2.rst: prefix adders, stitched chains, the scan port paths and the
+  unknown ``m_axis_tlast`` after reset.
+- place-3.rst: the placed trial netlist with its named paths and checks.
