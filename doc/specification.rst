@@ -860,17 +860,18 @@ for (12,764 + 5,267) / 0.53 = 34,021 um2, a 3:2 core of 225.9 x 150.6 um.
      - 225.9 x 150.6
      - 230.2 x 154.9
      - 53.0%
-   * - Frozen floorplan
-     - 229.608 x 153.090
-     - 233.928 x 157.410
-     - 51.3%
+   * - Floorplan
+     - 225.720 x 150.390
+     - 230.040 x 154.710
+     - 53.1% (run place-4)
 
-The floorplan keeps the slightly larger core that the first synthesis gave
-(12,030 um2 of cells with the same rule), because the macro comb, its
-channels and the pin rows below are laid out on it. It stays inside the
-band of 53 +- 3% that the floorplan check holds, and the die adds a margin of
-2.16 um on every side. The core holds 567 rows of 0.27 um, and its width is
-4,252 placement sites of 0.054 um.
+The floorplan snaps the 53% outline to the placement grid. The core holds
+557 rows of 0.27 um, and its width is 4,180 placement sites of 0.054 um, so
+that the east edge keeps the offset from the M5 grid on which the macro
+comb was laid out. The die adds a margin of 2.16 um on every side and
+covers 35,590 um2. The floorplan check holds the starting utilisation to
+53 +- 0.5% and the core to 3:2 within 0.01. The earlier
+229.608 x 153.090 um core (51.3%) fails that check.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -957,7 +958,12 @@ Clock tree
 ----------
 
 The ``core_clk`` tree is built from the south pin with SLVT clock buffers and
-clock gates, routed on M5 to M7 under a double-width, double-spacing rule. The
+clock gates. Its trunk above the gates is routed on M5 to M7 at double
+spacing and the default width, and the leaves on M4 to M7. The plan asked for
+double width as well, but in run route-1 every double-width M5 trunk wire
+that met a via broke the RECTONLY rule (28 to 37 markers that the router
+could not clear in 17 passes), while double spacing alone routed clean. The
+spacing keeps the trunk's coupling down, which is what the rule is for. The
 16 macro clock pins hang on the register tree behind their own gates. The
 insertion delay must not exceed 350 ps at SS to every sink, macro clock pins
 included, so that the top level can balance the block against the tracker and

@@ -42,11 +42,15 @@ export CORNER               = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 12 ps, which sign-off's extraction has read about 7 ps
+# lower, and slew to 10% under the limit, because routed wires added up to 3%
+# to the slew that placement estimated (route-2)
+export HOLD_SLACK_MARGIN = 12
+export SLEW_MARGIN       = 10
 
 # Floorplan
-CORE_WIDTH  ?= 229.608
-CORE_HEIGHT ?= 153.09
+CORE_WIDTH  ?= 225.72
+CORE_HEIGHT ?= 150.39
 CORE_MARGIN_UM ?= 2.16
 export CORE_WIDTH CORE_HEIGHT
 export DIE_AREA  = $(shell awk 'BEGIN { printf "0 0 %.3f %.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM), $(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM) }')
@@ -72,7 +76,7 @@ export SCAN_FABRIC_CHAINS = 1
 export PLACE_DENSITY       = 0.58
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_ports.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER   = M2
@@ -80,9 +84,11 @@ export MAX_ROUTING_LAYER   = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Clock tree: SLVT buffers from the south pin, no rule from the tree builder
-# (cts_post.tcl sets its own on the trunk), timing repaired in cts_post.tcl
-# with the SDC read again once the tree is built
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 30 -sink_clustering_max_diameter 60 -macro_clustering_size 16 -macro_clustering_max_diameter 80 -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+# (grt_pre.tcl sets its own on the trunk), timing repaired in cts_post.tcl
+# with the SDC read again once the tree is built. Leaf clusters of 12 sinks
+# within 30 um keep the leaf wires short enough for the 60 ps clock slew
+# limit at TT; clusters of 30 within 60 um reached 130 ps (route-2).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -sink_clustering_size 12 -sink_clustering_max_diameter 30 -macro_clustering_size 16 -macro_clustering_max_diameter 80 -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL  = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,17 +18,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh. M8 lies between the M6 pairs (0.513 to 1.185 in every 5.4 um), so that
-# the via stacks from M5 find room on M6, and M7 carries only those stacks.
+# Mesh. M7 straps carry the M6 grid up to M8, because a stack straight from
+# M5 to M8 left 1.6 um tall pads on M6 (over the 0.64 um width limit).
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 
-# Connections. The stacks to M8 and the vias to M9 get a wider cut pitch than
-# pdngen's default, which breaks the V6 and V8 spacing rules.
+# Connections. The vias above M6 get a wider cut pitch than pdngen's
+# default, which breaks the V6, V7 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid joining the macros' M4 supply pins to the M5 straps

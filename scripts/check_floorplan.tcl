@@ -39,7 +39,7 @@ puts "Flow settings"
 set core_width [setting CORE_WIDTH]
 set core_height [setting CORE_HEIGHT]
 set ratio [expr {$core_width / $core_height}]
-verdict core_aspect [expr {abs($ratio - 1.5) < 0.03}] [format "CORE_WIDTH x CORE_HEIGHT %.2f x %.2f um, ratio %.3f (3:2)" $core_width $core_height $ratio]
+verdict core_aspect [expr {abs($ratio - 1.5) < 0.01}] [format "CORE_WIDTH x CORE_HEIGHT %.2f x %.2f um, ratio %.3f (3:2 within 0.01)" $core_width $core_height $ratio]
 
 set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]
@@ -72,7 +72,7 @@ foreach inst [$floorplan_block getInsts] {
   }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilisation [expr {abs($utilisation - 53.0) <= 3.0}] [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 53 +- 3%%)" $utilisation $cell_area $macro_area $core_area]
+verdict utilisation [expr {abs($utilisation - 53.0) <= 0.5}] [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 53 +- 0.5%%)" $utilisation $cell_area $macro_area $core_area]
 verdict core_size [expr {abs([um [$floorplan_core dx]] - $core_width) < 0.06 && abs([um [$floorplan_core dy]] - $core_height) < 0.28}] \
   [format "core %.3f x %.3f um" [um [$floorplan_core dx]] [um [$floorplan_core dy]]]
 

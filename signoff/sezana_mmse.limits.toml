@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 51,000 placed cells
+# Planned size, near the trial synthesis at LANES = 2 (99,497 cells), which
+# replaced the first estimate of 51,000
 cells = 102000
 
 [limits]
@@ -97,3 +98,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 192
+
+# Outline fixed at RTL freeze: 53% starting utilisation of 12,764 um2 of cells
+# and taps with 5,267 um2 of macros gives a 3:2 core of 225.9 x 150.6 um, and
+# a die of 230.2 x 154.9 um with the 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 35700
