@@ -56,10 +56,33 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # Checks
-.PHONY: check-floorplan check-constraints flow-ci early
+.PHONY: check-floorplan check-floorplan-bad check-constraints flow-ci early
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB)
+
+# The outline check on the previous 229.608 x 153.09 um core, which it must
+# reject: the same cells give 51.3% there.
+FLOORPLAN_BAD_DIR = $(CURDIR)/build/floorplan_bad
+check-floorplan-bad:
+	rm -rf $(FLOORPLAN_BAD_DIR)
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	printf '%s\n' \
+	  'read_db $(FLOORPLAN_ODB)' \
+	  'set block [ord::get_db_block]' \
+	  'set margin [expr {int([ord::microns_to_dbu 2.16])}]' \
+	  'set width [expr {int([ord::microns_to_dbu 229.608])}]' \
+	  'set height [expr {int([ord::microns_to_dbu 153.09])}]' \
+	  '$$block setDieArea [odb::new_Rect 0 0 [expr {$$width + 2 * $$margin}] [expr {$$height + 2 * $$margin}]]' \
+	  '$$block setCoreArea [odb::new_Rect $$margin $$margin [expr {$$margin + $$width}] [expr {$$margin + $$height}]]' \
+	  'write_db $(FLOORPLAN_BAD_DIR)/old_core.odb' \
+	  > $(FLOORPLAN_BAD_DIR)/old_core.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOORPLAN_BAD_DIR)/old_core.tcl RUN_LOG_NAME_STEM=old_core LOG_DIR=$(FLOORPLAN_BAD_DIR)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  LOG_DIR=$(FLOORPLAN_BAD_DIR) PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOORPLAN_BAD_DIR)/old_core.odb \
+	  CORE_WIDTH=229.608 CORE_HEIGHT=153.09
+	grep "FAIL  utilisation" $(FLOORPLAN_BAD_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the floorplan check rejected the old outline, as it must"
 
 check-constraints:
 	for mode in func shift; do \
@@ -151,6 +174,16 @@ early:
 report-paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl RUN_LOG_NAME_STEM=report_paths PLACED_ODB=$(PLACED_ODB)
 
+# Rotator loops and direction-bit paths at SS, with sign-off's extraction
+LOOP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+LOOP_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
+.PHONY: loop-paths
+loop-paths: NUM_CORES = 1
+loop-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths \
+	  LOOP_ODB=$(LOOP_ODB) LOOP_SPEF=$(LOOP_SPEF)
+	grep "^LOOP WORST" $(FLOW_WORK)/logs/asap7/sezana_mmse/$(FLOW_VARIANT)/loop_paths.log
+
 # Hand-off views of the routed block. Each Liberty model is written in a
 # session of its own with one corner loaded, because with both corners loaded
 # the FF model gets the SS clock-to-output.
@@ -205,22 +238,34 @@ signoff:
 	$(ORFS) finish
 	@failed=""; \
 	for step in views "check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_place.odb" \
-	    "check-clock-tree CLOCK_ODB=$(FINAL_ODB)" "check-vt VT_ODB=$(FINAL_ODB)" \
+	    "check-clock-tree CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(VIEWS_DIR)/sezana_mmse.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/sezana_mmse.spef" \
+	    "check-vt VT_ODB=$(FINAL_ODB)" \
 	    "scan-flush PLACED_ODB=$(FINAL_ODB)" "reset-check PLACED_ODB=$(FINAL_ODB)"; do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	echo "signoff: signoff run"; \
 	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || failed="$$failed [signoff run]"; \
+	echo "signoff: make loop-paths"; \
+	$(MAKE) --no-print-directory loop-paths || failed="$$failed [loop-paths]"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 include tests/tests.mk
 
-# The test command: source checks, the flow through global placement and
-# its checks, then sign-off's early checks on the placed database
+# The test command: source checks, the reset runs, the flow through global
+# placement and its checks, then sign-off's early checks on the placed
+# database
 CI_PLACED_ODB = $(FLOW_WORK)/results/asap7/sezana_mmse/ci/3_3_place_gp.odb
-.PHONY: ci
-ci: signoff-ci
-	$(MAKE) flow-ci FLOW_VARIANT=ci
-	$(MAKE) signoff-early CI_PLACED_ODB=$(CI_PLACED_ODB)
+# Run the source checks beside the flow, which takes most of the time.
+.PHONY: ci ci-flow ci-reset
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-ci ci-flow ci-reset
+	$(MAKE) --no-print-directory signoff-early CI_PLACED_ODB=$(CI_PLACED_ODB)
+
+ci-reset:
+	$(MAKE) --no-print-directory bench-reset
+	$(MAKE) --no-print-directory bench-reset-bad
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci FLOW_VARIANT=ci

@@ -71,6 +71,10 @@ if {$mode eq "func"} {
   # outputs are held at 0.
   set_false_path -setup -from [get_ports {scan_en test_mode scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
+  # Leave out the reset pins' way to the outputs through test_mode's reset
+  # bypass. It has no clock at either end, sign-off does not time it, and
+  # here it would hold a 51 ps budget that repair cannot meet.
+  set_false_path -setup -from [get_ports {core_rst_n fabric_rst_n}] -to [all_outputs]
 }
 
 # Drivers and loads. The timing views for integration are written without

@@ -85,10 +85,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: $swapped clock gates made SLVT, [llength $macro_gates] of them ICGx4"
 
-# Split every gate with more than 24 sinks into copies that each clock one
-# compact group. A gate that spans the array needs a deep subtree, and the
-# tree builder then delays every other branch to match it.
+# Split every gate with more than 24 sinks, or with sinks spread over more
+# than 50 um, into copies that each clock one compact group. A gate that
+# spans the array needs a deep subtree, and the tree builder then delays
+# every other branch to match it. A spread group gets long leaf wires, whose
+# slew broke the clock pin limit.
 set max_sinks 24
+set max_span [ord::microns_to_dbu 50]
+
+proc ::sezana_widest {groups} {
+  set widest 0
+  foreach group $groups {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return $widest
+}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -104,7 +118,7 @@ foreach gate $gates {
   }
   set sinks [::sezana_sinks $net]
   set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
-  if {$count < 2} {
+  if {[llength $sinks] < 2} {
     continue
   }
 
@@ -117,6 +131,13 @@ foreach gate $gates {
     lappend points [list $sink $x $y]
   }
   set groups [::sezana_bisect $points $count]
+  while {[::sezana_widest $groups] > $max_span && $count < [llength $sinks]} {
+    incr count
+    set groups [::sezana_bisect $points $count]
+  }
+  if {$count < 2} {
+    continue
+  }
 
   set index 0
   foreach group $groups {
@@ -153,4 +174,116 @@ foreach gate $gates {
   }
 }
 global_connect
-puts "cts_pre: $copies clock gate copies added, none with more than $max_sinks sinks"
+puts "cts_pre: $copies clock gate copies added, none with more than $max_sinks sinks or a span over [ord::dbu_to_microns $max_span] um"
+
+# Reorder each scan chain by clock net, keeping its flops. Stitched by
+# location alone, most hops joined two gate branches and needed a hold
+# buffer for the skew between them; grouped, a chain crosses branches only
+# where one group ends.
+proc ::sezana_scan_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ::sezana_chain_flops {block index} {
+  set out_gate [$block findInst "scan_out_gate_$index"]
+  if {$out_gate eq "NULL"} {
+    error "cts_pre: no scan_out_gate_$index"
+  }
+  set flops {}
+  set net [[$out_gate findITerm A] getNet]
+  for {set guard 0} {$guard < 100000} {incr guard} {
+    set driver [::sezana_scan_source $net]
+    if {$driver eq ""} {
+      error "cts_pre: chain $index has an undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "SDF*" $master]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst getName] eq "scan_in_gate_$index"} {
+      return $flops
+    } elseif {[string match "BUF*" $master] || [string match "HB*" $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "cts_pre: chain $index passes through [$inst getName] ($master)"
+    }
+  }
+  error "cts_pre: chain $index does not end"
+}
+
+set chain_count [expr {$::env(SCAN_CORE_CHAINS) + $::env(SCAN_FABRIC_CHAINS)}]
+set hops_before 0
+set hops_after 0
+for {set index 0} {$index < $chain_count} {incr index} {
+  set flops [::sezana_chain_flops $block $index]
+
+  # Group the flops by clock net, in order of first appearance
+  set groups [dict create]
+  set previous ""
+  foreach flop $flops {
+    set clock_net [[$flop findITerm CLK] getNet]
+    set key [$clock_net getName]
+    if {$previous ne "" && $key ne $previous} {
+      incr hops_before
+    }
+    set previous $key
+    dict lappend groups $key $flop
+  }
+  set ordered {}
+  dict for {key members} $groups {
+    lappend ordered {*}$members
+  }
+  set hops_after [expr {$hops_after + [dict size $groups] - 1}]
+
+  # Keep the chain off a synchroniser's first stage at its end
+  set last [lindex $ordered end]
+  if {[string match "*_sync*stage1*" [$last getName]]} {
+    set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
+  }
+
+  # Stitch in the new order, straight from each QN
+  set source [[[$block findInst "scan_in_gate_$index"] findITerm Y] getNet]
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+  set out_pin [[$block findInst "scan_out_gate_$index"] findITerm A]
+  $out_pin disconnect
+  $out_pin connect $source
+  if {[llength $ordered] != [llength $flops]} {
+    error "cts_pre: chain $index changed length"
+  }
+}
+
+# Remove buffers left without loads by the new order
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "BUF*" $master] && ![string match "HB*" $master]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set again 1
+  }
+}
+puts "cts_pre: scan chains reordered by clock net, $hops_before hops between clock nets before, $hops_after after; $removed buffers without loads removed"
