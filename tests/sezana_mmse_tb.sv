@@ -44,7 +44,11 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_READS_THROUGH_RESET = 8'h19;
   localparam logic [7:0] OP_PROBE_AFTER_RESET = 8'h1A;
   localparam logic [7:0] OP_INPUT_OPENS = 8'h1B;
+  localparam logic [7:0] OP_KEPT_WHOLE = 8'h1C;
+  localparam logic [7:0] OP_FIRST_BEAT = 8'h1D;
+  localparam logic [7:0] OP_ACCESS_AFTER = 8'h1E;
   localparam logic [7:0] OP_END = 8'h1F;
+  localparam logic [7:0] OP_IDLE_TIME = 8'h20;
 
   // m_axis_tready modes
   localparam int READY_ALWAYS = 0;
@@ -373,6 +377,31 @@ module sezana_mmse_tb;
     end
     fabric_edges_released <= released;
     fabric_settled <= fabric_settled || in_reset;
+  end
+
+  // core cycle count just after the internal core reset last ended
+  longint unsigned core_reset_end;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_edges_released == RELEASE_EDGES - 2) begin
+      core_reset_end <= cycle + 1;
+    end
+  end
+
+  // hreadyout through the fabric reset
+  always @(posedge fabric_clk) begin
+    int released;
+    released = !fabric_rst_n ? 0 : fabric_edges_released < RELEASE_EDGES ? fabric_edges_released + 1 : RELEASE_EDGES;
+    if (checking && released < RELEASE_EDGES && hreadyout) begin
+      fail($sformatf("hreadyout is high in the fabric reset (%0d edges after release)", released));
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    #(fabric_period * 0.02);
+    if (checking && hreadyout) begin
+      fail("hreadyout stays high after fabric_rst_n falls");
+    end
   end
 
   // resets
@@ -713,6 +742,77 @@ module sezana_mmse_tb;
     $display("[%0d] input open after %0d core cycles", cycle, cycle - start);
   endtask
 
+  // Wait for the input to open after a core reset. The first cycle it is open must take the marked beat that
+  // has waited at the port, and the sweep alone keeps it closed for 137 cycles.
+  task automatic first_beat(input int index, input int earliest, input int latest);
+    int waited;
+    wait (core_rst_n && core_edges_released >= RELEASE_EDGES - 1);
+    do begin
+      @(negedge core_clk);
+      waited = int'(cycle - core_reset_end) + 1;
+      if (waited > latest) begin
+        fail($sformatf("the input is still closed %0d core cycles after the core reset", latest));
+      end
+    end while (!s_axis_tready);
+    if (waited < earliest) begin
+      fail($sformatf("the input opens %0d core cycles after the core reset, before the sweep can have ended",
+                     waited));
+    end
+    if (!s_axis_tvalid || !s_axis_tuser[8] || input_index != index) begin
+      fail($sformatf("the first open cycle after the core reset offers beat %0d (tvalid %0d, tuser %03h), not the marked beat %0d",
+                     input_index, s_axis_tvalid, s_axis_tuser, index));
+    end
+    $display("[%0d] input open %0d core cycles after the core reset, beat %0d taken", cycle, waited, index);
+  endtask
+
+  // Write a register with the address phase at a given fabric edge after a reset ends, and read it back in
+  // the next transfer. For the fabric reset the edges count from the release, so the third is the first
+  // that can take a transfer. For the core reset they count from the end of its internal reset.
+  task automatic access_after(input bit core_side, input int edge_index, input logic [11:0] address,
+                              input logic [31:0] value, input logic [31:0] expected);
+    logic [31:0] data;
+    longint unsigned target;
+    string side;
+    side = "fabric";
+    if (core_side) begin
+      side = "core";
+    end
+    bus_idle();
+    if (core_side) begin
+      wait (core_rst_n && core_edges_released >= RELEASE_EDGES - 1);
+      target = fabric_cycle + 64'(edge_index) - 1;
+    end else begin
+      wait (fabric_rst_n);
+      target = fabric_release_cycle + 64'(edge_index) - 1;
+    end
+    wait (fabric_cycle >= target);
+    ahb_write_read(address, value, data);
+    if (data != expected) begin
+      fail($sformatf("register %03h reads %08h after a write of %08h at fabric edge %0d after the %s reset, expected %08h",
+                     address, data, value, edge_index, side, expected));
+    end
+    $display("[%0d] write of %03h at fabric edge %0d after the %s reset reads back %08h", cycle, address,
+             edge_index, side, data);
+  endtask
+
+  // Read KEPT and LAST_KEPT after a reset that met the report of a kept group. The status word must have
+  // arrived whole or not at all.
+  task automatic kept_whole(input logic [31:0] reported, input logic [31:0] unreported);
+    logic [31:0] status;
+    logic [31:0] last_kept;
+    ahb_read(12'h014, status);
+    ahb_read(12'h018, last_kept);
+    if (last_kept != (status[0] ? reported : unreported)) begin
+      fail($sformatf("STATUS reads %08h and LAST_KEPT %08h, expected LAST_KEPT %08h with KEPT and %08h without",
+                     status, last_kept, reported, unreported));
+    end
+    if (status[0]) begin
+      $display("[%0d] kept group reported, LAST_KEPT %08h", cycle, last_kept);
+    end else begin
+      $display("[%0d] kept group not reported, LAST_KEPT %08h", cycle, last_kept);
+    end
+  endtask
+
   task automatic figure(input int first, input int last);
     real mean;
     mean = real'(group_end[last] - group_end[first]) / real'(last - first);
@@ -817,6 +917,10 @@ module sezana_mmse_tb;
       OP_READS_THROUGH_RESET: reads_through_reset(first[11:0], second, third, int'(fourth));
       OP_PROBE_AFTER_RESET: probe_after_reset(first[11:0], second, int'(third), int'(fourth));
       OP_INPUT_OPENS: input_opens(int'(first));
+      OP_KEPT_WHOLE: kept_whole(first, second);
+      OP_FIRST_BEAT: first_beat(int'(first), int'(second), int'(third));
+      OP_ACCESS_AFTER: access_after(first[8], int'(first[7:0]), second[11:0], third, fourth);
+      OP_IDLE_TIME: #(first * 1ps);
       OP_END: finish(int'(first));
       default: fail($sformatf("unknown script step %02h", code));
     endcase

@@ -16,7 +16,8 @@ bench:
 	$(VERILATOR_BENCH) --Mdir $(BENCH_DIR)/lanes2 $(BENCH_FILES) > $(BENCH_DIR)-lanes2.log 2>&1
 	for run in $(BENCH_RUNS); do \
 	  echo "bench: $$run"; \
-	  $(BENCH_DIR)/lanes2/tb +test=$$run | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed"; exit 1; }; \
+	  $(BENCH_DIR)/lanes2/tb +test=$$run > $(BENCH_DIR)/lanes2/$$run.log 2>&1 && grep -qx "BENCH PASS" $(BENCH_DIR)/lanes2/$$run.log \
+	    || { echo "bench: $$run failed"; exit 1; }; \
 	done
 
 # Run the workload and burst runs at LANES = 3
@@ -24,7 +25,8 @@ bench-lanes3:
 	$(VERILATOR_BENCH) +define+MMSE_LANES=3 --Mdir $(BENCH_DIR)/lanes3 $(BENCH_FILES) > $(BENCH_DIR)-lanes3.log 2>&1
 	for run in workload burst; do \
 	  echo "bench at LANES 3: $$run"; \
-	  $(BENCH_DIR)/lanes3/tb +test=$$run | tail -1 | grep -qx "BENCH PASS" || { echo "bench: $$run failed at LANES 3"; exit 1; }; \
+	  $(BENCH_DIR)/lanes3/tb +test=$$run > $(BENCH_DIR)/lanes3/$$run.log 2>&1 && grep -qx "BENCH PASS" $(BENCH_DIR)/lanes3/$$run.log \
+	    || { echo "bench: $$run failed at LANES 3"; exit 1; }; \
 	done
 
 # Sign-off groups that need only the sources
@@ -49,3 +51,32 @@ scan-flush:
 
 reset-check:
 	scripts/reset_xcheck.sh $(PLACED_ODB) build/xcheck
+
+# Reset runs on the RTL, with the transfer monitor bound into the bench
+RESET_LANES ?= 2
+RESET_JOBS  ?= 3
+RESET_DIR   := $(BENCH_DIR)/reset-lanes$(RESET_LANES)
+RESET_TB    := $(RESET_DIR)/obj/tb
+RESET_BENCH  = verilator --binary --timing -Wno-fatal --top-module sezana_mmse_tb +define+MMSE_LANES=$(RESET_LANES) \
+  --build-jobs $(RESET_JOBS) -j $(RESET_JOBS) -o tb
+
+.PHONY: reset-cases bench-reset bench-reset-bad
+
+# Regenerate the reset runs' vectors from the model
+reset-cases:
+	python3 tests/gen_reset_cases.py
+
+$(RESET_TB): $(shell cat rtl/files.f rtl/models.f) tests/models/ICGx1_ASAP7_75t_R.v tests/sezana_mmse_tb.sv tests/reset_monitor.sv
+	mkdir -p $(RESET_DIR)
+	$(RESET_BENCH) --Mdir $(RESET_DIR)/obj $(BENCH_FILES) tests/reset_monitor.sv > $(RESET_DIR)/build.log 2>&1 \
+	  || { tail -5 $(RESET_DIR)/build.log; exit 1; }
+
+# Every reset run, the cold starts at four seeds of the random start state
+bench-reset: $(RESET_TB)
+	tests/reset_bench.sh $(RESET_TB) good
+
+# The reset checks on forced faults and wrong expectations, each of which must fail
+bench-reset-bad: $(RESET_TB)
+	rm -rf $(RESET_DIR)/bad
+	python3 tests/gen_reset_cases.py --bad --out $(RESET_DIR)/bad/tests/cases
+	tests/reset_bench.sh $(RESET_TB) bad $(RESET_DIR)/bad

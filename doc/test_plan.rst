@@ -1,0 +1,312 @@
+Sezana-MMSE reset test plan
+===========================
+
+Sezana-MMSE has two reset pins, ``core_rst_n`` and ``fabric_rst_n``. Each is
+asserted asynchronously and released through a two-flop synchroniser in its
+own clock domain, and the two domains pass configuration and status to each
+other in four-phase transfers with level requests. A reset of one domain can
+therefore meet a transfer in any of its cycles, and the other domain must
+never need to see the reset pulse. The rules are in the specification
+(Clocks, resets and modes, and Configuration and status) and in the interface
+description (Resets at the ports, and A reset of one domain during a
+transfer). This plan lists the reset cases, the runs that cover them and what
+each run checks. The review findings on resets (R2, R4, R5, N3 and N6) keep
+their covering runs in ``doc/design_review.rst``.
+
+
+Running the tests
+-----------------
+
+The reset runs use the top-level testbench ``tests/sezana_mmse_tb.sv`` with
+the monitor ``tests/reset_monitor.sv`` bound into it. The monitor reads the
+handshake levels inside the block, so it is compiled only into this build and
+never into the sign-off bench or a netlist run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bench-reset``
+     - Builds the bench with the monitor and runs the reset runs below. A
+       run passes when it prints ``BENCH PASS`` and ``RESET MONITOR PASS``
+       and no line with ``FAIL``.
+   * - ``make bench-reset-bad``
+     - Runs the reset checks on forced faults and wrong expectations. Each
+       run must fail, and on the message of the check it aims at.
+   * - ``make bench-reset RESET_LANES=3``
+     - The same runs at LANES = 3.
+   * - ``make reset-cases``
+     - Regenerates the cases of ``reset_first``, ``reset_transfer`` and the
+       cold runs from the model with ``tests/gen_reset_cases.py``.
+
+``make bench-reset`` took 29 s from a clean build directory on 3 threads
+(``RESET_JOBS``), 25 s of it in the Verilator build, and
+``make bench-reset-bad`` 6 s more on the same build. The logs are in
+``build/bench/reset-lanes2/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Made by
+     - Content
+   * - ``core_reset``, ``fabric_reset``, ``both_resets``,
+       ``reset_backpressure``
+     - ``tests/gen_cases.py``
+     - The bench's own reset runs, also part of ``make bench``.
+   * - ``reset_first``
+     - ``tests/gen_reset_cases.py``
+     - Each reset in mid-traffic and with the block idle, with the first
+       register access and the first input beat placed in the first cycles
+       after the reset ends.
+   * - ``reset_transfer``
+     - ``tests/gen_reset_cases.py``
+     - Each reset alone and both together, at the minimum length, started in
+       every cycle of a configuration transfer and of a status transfer.
+   * - ``reset_cold_together``, ``reset_cold_core``, ``reset_cold_fabric``
+     - ``tests/gen_reset_cases.py``
+     - Both pins pulled low from a random start state, and released together,
+       core first or fabric first. Each runs at seeds 1 to 4.
+
+``make bench-reset`` runs ``both_resets`` and the cold runs with
+``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
+You give the seed with ``+verilator+seed+N``.
+
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Fails when
+   * - Stream handshakes in core reset
+     - Bench
+     - ``s_axis_tready`` or ``m_axis_tvalid`` is high from the fall of
+       ``core_rst_n`` to the second core edge after its release.
+   * - ``hreadyout`` in fabric reset
+     - Bench
+     - ``hreadyout`` is still high a fiftieth of a fabric period after
+       ``fabric_rst_n`` falls, or is high at a fabric edge before the third
+       after release. Low outside the reset fails as before.
+   * - Outputs against the model
+     - Bench
+     - An output beat differs from the model, a beat of a group lost in a
+       core reset appears, or a held beat changes before it is taken.
+   * - Registers
+     - Bench
+     - A read differs from the model's register values, ``hresp`` is not
+       OKAY, or ``hrdata`` is not 0 outside a read data phase.
+   * - First input beat (``FIRST_BEAT``)
+     - Bench
+     - After a core reset, the input opens fewer than 137 core cycles (the
+       sweep) or more than 400 cycles after the internal reset ends, or its
+       first open cycle does not take the marked beat that waited at the
+       port through the reset.
+   * - First register access (``ACCESS_AFTER``)
+     - Bench
+     - A write placed at a given fabric edge after a reset reads back wrong
+       in the transfer right after it. At the second edge after the fabric
+       release the write must be ignored, at the third it must be taken, and
+       any edge after a core reset must take it. The bus is idle before the
+       fabric reset, because a data phase of this port cut by the reset holds
+       the next transfer with ``hreadyout`` until the third edge, where it is
+       taken.
+   * - Whole status word (``KEPT_WHOLE``)
+     - Bench
+     - After a reset that met the report of a kept group, KEPT is set while
+       LAST_KEPT does not name that group, or KEPT is clear while LAST_KEPT
+       is not its value before the report (core reset) or 0 (fabric reset or
+       both).
+   * - Reset length
+     - Monitor
+     - A reset pin is low for fewer than two rising edges of its own clock.
+   * - Transfer cycles
+     - Monitor, with ``+cover_config`` or ``+cover_status``
+     - A cycle of the transfer was met by no reset of one kind (core, fabric
+       or both).
+   * - RTL assertions
+     - ``rtl/mmse_rotation_array.sv``
+     - Column spacing is broken. The monitor keeps assertions off until
+       ``core_rst_n`` first falls (see Misses and limits).
+
+Most resets are followed by a read-back of the settings and by groups that
+use them, so a core that ends with settings other than the registers' fails
+against the model.
+
+A transfer starts at the edge that opens its load cycle (``config_load`` in
+the fabric domain, ``status_load`` in the core domain) and ends at the edge
+after which the request, the acknowledge and the four synchroniser stages are
+all low. Its cycles are counted in periods of the resetting pin's clock from
+that edge, in fabric periods when both pins fall together. Each cycle that
+lies wholly inside the shortest undisturbed transfer of the run must be met
+by at least one reset. A reset timed in cycles of its own clock meets each
+cycle of a transfer that starts on an edge of the same clock exactly once.
+Where the transfer starts on an edge of the other clock, the sweep steps the
+reset in half periods (``OP_IDLE_TIME``), so that each cycle is met whatever
+the phase between the clocks.
+
+
+Plan and results
+----------------
+
+Results are from run reset-1: ``make bench-reset``, ``make bench-reset-bad``
+and ``make bench-reset RESET_LANES=3`` on the RTL of commit 7cef884
+(unchanged at 5d087d9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 38 20
+
+   * - Case
+     - Runs
+     - What is checked
+     - Result
+   * - Core reset alone, mid-traffic
+     - ``core_reset`` (group cut at beat 13, groups in flight),
+       ``reset_backpressure`` (output held in mid-group, pipeline full),
+       ``reset_first`` (outputs of two groups in flight)
+     - Handshakes low through the reset, no beat of a lost group, later
+       groups against the model from the swept factor, registers unchanged
+     - Pass at LANES 2 and 3
+   * - Fabric reset alone, mid-traffic
+     - ``fabric_reset`` (groups in flight, input running),
+       ``reset_first`` (input running)
+     - ``hreadyout`` low, register reset values, STATUS rebuilt, streams
+       unaffected and against the model
+     - Pass at LANES 2 and 3
+   * - Both resets together, mid-traffic
+     - ``both_resets``, ``reset_first``
+     - As for each reset alone
+     - Pass at LANES 2 and 3
+   * - First input beat after a core reset
+     - ``reset_first`` (core reset, and both resets)
+     - Marked beat held at the port through the reset and taken in the first
+       open cycle, 169 and 171 core cycles after the internal reset ended
+       (168 and 172 at LANES 3), and its group against the model
+     - Pass
+   * - First register access after a core reset
+     - ``reset_first``
+     - GROUP_COUNT and SCALE written at the first fabric edge after the
+       internal core reset ends, read back, and SCALE used by the next groups
+     - Pass
+   * - First register access after a fabric reset
+     - ``reset_first``, the cold runs, ``fabric_reset`` (reads)
+     - Write at the third edge after release taken and carried to the core,
+       write at the second edge ignored, read at the second edge ignored and
+       at the third returning the reset value
+     - Pass
+   * - Minimum length, each reset alone and both together
+     - All runs, most of all ``reset_transfer``
+     - Each reset pin low for at least two edges of its clock. In
+       ``reset_transfer`` 101 core and 70 fabric resets were at exactly two
+       edges (66 core alone, 35 fabric alone, 36 together)
+     - Pass
+   * - Random start state
+     - ``both_resets`` (default seed), ``reset_cold_together``,
+       ``reset_cold_core``, ``reset_cold_fabric`` (seeds 1 to 4 each)
+     - Register reset values, ID, STATUS and LAST_KEPT, a write at the third
+       fabric edge, then groups against the model from INIT_DIAG
+     - Pass with the RTL assertions off until the first core reset
+   * - Every cycle of a configuration transfer
+     - ``reset_transfer`` (``+cover_config``), ``both_resets``
+     - 14 of 14 core cycles, 7 of 7 fabric cycles alone and 7 of 7 together
+       met. After each reset the core's settings equal the registers and the
+       next group matches the model
+     - Pass at LANES 2 and 3
+   * - Every cycle of a status transfer
+     - ``reset_transfer`` (``+cover_status``)
+     - 14 of 14 core cycles, 6 of 6 fabric cycles alone and 6 of 6 together
+       met. The kept group's word arrived whole in 17 of 24 core resets and
+       11 of 24 fabric resets, and not at all in the rest and in all 24 with
+       both
+     - Pass at LANES 2 and 3
+
+The configuration transfer took 17.500 to 20.008 ns and the status transfer
+16.464 to 19.992 ns in ``reset_transfer`` at LANES 2. The single sweep of
+``both_resets`` meets every configuration cycle at LANES 2 but missed core
+cycles 1 and 3 at LANES 3, which is why the coverage is judged on
+``reset_transfer``.
+
+
+Bad inputs
+----------
+
+``make bench-reset-bad`` gave these failures in reset-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Bad input
+     - First failure
+   * - ``reset_first +mutant=hreadyout_slow``
+     - ``hreadyout`` forced high for 100 ps after each ``fabric_rst_n`` fall
+     - hreadyout stays high after fabric_rst_n falls
+   * - ``reset_first +mutant=hreadyout_early``
+     - ``hreadyout`` forced high for two edges after each release
+     - hreadyout is high in the fabric reset (1 edges after release)
+   * - ``reset_first +mutant=early_open``
+     - Input admission forced open for 40 cycles after each core release
+     - the input opens 6 core cycles after the core reset, before the sweep
+       can have ended
+   * - ``reset_first +mutant=stuck_column``
+     - Column 0 of the array held busy from 600 cycles after the first reset
+     - Assertion failed at ``mmse_rotation_array.sv:333``, so the assertions
+       are back on after the first reset
+   * - ``reset_first +cover_status``
+     - A run without a status sweep asked for its coverage
+     - core resets miss cycles of the status transfer
+   * - ``reset_bad_beat``
+     - ``FIRST_BEAT`` expects the beat after the marked one
+     - the first open cycle after the core reset offers beat 104 ..., not the
+       marked beat 105
+   * - ``reset_bad_wait``
+     - ``FIRST_BEAT`` allows 150 cycles
+     - the input is still closed 150 core cycles after the core reset
+   * - ``reset_bad_access``
+     - The write at the second edge after the fabric release expected taken
+     - register 00c reads 00000088 after a write of 0000026a at fabric edge
+       2 after the fabric reset
+   * - ``reset_bad_kept``
+     - ``KEPT_WHOLE`` with its two outcomes swapped
+     - STATUS reads 00000100 and LAST_KEPT 00000100, expected LAST_KEPT
+       00000100 with KEPT and 00000101 without
+   * - ``reset_bad_length``
+     - The first core reset of ``reset_first`` one cycle long
+     - core reset pin low for 1 of its clock edges, below the minimum of 2
+
+The bad cases are made by ``tests/gen_reset_cases.py --bad`` in the build
+directory and never enter ``tests/cases``.
+
+
+Misses and limits
+-----------------
+
+The assertions of ``rtl/mmse_rotation_array.sv`` (line 333) are not
+qualified by a reset having been seen. From a random start state the core's
+reset synchroniser can come up released, and an assertion then fails at the
+first core edge (0.588 ns), before the bench pulls any pin. ``both_resets``
+with ``+verilator+rand+reset+2`` stopped there at seeds 4, 5, 8, 11, 13 and 15
+of 1 to 16 and at the default seed, built with the flags of ``make bench``.
+That is the run listed for the sign-off bench in ``design.json``. The sign-off
+bench itself was not run here. The RTL is frozen, so the reset bench turns the
+assertions off until ``core_rst_n`` first falls, and ``stuck_column`` shows
+that they act again from then on. Behaviour before the first reset is not
+specified.
+
+These were not run:
+
+* Four-state (unknown) behaviour of the RTL. Icarus Verilog 13 stops on an
+  internal assertion while it elaborates ``mmse_rotation_array.sv`` (line
+  481). The four-state check of the netlist, ``make reset-check``, holds both
+  pins low for 10 ns from an unknown state and looks at the control outputs
+  only.
+* The reset runs on the gate-level netlist.
+* A release inside the synchroniser's setup and hold window. The bench keeps
+  each pin change at least 8% of a period away from the edges of its clock.
+* Resets in the shift mode, and clock periods other than the nominal ones.
