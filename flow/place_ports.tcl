@@ -38,5 +38,32 @@ if {$added + $present != $chains} {
   error "place_ports: expected $chains scan outputs, found [expr {$added + $present}]"
 }
 
+# Move every port buffer to its pin, so that the port net stays short. The
+# placer drew some of them tens of microns inward, and the timing models
+# leave the port net out of their tables.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match "BUF*" [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "place_ports: $moved port buffers moved to their pins"
+
 # Connect the buffers that placement has just added
 global_connect
