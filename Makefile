@@ -174,6 +174,11 @@ early:
 report-paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_paths.tcl RUN_LOG_NAME_STEM=report_paths PLACED_ODB=$(PLACED_ODB)
 
+# Cells and area by unit, from a synthesis that keeps the hierarchy (run units-1)
+.PHONY: unit-breakdown
+unit-breakdown:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/unit_breakdown.py
+
 # Rotator loops and direction-bit paths at SS, with sign-off's extraction
 LOOP_ODB ?= $(FLOW_RESULTS)/6_final.odb
 LOOP_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef

@@ -10,8 +10,9 @@ the group's 24 matched-filter vectors. The SoC carries four instances, one per
 with four receive layers.
 
 The block is hardened flat on ASAP7 as one level, ``sezana_mmse``, at 850 MHz
-(1.176 ns) at SS, 0.63 V, 100 C. It is planned at about 51,000 placed cells
-and ten SRAM macros.
+(1.176 ns) at SS, 0.63 V, 100 C. It was first planned at about 51,000
+placed cells; the planned size is now the frozen netlist's, about 99,500
+cells at LANES = 2 (see Size), with ten SRAM macros.
 
 
 Function
@@ -982,17 +983,115 @@ because every path to the core is a bounded crossing.
 Size
 ----
 
-The plan counts about 51,000 placed cells, with a locked ceiling of 102,000
-(twice the estimate, because synthesis settings alone move the count by about
-half). LANES is the sizing parameter. It is planned at 2 and allowed from 1
-(carriers up to 50 MHz) to 3 (128 cycles a group). It is set once the first
-synthesis has counted the cells, to come nearest 51,000 placed cells.
+The planned size is that of the frozen netlist (commit 7cef884), about 99,500
+cells at LANES = 2, under a locked ceiling of 102,000 cells. It replaces the
+first estimate of 51,000 placed cells. LANES is the sizing parameter. It is
+set to 2, the smallest setting that meets the throughput goal of 192 cycles a
+group, and is allowed from 1 (carriers up to 50 MHz) to 3 (128 cycles a
+group). LANES = 1 would save roughly 14,000 cells and double the group period
+to 384 cycles, below the carrier's 3.8 M groups/s.
 
 The first synthesis of the whole design (run synth-1 in runs/) gave 101,013
 cells and 12,030 um2 of cells, and placement (place-1) brought the count to
-111,334. LANES is set to 2. It is the smallest setting that meets the
-throughput goal of 192 cycles a group, and no setting comes near 51,000
-cells: LANES = 1 would save roughly 14,000 cells and double the group period
-to 384 cycles, below the carrier's 3.8 M groups/s. The estimate of the plan
-was low, mostly in the rotation array and the substitution lanes, and the
-design is neither padded nor cut to meet it.
+111,334. The frozen netlist has 99,487 standard cells of 11,942 um2 and the
+ten macros after synthesis (run place-3).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The table splits the cells between the instances of the top level. It comes
+from run units-1, in which ``scripts/unit_breakdown.py`` synthesises the
+frozen RTL again with the same settings but every module kept
+(``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``, flow variant
+``units``) and adds up the submodules of each instance. Cells are standard
+cells without the macros, and the area is their Liberty area.
+
+Synthesis cannot optimise across the kept module boundaries, so units-1 counts
+109,569 cells and 13,079 um2, 10.1% and 9.5% more than the flat netlist. The
+registers are nearly the same (9,006 flops in units-1, 8,933 in the flat
+netlist). The shares are those of units-1 and apply to the flat netlist only
+approximately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Cell area (um2)
+     - Share of cells
+   * - Rotation array (``u_rotation_array``)
+     - 60,049
+     - 6,895
+     - 54.8%
+   * - Back substitution (``u_back_subst``)
+     - 22,430
+     - 2,770
+     - 20.5%
+   * - Forward substitution (``u_forward_subst``)
+     - 22,325
+     - 2,758
+     - 20.4%
+   * - Sequencer (``u_sequencer``)
+     - 1,099
+     - 164
+     - 1.0%
+   * - Input ring (``u_input_ring``)
+     - 1,072
+     - 125
+     - 1.0%
+   * - Input port (``u_stream_in``)
+     - 960
+     - 153
+     - 0.9%
+   * - Factor store (``u_factor_store``)
+     - 670
+     - 66
+     - 0.6%
+   * - Registers (``u_ahb_regs``)
+     - 394
+     - 56
+     - 0.4%
+   * - Output port (``u_stream_out``)
+     - 369
+     - 60
+     - 0.3%
+   * - Clock-domain link (``u_core_link``)
+     - 159
+     - 26
+     - 0.1%
+   * - Forward results and output buffer (``u_forward_results``,
+       ``u_output_buffer``)
+     - 20
+     - 3
+     - < 0.1%
+   * - Reset synchronisers (``u_core_reset_sync``, ``u_fabric_reset_sync``)
+     - 12
+     - 2
+     - < 0.1%
+   * - Top level (buffers and a tie cell)
+     - 10
+     - 1
+     - < 0.1%
+   * - Total, units-1
+     - 109,569
+     - 13,079
+     - 100%
+   * - Flat netlist (place-3)
+     - 99,487
+     - 11,942
+     -
+
+The estimate of 51,000 cells was a single figure with no split by unit, so
+the growth cannot be read unit by unit against it. The table shows where the
+cells are. The rotation array and the two substitution units hold 95.7% of
+them. The six off-diagonal CORDIC cells take about 6,800 cells each, the four
+diagonal cells about 3,500 each, and each of the four substitution lanes
+(``mmse_cmac_lane``, two per unit at LANES = 2) about 9,800.
+
+You can repeat the breakdown with ``make unit-breakdown``, which
+takes about 10 minutes on two threads. It prints the table and fails if the
+statistics cannot be read, if the modules do not add up to the design total,
+or if the total differs from the flat netlist's by more than 12,000 cells.
+It reads the flat netlist's statistics from flow variant ``r1`` unless you
+give another ``synth_stat.txt`` with ``--flat-stat``, and with ``--stat`` it
+reads an existing hierarchical one instead of synthesising.
