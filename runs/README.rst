@@ -84,6 +84,25 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 router; M6.W.2 in the deck
      - 14,220 without taps (114,212 cells with taps)
 
+   * - place-4
+     - 9de4224
+     - detailed placement on the 53% outline (variant ``r2``)
+     - -3.7
+     - -10.9
+     - -11.5 (not repaired before the tree)
+     - not routed
+     - not routed
+     - 18,029 with macros, 53.1% at the floorplan
+   * - cts-2
+     - 9de4224
+     - clock tree trials I to K on place-3, and the tree of place-4
+     - -41.9 after repair (flow mode, reset bypass only)
+     - -43.2 after repair (flow mode)
+     - +11.4 after repair (flow mode)
+     - not routed
+     - not routed
+     - 1,874 hold buffers after the tree (7,954 in route-2)
+
 Records:
 
 - place-1.rst: first synthesis and placement of the full design, cell
@@ -96,3 +115,5 @@ Records:
 - route-1.rst: global routing, the flow mode's test-port and reset paths,
   the double-width trunk that detailed routing could not finish.
 - route-2.rst: detailed routing, GDS, own checks and the full sign-off runs.
+- cts-2.rst: where route-2's hold buffers sat, chains reordered by clock
+  net, leaf clusters for the clock slew, the 53% outline.
