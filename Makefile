@@ -218,6 +218,7 @@ views:
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/sezana_mmse.gds
 	{ echo "# Hand-off copy of $(VIEWS_SDC), for SIGNOFF_MODE func and shift"; cat $(VIEWS_SDC); } > $(VIEWS_DIR)/sezana_mmse.sdc
 	tclsh scripts/views_check.tcl views $(VIEWS_DIR) $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC)
+	$(MAKE) --no-print-directory views-ports
 
 # The corner check on models written with both corners in one session, which
 # it must reject. Needs the SPEF of 'make views'.
@@ -257,6 +258,7 @@ signoff:
 	echo "signoff: every step passed"
 
 include tests/tests.mk
+include scripts/views_ports.mk
 
 # The test command: source checks, the reset runs, the flow through global
 # placement and its checks, then sign-off's early checks on the placed

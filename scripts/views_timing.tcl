@@ -38,6 +38,19 @@ set ::clock_tree_built 1
 set ::env(SEZANA_NO_DRIVING_CELL) 1
 read_sdc $::env(SEZANA_SDC)
 
+# Clear the output loads and read the parasitics again. The SDC times the
+# clock tree while it is read, so the port nets are reduced with its set_load
+# on and the tables, which add the parent's load, would count it twice.
+set_load 0 [all_outputs]
+if {[env_var_exists_and_non_empty VIEWS_SPEF]} {
+  read_spef $::env(VIEWS_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts "Output loads cleared, parasitics read again"
+
 # Write one model per corner
 foreach corner $corners {
   set name [dict get {slow ss fast ff} $corner]
