@@ -239,6 +239,8 @@ views-bad:
 # end if any of them failed.
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/sezana_mmse
+# Extra arguments of signoff run, such as --record
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(ORFS) finish
@@ -251,7 +253,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
 	echo "signoff: signoff run"; \
-	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || failed="$$failed [signoff run]"; \
+	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed [signoff run]"; \
 	echo "signoff: make loop-paths"; \
 	$(MAKE) --no-print-directory loop-paths || failed="$$failed [loop-paths]"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
