@@ -152,6 +152,59 @@ proc has_load {pin} {
   return [expr {$loads > 0}]
 }
 
+# Registers that a port reaches through logic, or that reach a port, by a
+# walk over the netlist that stops at registers and macros
+proc ::port_registers {patterns} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set match 1
+      }
+    }
+    set net [$bterm getNet]
+    if {!$match || $net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set frontier [list $net]
+    set seen [dict create]
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {$input == [$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[$master isSequential] || [string match "SDF*" [$master getName]] || [string match "DFF*" [$master getName]]} {
+            lappend found [$inst getName]
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$input == [$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [lmap name $found {string map {\\ ""} $name}]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -257,6 +310,42 @@ foreach signoff_mode $modes {
   set spread [expr {[llength $macro_times] ? [format ", %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]] : ""}]
   verdict ${signoff_mode}_macro_pins [expr {[llength $macro_pins] == 16 && $macro_clocked == 16}] \
     "[llength $macro_pins] of 16 macro clock pins found, $macro_clocked with a rising-edge arrival$spread"
+
+  # Report the register pins alone and the port registers of each interface,
+  # for the integration notes
+  if {$signoff_mode eq "func"} {
+    set groups [dict create]
+    foreach pin $register_pins {
+      dict set groups registers [get_full_name $pin] 1
+    }
+    set interfaces {
+      input_stream  {s_axis_* m_axis_tready}
+      output_stream {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* s_axis_tready}
+      register_port {h*}
+    }
+    dict for {interface patterns} $interfaces {
+      foreach name [lsort -unique [::port_registers $patterns]] {
+        if {[dict exists $pin_arrivals $name/CLK]} {
+          dict set groups $interface $name/CLK 1
+        }
+      }
+    }
+    dict for {group members} $groups {
+      foreach clock_name $clock_names {
+        set times {}
+        foreach name [dict keys $members] {
+          set found [dict get $pin_arrivals $name]
+          if {[dict exists $found $clock_name]} {
+            lappend times [dict get $found $clock_name]
+          }
+        }
+        if {[llength $times]} {
+          puts [format "  GROUP %-14s %-10s %5d pins, insertion min %.1f mean %.1f max %.1f ps" $group $clock_name \
+            [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+        }
+      }
+    }
+  }
 
   # A sink that a clock reaches without its rising edge is as untimed as an
   # unclocked one, and the count points at disabled cell arcs
