@@ -276,5 +276,6 @@ ci-reset:
 	$(MAKE) --no-print-directory bench-reset
 	$(MAKE) --no-print-directory bench-reset-bad
 
+# The flow's own makefile is not safe to run in parallel, so it gets one job
 ci-flow:
-	$(MAKE) --no-print-directory flow-ci FLOW_VARIANT=ci
+	$(MAKE) --no-print-directory -j1 flow-ci FLOW_VARIANT=ci
