@@ -97,3 +97,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_REPORT_METRICS  = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
+# Repair what extraction of the routed wires still shows, then route the
+# changed nets again (flow/eco.tcl). It changes nothing when nothing fails.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
