@@ -102,6 +102,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - not routed
      - not routed
      - 1,874 hold buffers after the tree (7,954 in route-2)
+   * - route-3
+     - 9084f75
+     - clean ``make signoff``: GDS, views, own checks, sign-off (signoff-3)
+     - -17.5
+     - -113.1
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 in the deck
+     - 13,625 without macros (104,655 cells, 56.1%)
 
 Records:
 
@@ -117,3 +126,5 @@ Records:
 - route-2.rst: detailed routing, GDS, own checks and the full sign-off runs.
 - cts-2.rst: where route-2's hold buffers sat, chains reordered by clock
   net, leaf clusters for the clock slew, the 53% outline.
+- signoff-3.rst: the clean rebuild at commit 9084f75, before and after by
+  class, the loop and direction-bit paths by name.
