@@ -50,7 +50,7 @@ Before and after
      - route-3 / signoff-3
    * - Setup at SS
      - -27.1 ps, 36 endpoints
-     - -17.5 ps, 16 endpoints (column0_downdate fan-out)
+     - -17.5 ps, 16 endpoints (4 rotator inputs, 12 gate enables)
    * - Hold, worst of both modes
      - +12.9 ps (FF)
      - +7.6 ps (FF)
@@ -91,7 +91,11 @@ Before and after
      - 34.0 mW
      - 34.4 mW (12.2 mW macros)
 
-The same path limits setup as in route-2: ``column0_downdate``, an ungated
+Four of the 16 setup misses are rotator inputs and twelve are the enables
+of the split ``u_stream_in/u_downdate_gate`` copies, reached from the input
+``s_axis_tuser[4]`` within its 470 ps budget (up to -8.8 ps); the gate split
+over 50 um gave that enable twelve loads. The worst is the path that limited
+route-2: ``column0_downdate``, an ungated
 control register whose QN fans out through two buffers to the 78 rotator
 inputs of column 0, launched on the register branch at 299.5 ps and
 captured behind a rotator gate at 233.3 ps::
@@ -101,19 +105,24 @@ captured behind a rotator gate at 233.3 ps::
       16 of 19151 endpoints miss, by 0.1131 ns in all
     fail slew/func/SS: 5 pins over; worst _157208_/A2 0.3239 ns (at most 0.32)
 
-No loop register launches a failing path: every rotator loop closes with at
-least 22.8 ps, and the direction bit reaches each copy with 856.9 ps to spare
-and leaves it with 109.0 ps. The issue's reading of route-2, that the loops
-launched on ungated lead-count and step registers, did not hold for this
-layout, so the RTL was not changed after freeze. The remaining misses are
-the control fan-out above and the slew of five pins, both of the kind that
-the ECO after detailed routing (``flow/eco.tcl``) cleared on route-2's
-database: there setup went from -27.1 ps on 36 endpoints to +5.4 ps and the
-six slew misses to none, with 5 buffers added, 24 cells resized, 306 nets
-routed again and 0 routing violations, in 67 minutes on 4 threads. That
-stage was written while this run went on and is set as
-``POST_DETAIL_ROUTE_TCL`` from the next commit, so it was not part of
-signoff-3.
+Within each cell every rotator loop closes with at least 22.8 ps, and the
+direction bit reaches each copy with 856.9 ps to spare and leaves it with
+109.0 ps. One failing rotator input in column 1 is launched by the cell's
+step copy (``steps_late``, -8.8 ps). The copy and the rotator sit behind two
+different gates of the cell, so that path rests on the skew between two
+branches. The RTL was not changed after freeze in this pass: the path is
+8.8 ps short, the ECO stage is built to recover it, and clocking the copies
+through the rotator's gate would put a hold multiplexer into the loop and
+need the whole rebuild again.
+
+The remaining misses (these rotator inputs, the gate enables and the slew
+of five pins) are of the kind that the ECO after detailed routing
+(``flow/eco.tcl``) cleared on route-2's database: there setup went from
+-27.1 ps on 36 endpoints to +5.4 ps and the six slew misses to none, with 5
+buffers added, 24 cells resized, 306 nets routed again and 0 routing
+violations, in 67 minutes on 4 threads. That stage was written while this
+run went on and is set as ``POST_DETAIL_ROUTE_TCL`` from commit 83df105, so
+it was not part of signoff-3.
 
 Loop and direction-bit paths
 ----------------------------

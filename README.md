@@ -12,8 +12,8 @@ Figures are from the sign-off run signoff-3 (recorded in [runs/signoff.csv](runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup WNS -17.5 ps, TNS -113.1 ps at SS (16 of 19,151 endpoints); +138.6 ps at TT, +199.6 ps at FF; shift mode met | signoff-3 |
-| Rotator loops and direction bit | one cycle at SS | every loop +22.8 ps or better; direction bit +856.9 ps into each copy and +109.0 ps from it into the adders; the -17.5 ps miss is the `column0_downdate` fan-out into column 0's rotators | signoff-3, `make loop-paths` |
+| Clock | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup WNS -17.5 ps, TNS -113.1 ps at SS (16 of 19,151 endpoints: 4 in the rotation array, 12 clock-gate enables behind `s_axis_tuser[4]`); +138.6 ps at TT, +199.6 ps at FF; shift mode met | signoff-3 |
+| Rotator loops and direction bit | one cycle at SS | every loop +22.8 ps or better; direction bit +856.9 ps into each copy and +109.0 ps from it into the adders; the misses into the loop registers come from the `column0_downdate` fan-out (-17.5 ps) and one off-diagonal cell's step copy (-8.8 ps) | signoff-3, `make loop-paths` |
 | Hold | no negative slack at SS, TT or FF, both modes | +7.6 ps at FF, +16.0 ps at TT, +21.8 ps at SS | signoff-3 |
 | Throughput | at most 192 cycles a group | 192.00 on the RTL and the final netlist | signoff-3 bench |
 | Size | about 99,500 cells at LANES = 2 (frozen netlist; first estimate 51,000), ceiling 102,000 | 99,487 cells at synthesis; 104,655 placed with taps, tree and 2,037 hold buffers, 56.1% of the core with macros | signoff-3 |
@@ -28,7 +28,7 @@ Figures are from the sign-off run signoff-3 (recorded in [runs/signoff.csv](runs
 
 ## Status
 
-The design is not signed off. The clean `make signoff` at commit 9084f75 gives SIGNOFF FAIL with two checks open, both listed in `signoff/pending`: setup at SS by 17.5 ps on 16 endpoints, all on the fan-out of the control register `column0_downdate` into the column-0 rotators, and the slew of five pins at SS (0.3239 ns against 0.32 ns). The other 25 checks pass, among them hold in both modes at every corner, clock slew, DRC, LVS, IR drop, equivalence, the gate-level bench and crossings, and so do the project's own checks. The rotator loops and the direction-bit paths close in one cycle with the derate and uncertainty in.
+The design is not signed off. The clean `make signoff` at commit 9084f75 gives SIGNOFF FAIL with two checks open, both listed in `signoff/pending`: setup at SS by 17.5 ps on 16 endpoints (four rotator inputs, fed by the control register `column0_downdate` and by the step copy of one off-diagonal cell, and twelve enables of the split `u_stream_in/u_downdate_gate` copies behind the input `s_axis_tuser[4]`, by up to 8.8 ps), and the slew of five pins at SS (0.3239 ns against 0.32 ns). The other 25 checks pass, among them hold in both modes at every corner, clock slew, DRC, LVS, IR drop, equivalence, the gate-level bench and crossings, and so do the project's own checks. The rotator loops themselves (register to register within a cell) and the direction-bit paths close in one cycle with the derate and uncertainty in.
 
 Both misses are of the kind that the scripted ECO after detailed routing (`flow/eco.tcl`) cleared on the previous layout's database (-27.1 ps to +5.4 ps, six slew pins to none). That stage was finished while the clean run went on, and from commit 83df105 it runs inside `make signoff` as `POST_DETAIL_ROUTE_TCL`; a `make signoff` with it has not been run yet.
 
