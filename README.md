@@ -75,4 +75,4 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), the reset test plan in [doc/test_plan.rst](doc/test_plan.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
-`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit 1b1a936 it passed in 43 minutes (2,577 s) while two flow runs loaded the machine; on a quiet machine the flow through global placement and its checks takes about 24 minutes and the source checks about 7, so the side-by-side arrangement brings CI to roughly the flow's time. Getting nearer the 20 minutes aimed at would mean dropping the placed-database checks or placing without timing, which the CI keeps.
+`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit 0891203, with an empty `HOME`, `.ci/run` passed in 14 minutes 30 seconds (870 s) on this machine while a full `make signoff` ran beside it on 10 threads; an earlier run at commit 1b1a936 took 43 minutes with two flow runs loading the machine. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` on the placed database.
