@@ -111,6 +111,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router, 0 in the deck
      - 13,625 without macros (104,655 cells, 56.1%)
+   * - route-4
+     - 3ea5d04 (started at 0891203)
+     - clean ``make signoff`` with the ECO stage: GDS, views, own checks, sign-off (signoff-4, SIGNOFF PASS)
+     - +2.2
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0 router, 0 in the deck
+     - 13,626 without macros (104,655 cells before the ECO, 6 buffers added by it)
 
 Records:
 
@@ -128,3 +137,5 @@ Records:
   net, leaf clusters for the clock slew, the 53% outline.
 - signoff-3.rst: the clean rebuild at commit 9084f75, before and after by
   class, the loop and direction-bit paths by name.
+- signoff-4.rst: the clean rebuild with the ECO stage, SIGNOFF PASS, the
+  ECO's before and after, the loop and direction-bit paths by name.

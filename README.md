@@ -4,45 +4,52 @@ Sezana-MMSE is a Cholesky-update MMSE MIMO detector for a 5G base-station uplink
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run route-3 (the clean `make signoff` at commit 9084f75), drawn on M1 to M4: the factor store as a comb along the south edge with the CORDIC columns in its channels, the input ring south-west, the output buffer south-east and the forward results against the north edge.
+The picture is the routed database of run route-4 (the clean `make signoff` of run signoff-4, commit 3ea5d04), drawn on M1 to M4: the factor store as a comb along the south edge with the CORDIC columns in its channels, the input ring south-west, the output buffer south-east and the forward results against the north edge.
 
 ## Targets and measured results
 
-Figures are from the sign-off run signoff-3 (recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks, all made by one clean `make signoff` at commit 9084f75 ([runs/signoff-3.rst](runs/signoff-3.rst)). Macro timing and power rest on typical-only Liberty views, so every timing and power figure is an estimate.
+Figures are from the sign-off run signoff-4 (recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks, all made by one clean `make signoff` that started at commit 0891203 and ran its sign-off step at commit 3ea5d04, which differs only in the README and the emptied pending list ([runs/signoff-4.rst](runs/signoff-4.rst)). Macro timing and power rest on typical-only Liberty views, so every timing and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup WNS -17.5 ps, TNS -113.1 ps at SS (16 of 19,151 endpoints: 4 in the rotation array, 12 clock-gate enables behind `s_axis_tuser[4]`); +138.6 ps at TT, +199.6 ps at FF; shift mode met | signoff-3 |
-| Rotator loops and direction bit | one cycle at SS | every loop +22.8 ps or better; direction bit +856.9 ps into each copy and +109.0 ps from it into the adders; the misses into the loop registers come from the `column0_downdate` fan-out (-17.5 ps) and one off-diagonal cell's step copy (-8.8 ps) | signoff-3, `make loop-paths` |
-| Hold | no negative slack at SS, TT or FF, both modes | +7.6 ps at FF, +16.0 ps at TT, +21.8 ps at SS | signoff-3 |
-| Throughput | at most 192 cycles a group | 192.00 on the RTL and the final netlist | signoff-3 bench |
-| Size | about 99,500 cells at LANES = 2 (frozen netlist; first estimate 51,000), ceiling 102,000 | 99,487 cells at synthesis; 104,655 placed with taps, tree and 2,037 hold buffers, 56.1% of the core with macros | signoff-3 |
-| Outline | 3:2 at 53% starting utilisation, die at most 35,700 um2 | core 225.720 x 150.390 um, die 230.040 x 154.710 um (35,589 um2), 53.1% at the floorplan | signoff-3, `make check-floorplan` |
-| Insertion delay | at most 350 ps to every sink | 303.5 ps worst, 72.7 ps skew at SS; 200.5 ps at FF; 16 macro pins 231 to 282 ps at SS | route-3, `make check-clock-tree` |
-| Clock slew | at most 60 ps at TT | 48.9 ps worst of 8,933 register clock pins | signoff-3 |
-| Signal slew | at most 0.32 ns | 5 pins up to 0.3239 ns at SS; TT and FF met | signoff-3 |
-| SLVT share | at most 35% of cells | 17.7% | route-3, `make check-vt` |
-| Power | workload activity | 34.4 mW at TT, 12.2 mW of it in the macros | signoff-3 |
-| IR drop | at most 3% a rail | 0.94% (6.58 mV) on VSS, 0.91% on VDD, static | signoff-3 |
-| Routing | signals M2 to M7, no violations | 0 router violations, 0 deck markers, 632,747 um of signal wire | signoff-3 |
+| Clock | 1.176 ns at SS, 35 ps uncertainty, 5% OCV | setup WNS +2.2 ps at SS (`s_axis_tuser[0]` to a split gate enable of `u_stream_in/u_update_gate`), +162.6 ps at TT, +235.6 ps at FF; shift mode met (+545.9 ps at SS) | signoff-4 |
+| Rotator loops and direction bit | one cycle at SS | every loop +36.8 ps or better and every path into a loop register +5.3 ps or better; direction bit +857.0 ps into each copy and +109.0 ps from it into the adders | signoff-4, `make loop-paths` |
+| Hold | no negative slack at SS, TT or FF, both modes | +7.6 ps at FF, +18.2 ps at TT, +21.4 ps at SS | signoff-4 |
+| Throughput | at most 192 cycles a group | 192.00 on the RTL and the final netlist | signoff-4 bench |
+| Size | about 99,500 cells at LANES = 2 (frozen netlist; first estimate 51,000), ceiling 102,000 | 99,487 cells at synthesis; 104,655 placed with taps, tree and 2,037 hold buffers before the ECO, which added 6 buffers; 56.1% of the core with macros | signoff-4 |
+| Outline | 3:2 at 53% starting utilisation, die at most 35,700 um2 | core 225.720 x 150.390 um, die 230.040 x 154.710 um (35,589 um2), 53.1% at the floorplan | signoff-4, `make check-floorplan` |
+| Insertion delay | at most 350 ps to every sink | 303.5 ps worst, 72.5 ps skew at SS; 200.5 ps at FF; 16 macro pins 231.0 to 281.6 ps at SS | route-4, `make check-clock-tree` |
+| Clock slew | at most 60 ps at TT | 48.9 ps worst of 8,933 register clock pins | signoff-4 |
+| Signal slew | at most 0.32 ns | 0.2822 ns worst at SS, 0.2950 ns at FF; no pin over | signoff-4 |
+| SLVT share | at most 35% of cells | 17.8% | route-4, `make check-vt` |
+| Power | workload activity | 34.4 mW at TT | signoff-4 |
+| IR drop | at most 3% a rail | 0.94% (6.58 mV) on VSS, 0.91% on VDD, static | signoff-4 |
+| Routing | signals M2 to M7, no violations | 0 router violations, 0 deck markers, 632,707 um of signal wire | signoff-4 |
 
 ## Status
 
-The design is not signed off. The clean `make signoff` at commit 9084f75 gives SIGNOFF FAIL with two checks open, both listed in `signoff/pending`: setup at SS by 17.5 ps on 16 endpoints (four rotator inputs, fed by the control register `column0_downdate` and by the step copy of one off-diagonal cell, and twelve enables of the split `u_stream_in/u_downdate_gate` copies behind the input `s_axis_tuser[4]`, by up to 8.8 ps), and the slew of five pins at SS (0.3239 ns against 0.32 ns). The other 25 checks pass, among them hold in both modes at every corner, clock slew, DRC, LVS, IR drop, equivalence, the gate-level bench and crossings, and so do the project's own checks. The rotator loops themselves (register to register within a cell) and the direction-bit paths close in one cycle with the derate and uncertainty in.
+The block is signed off. The clean `make signoff` of run signoff-4 gives `SIGNOFF PASS sezana_mmse: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every project check passes on its database. `signoff/pending` is empty. `signoff run --release` on the same database from the project's checkout, where the lock is compared and the run's figures are held to `runs/signoff.csv`, gives `SIGNOFF PASS sezana_mmse: 29 passed` with the release bars met.
 
-Both misses are of the kind that the scripted ECO after detailed routing (`flow/eco.tcl`) cleared on the previous layout's database (-27.1 ps to +5.4 ps, six slew pins to none). That stage was finished while the clean run went on, and from commit 83df105 it runs inside `make signoff` as `POST_DETAIL_ROUTE_TCL`; a `make signoff` with it has not been run yet.
+The run started at commit 0891203 in a fresh clone with `build/` linked to an empty folder. While its views were written the clone moved to commit 3ea5d04, which empties the pending list and changes the README and nothing that the flow, the views or the checks read, so that `signoff run` judged the database without the rows for signoff-3's misses. The ECO stage after detailed routing (`flow/eco.tcl`) took setup at SS from -17.5 ps on 8 endpoints to +5.2 ps on its own extraction (+2.2 ps in sign-off) and the five slew pins to none, with 6 buffers, 28 resized cells, 680 rerouted nets and 0 routing violations ([runs/signoff-4.rst](runs/signoff-4.rst)).
 
 RTL freeze is declared at commit 7cef884, and no RTL change followed it. The outline (derived in [doc/specification.rst](doc/specification.rst)) is the 53% outline on the frozen netlist.
 
-Closed since route-2: the 53% outline with its tighter floorplan check, the power grid's M6 width rule (M7 straps in place of the M5-to-M8 stacks), the clock slew at TT (leaf clusters of 12 sinks in 30 um), the scan outputs' buffers and every port buffer at its pin, hold buffers cut from 8,560 to 2,037 by reordering each scan chain by clock net ([runs/cts-2.rst](runs/cts-2.rst)), the hand-off models' port timing check, the reset test plan with the runs it lacked, and a cell breakdown by unit. The specification now asks for double spacing alone on the clock trunk, since double width broke RECTONLY in route-1.
+Closed since route-2: setup at SS and the signal slew (the ECO stage), the 53% outline with its tighter floorplan check, the power grid's M6 width rule (M7 straps in place of the M5-to-M8 stacks), the clock slew at TT (leaf clusters of 12 sinks in 30 um), the scan outputs' buffers and every port buffer at its pin, hold buffers cut from 8,560 to 2,037 by reordering each scan chain by clock net ([runs/cts-2.rst](runs/cts-2.rst)), the hand-off models' port timing check, the reset test plan with the runs it lacked, and a cell breakdown by unit. The specification now asks for double spacing alone on the clock trunk, since double width broke RECTONLY in route-1.
 
-Open: the two misses above; the forward and back substitution modules still share about 250 lines that one module could hold; output hold at the top must use the earliest clock-to-output given in the integration notes, since the Liberty models carry only the late one.
+Open:
 
-## Release 1.0
+- The setup margin at SS is small (+2.2 ps), and the paths into the rotator loop registers close by sizing (+5.3 ps worst), not by a shared clock path: their launch and capture registers sit behind different gates, up to 66 ps apart. Clocking the feeding registers through the loop register's gate is an RTL change after freeze and was not made.
+- The forward and back substitution modules still share about 250 lines that one module could hold.
+- Sign-off's mutant check passes, and reports six surviving mutants that no test kills yet: `rtl/mmse_cordic_diag.sv:183` (`both_positive` term stuck at 1), `rtl/mmse_sequencer.sv:540` (`load_bank == 1` stuck at 1), `rtl/mmse_sequencer.sv:118` (`z_shift` compare stuck at 1), `rtl/mmse_rotation_array.sv:554` (`column_done[0]` and `column_done[2]` inverted in the overflow fold) and `rtl/mmse_back_subst.sv:311` (lane reset stuck at 0). They have not been analysed for equivalence.
+- The RTL assertion at `rtl/mmse_rotation_array.sv:333` fires in simulation before the first reset; the reset benches mask it.
+- The ECO stage only warns when its detailed routing leaves violations (it left none in signoff-4; sign-off's routing and DRC checks judge the result), and its DRT-1231 retry has never triggered.
+- Output hold at the top must use the earliest clock-to-output given in the integration notes, since the Liberty models carry only the late one.
 
-Release 1.0 is the commit tagged `release-1.0`. Its figures come from the clean `make signoff` at commit 9084f75 (run signoff-3, flow variant `base`). The commits after it add the ECO stage after detailed routing, the clock check's report of the port registers, documents and the CI fix; only the ECO stage changes what `make signoff` builds, and a rebuild with it has not run yet. `signoff run --release` was not run: the pending rows for setup and slew at SS stop it.
+## Release 1.1
 
-To rebuild it, check out the commit, link `build/` to an empty folder and run `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`. On this machine (15 cores, 48 GB) signoff-3 took 4 hours 4 minutes with other jobs running beside it: synthesis 10 minutes, floorplan 3, placement 22, the clock tree 18, global routing 72, detailed routing 61, fill and the final report 8, the views and the project's own checks 22, `signoff run` 23 and the loop path report 4. The ECO stage adds about an hour where it has work to do (67 minutes on 4 threads on route-2's database).
+Release 1.1 is the commit tagged `release-1.1`. Its figures come from the clean `make signoff` of run signoff-4 (flow variant `base`, commit 3ea5d04, started at 0891203); the commits after 3ea5d04 up to the tag change only the README, the run records, the layout picture, `runs/signoff.csv` (written by that run's `--record`) and the integration notes. `signoff run --release` passed on that run's database. Release 1.0 (tag `release-1.0`, run signoff-3) was not signed off.
+
+To rebuild it, check out the commit, link `build/` to an empty folder and run `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`. On this machine (15 cores, 48 GB) signoff-4 took 2 hours 17 minutes, with a CI run beside it for its first 15 minutes: synthesis, floorplan and placement 15 minutes, the clock tree 7, global routing 27, detailed routing 25, the ECO stage 17, fill and the final report 6, the views and the project's own checks 23, `signoff run` 16 and the loop path report 1. At 10 threads the stages up to detailed routing gave the same database as signoff-3 (104,655 placed cells, the same hold buffer counts, -17.5 ps at SS before the ECO).
 
 Limits of the hand-off:
 
