@@ -21,6 +21,9 @@ OUTPUT_DEPTH = 8192
 
 MAGIC = 0x5E2A0001
 
+# core cycles for the 26 beats of a group at an open input port
+OPEN_PORT_CYCLES = 100
+
 # script operations
 HEAD = 0x00
 INPUT_LIMIT = 0x01
@@ -1327,6 +1330,25 @@ def registers():
     for number in (0, 1, 2, 3, 68, 133, 134, 135, 136):
         case.group(number, amplitude=(60, 40, 3000))
     case.drain()
+    case.check_status()
+
+    # rewrite each setting with the value the core holds
+    case.note('same values')
+    for index, address in enumerate((SCALE, GROUP_COUNT, INIT_DIAG)):
+        case.group(20 + 2 * index)
+        case.release()
+        case.wait_input(len(case.stimulus))
+        case.write(address, case.registers.value(address))
+        case.poll(STATUS, 0, CONFIG_PENDING)
+
+        # A word equal to the core's settings is no configuration change, so the input stays open. The next
+        # group must enter at once, while the one before it is still being solved; a drain would hold it off
+        # until that group has left back substitution.
+        case.group(21 + 2 * index)
+        case.release()
+        case.op(WAIT_INPUT, len(case.stimulus), OPEN_PORT_CYCLES)
+        case.budget += OPEN_PORT_CYCLES
+        case.wait_output()
     case.check_status()
     case.finish()
     return case
