@@ -661,6 +661,67 @@ def rounding_groups(case, number, margin=8, rounds=600):
     return [found[target] for target in sorted(found)]
 
 
+def forced_steps_reason(factor, update, downdate, uv_shift, column, steps):
+    """The verdict reason with the pre-rotation of one column forced to the given step count."""
+    plain_vectoring = arith.vectoring
+    plain_prerotate = arith.prerotate
+    current = [-1]
+
+    def vectoring(diagonal, others, hyperbolic, flag):
+        if hyperbolic:
+            current[0] += 1
+        return plain_vectoring(diagonal, others, hyperbolic, flag)
+
+    def prerotate(pair, count, flag):
+        return plain_prerotate(pair, steps if current[0] == column else count, flag)
+
+    arith.vectoring = vectoring
+    arith.prerotate = prerotate
+    try:
+        return arith.update_factor(factor, update, downdate, uv_shift)[1]
+    finally:
+        arith.vectoring = plain_vectoring
+        arith.prerotate = plain_prerotate
+
+
+def wrapped_magnitude_vector(case, number, column=1):
+    """An update and downdate whose |v_k| wraps negative, so that S <= 0 < D on the diagonal pair of column.
+
+    The sign rule leaves n at 0 and the group is kept for its overflow alone. The leading ones of S and D
+    as 20-bit words would give n > 0; that pre-rotation loses definiteness, and a group that fails the
+    definiteness rule sets KEPT without OVERFLOW.
+    """
+    factor = case.model.factors[number]
+    uv_shift = case.model.configuration.uv_shift
+
+    def lead(value):
+        return arith.leading_one(value & 0xFFFFF) if value & 0xFFFFF else 0
+
+    def entry(peak):
+        return (case.random.randint(-peak, peak), case.random.randint(-peak, peak))
+
+    def signed(low, high):
+        return case.random.choice((-1, 1)) * case.random.randint(low, high)
+
+    for _ in range(50000):
+        update = [entry(case.random.choice((40, 3000, 30000))) for _ in range(4)]
+        downdate = [entry(case.random.choice((40, 3000, 30000))) for _ in range(4)]
+        downdate[0] = (case.random.randint(8192, 32767), case.random.randint(-50, 50))
+        downdate[column] = (signed(10000, 32767), signed(10000, 32767))
+        columns, _ = trace(factor, update, downdate, uv_shift)
+        updated, magnitude, _ = columns[column]
+        total = updated + magnitude
+        difference = updated - magnitude
+        if total > 0 or difference <= 0:
+            continue
+        if arith.update_factor(factor, update, downdate, uv_shift)[1] != 'overflow':
+            continue
+        steps = (lead(total) - lead(difference)) >> 1
+        if steps > 0 and forced_steps_reason(factor, update, downdate, uv_shift, column, steps) == 'definite':
+            return update, downdate
+    raise AssertionError(f'no wrapped magnitude in column {column}')
+
+
 def downdate():
     case = Case('downdate', 2)
     case.start()
@@ -743,6 +804,18 @@ def downdate():
         case.group(start + offset, update, vector, case.wide_vectors())
     case.drain()
     case.check_status()
+    case.clear_status()
+
+    # keep a wrapped column 1 for overflow alone, with an ordinary group right behind
+    for number in (120, 122):
+        case.note(f'wrap col 1 g{number}')
+        update, vector = wrapped_magnitude_vector(case, number)
+        _, verdict = case.group(number, update, vector, case.wide_vectors())
+        assert verdict == (True, 'overflow'), verdict
+        case.group(number + 1, case.vector(3000), case.vector(2000), case.wide_vectors())
+        case.drain()
+        case.check_status(settle=200)
+        case.clear_status()
     case.finish()
     return case
 
