@@ -533,10 +533,11 @@ separately.
 
 The verdict keeps the old factor when any column failed the definiteness rule
 or the overflow flag is set. Otherwise all four columns are written. A kept
-group sets KEPT and LAST_KEPT, and OVERFLOW as well when its overflow flag is
-set, whether or not it also failed the definiteness rule. Note that the
-model's reason string names the definiteness failure first, so the OVERFLOW
-bit must be taken from the flag itself.
+group sets KEPT and LAST_KEPT. It sets OVERFLOW as well when its overflow
+flag is set and every column met the definiteness rule. A group that fails
+the definiteness rule sets KEPT only, even if it also overflowed, as the
+model's reason string (which names the definiteness failure first) and the
+STATUS register in ``doc/interface.rst`` give it.
 
 Why no register wraps undetected
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

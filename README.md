@@ -40,14 +40,14 @@ Open:
 
 - The setup margin at SS is small (+2.2 ps), and the paths into the rotator loop registers close by sizing (+5.3 ps worst), not by a shared clock path: their launch and capture registers sit behind different gates, up to 66 ps apart. Clocking the feeding registers through the loop register's gate is an RTL change after freeze and was not made.
 - The forward and back substitution modules still share about 250 lines that one module could hold.
-- Sign-off's mutant check passes, and reports six surviving mutants that no test kills yet: `rtl/mmse_cordic_diag.sv:183` (`both_positive` term stuck at 1), `rtl/mmse_sequencer.sv:540` (`load_bank == 1` stuck at 1), `rtl/mmse_sequencer.sv:118` (`z_shift` compare stuck at 1), `rtl/mmse_rotation_array.sv:554` (`column_done[0]` and `column_done[2]` inverted in the overflow fold) and `rtl/mmse_back_subst.sv:311` (lane reset stuck at 0). They have not been analysed for equivalence.
-- The RTL assertion at `rtl/mmse_rotation_array.sv:333` fires in simulation before the first reset; the reset benches mask it.
+- Sign-off's mutant check passes with four survivors that no test kills: `rtl/mmse_sequencer.sv:540` (`load_bank == 1` stuck at 1, so a back-substitution load marks both output banks loaded), `rtl/mmse_back_subst.sv:311` (the lane's reset of `lane_valid` lost) and `rtl/mmse_rotation_array.sv:554` (`column_done[0]` and `column_done[2]` inverted in the overflow fold). Each was traced in simulation and none reaches a port at LANES = 2 with legal inputs: back starts and back loads alternate, so the other bank is never busy and unloaded at a load; a legal core reset (two cycles or more) gives the lane's gated clock at least four edges, which shift zeros through the three bits of `lane_valid` from `ahead_valid`; and the 126-cycle spacing of admissions holds each folded flag until the next column reads it, with two cycles to spare. Sign-off's proofs of the last two did not finish, so they are not proved equivalent. The `lane_valid` reset would matter at LANES = 3 or with a reset shorter than the specification allows; the benches run LANES = 2 only. Two earlier survivors are now caught, by the end of the `registers` run (a register rewritten with the value the core holds must not drain the input) and of the `downdate` run (groups whose column-1 magnitude wraps must set OVERFLOW).
+- The RTL assertion at `rtl/mmse_rotation_array.sv:333` (`!pending_transfer[k]`) fires in simulation before the first reset, where the reset benches mask it, and in the `both_resets` run with Verilator's random initial values at seed 5 (column 3). Sign-off runs seed 1, and seeds 1, 2, 3, 7 and 9 pass. The cause has not been traced.
 - The ECO stage only warns when its detailed routing leaves violations (it left none in signoff-4; sign-off's routing and DRC checks judge the result), and its DRT-1231 retry has never triggered.
 - Output hold at the top must use the earliest clock-to-output given in the integration notes, since the Liberty models carry only the late one.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. Its figures come from the clean `make signoff` of run signoff-4 (flow variant `base`, commit 3ea5d04, started at 0891203); the commits after 3ea5d04 up to the tag change only the README, the run records, the layout picture, `runs/signoff.csv` (written by that run's `--record`) and the integration notes. `signoff run --release` passed on that run's database. Release 1.0 (tag `release-1.0`, run signoff-3) was not signed off.
+Release 1.1 is commit e3634ab, tagged `release-1.1`. Its figures come from the clean `make signoff` of run signoff-4 (flow variant `base`, commit 3ea5d04, started at 0891203); the commits after 3ea5d04 up to the tag change only the README, the run records, the layout picture, `runs/signoff.csv` (written by that run's `--record`) and the integration notes. `signoff run --release` passed on that run's database. After the tag, the `registers` and `downdate` bench runs gained the checks that catch two more mutants, and the specification's OVERFLOW rule was corrected to what the RTL, the model and `doc/interface.rst` do; `signoff run --only design,bench,coverage,mutants,gatesim` on signoff-4's database passed with them (mutants 29 of 30 and 17 of 20 caught, against 28 and 16 in signoff-4), and the gate-level runs on the synthesized and the routed netlist passed. Release 1.0 (commit 0891203, tag `release-1.0`, run signoff-3) was not signed off.
 
 To rebuild it, check out the commit, link `build/` to an empty folder and run `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record`. On this machine (15 cores, 48 GB) signoff-4 took 2 hours 17 minutes, with a CI run beside it for its first 15 minutes: synthesis, floorplan and placement 15 minutes, the clock tree 7, global routing 27, detailed routing 25, the ECO stage 17, fill and the final report 6, the views and the project's own checks 23, `signoff run` 16 and the loop path report 1. At 10 threads the stages up to detailed routing gave the same database as signoff-3 (104,655 placed cells, the same hold buffer counts, -17.5 ps at SS before the ECO).
 
