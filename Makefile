@@ -180,14 +180,25 @@ unit-breakdown:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/unit_breakdown.py
 
 # Rotator loops and direction-bit paths at SS, with sign-off's extraction
+CORE_PERIOD_PS ?= 1111
 LOOP_ODB ?= $(FLOW_RESULTS)/6_final.odb
 LOOP_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 .PHONY: loop-paths
 loop-paths: NUM_CORES = 1
 loop-paths:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths \
-	  LOOP_ODB=$(LOOP_ODB) LOOP_SPEF=$(LOOP_SPEF)
-	grep "^LOOP WORST" $(FLOW_WORK)/logs/asap7/sezana_mmse/$(FLOW_VARIANT)/loop_paths.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths_$(CORE_PERIOD_PS) \
+	  LOOP_ODB=$(LOOP_ODB) LOOP_SPEF=$(LOOP_SPEF) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+	grep "^LOOP WORST" $(FLOW_WORK)/logs/asap7/sezana_mmse/$(FLOW_VARIANT)/loop_paths_$(CORE_PERIOD_PS).log
+
+# Every failing setup endpoint at SS with sign-off's extraction, at the core
+# period CORE_PERIOD_PS, sorted into path classes
+ENDPOINTS_OUT ?= $(CURDIR)/build/endpoints_$(CORE_PERIOD_PS).tsv
+.PHONY: path-classes
+path-classes: NUM_CORES = 1
+path-classes:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/failing_endpoints.tcl RUN_LOG_NAME_STEM=failing_endpoints_$(CORE_PERIOD_PS) \
+	  LOOP_ODB=$(LOOP_ODB) LOOP_SPEF=$(LOOP_SPEF) ENDPOINTS_OUT=$(ENDPOINTS_OUT) CORE_PERIOD_PS=$(CORE_PERIOD_PS)
+	python3 scripts/path_classes.py $(ENDPOINTS_OUT)
 
 # Hand-off views of the routed block. Each Liberty model is written in a
 # session of its own with one corner loaded, because with both corners loaded
@@ -239,6 +250,7 @@ views-bad:
 # end if any of them failed.
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT ?= build/signoff/sezana_mmse
+SIGNOFF_OUT_900 ?= build/signoff/sezana_mmse_900
 # Extra arguments of signoff run, such as --record
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -252,10 +264,16 @@ signoff:
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
-	echo "signoff: signoff run"; \
-	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed [signoff run]"; \
-	echo "signoff: make loop-paths"; \
-	$(MAKE) --no-print-directory loop-paths || failed="$$failed [loop-paths]"; \
+	echo "signoff: signoff run at 850 MHz"; \
+	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  || failed="$$failed [signoff run 850 MHz]"; \
+	echo "signoff: signoff run at 900 MHz"; \
+	signoff run signoff/sezana_mmse_900.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT_900) $(SIGNOFF_ARGS) \
+	  || failed="$$failed [signoff run 900 MHz]"; \
+	for period in 1176 1111; do \
+	  echo "signoff: make loop-paths CORE_PERIOD_PS=$$period"; \
+	  $(MAKE) --no-print-directory loop-paths CORE_PERIOD_PS=$$period || failed="$$failed [loop-paths $$period]"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -15,9 +15,25 @@ if {[info exists ::SIGNOFF_MODE]} {
 # on every flop-to-flop scan connection). Sign-off uses func and shift only.
 set functional [expr {$mode ne "shift"}]
 
+# The core period in ps comes from CORE_PERIOD_PS, a Tcl or environment
+# variable: each sign-off configuration sets it per mode (1176 for the
+# 850 MHz grade, 1111 for 900 MHz) and the flow sets 1111 in flow/config.mk,
+# so that one layout is built for the faster grade. Every bound of one core
+# period (the crossings and the reset pins) follows it.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period_ps $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period_ps $::env(CORE_PERIOD_PS)
+} else {
+  error "CORE_PERIOD_PS is not set"
+}
+if {![string is integer -strict $core_period_ps] || $core_period_ps < 1000 || $core_period_ps > 1176} {
+  error "CORE_PERIOD_PS must be a whole number of ps from 1000 to 1176, not '$core_period_ps'"
+}
+
 switch -- $mode {
   func - flow {
-    set core_period 1176
+    set core_period $core_period_ps
     set fabric_period 2500
   }
   shift {
@@ -142,7 +158,7 @@ set resets [get_ports {core_rst_n fabric_rst_n}]
 # test_mode takes the resets past the synchronisers. Their assertion has no
 # clock, so only the arrival matters. A reset's way to the outputs that it
 # forces low has no clock at either end and is not timed.
-set_max_delay 1176 -ignore_clock_latency -from $resets -to [all_registers]
+set_max_delay $core_period_ps -ignore_clock_latency -from $resets -to [all_registers]
 # Leave out hold on the reset pins, which the system holds for many cycles
 set_false_path -hold -from $resets
 
@@ -150,11 +166,11 @@ set_false_path -hold -from $resets
 
 # Bound every core-to-fabric crossing to one core period. The receiving side
 # synchronises or holds the data stable, so the hold check has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # No hold check on a synchronised or held crossing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Bound every fabric-to-core crossing to one core period, for the same reason
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # No hold check on a synchronised or held crossing
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

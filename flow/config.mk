@@ -11,7 +11,11 @@ export PLATFORM        = asap7
 export SDC_FILE     = $(PROJECT_ROOT)/constraints/sezana_mmse.sdc
 export SEZANA_SDC   = $(SDC_FILE)
 export SIGNOFF_MODE = func
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+# One layout serves both speed grades, so synthesis and the flow work at the
+# 900 MHz grade's core period. The project's scripts that time a grade pass
+# CORE_PERIOD_PS themselves.
+export CORE_PERIOD_PS ?= 1111
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Sources
 RTL_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files.f

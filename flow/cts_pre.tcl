@@ -93,6 +93,12 @@ puts "cts_pre: $swapped clock gates made SLVT, [llength $macro_gates] of them IC
 set max_sinks 24
 set max_span [ord::microns_to_dbu 50]
 
+# A rotator pair gate keeps its 40 loop registers together, unless they
+# spread too far: split in two, every loop path crossed from one copy to the
+# other, and the derates on two whole leaves cost it about 30 ps (route-4
+# timed at 1.111 ns)
+set rotator_max_sinks 48
+
 proc ::sezana_widest {groups} {
   set widest 0
   foreach group $groups {
@@ -117,7 +123,11 @@ foreach gate $gates {
     continue
   }
   set sinks [::sezana_sinks $net]
-  set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
+  set limit $max_sinks
+  if {[string match "u_rotation_array/*" [$gate getName]] && [string first "u_pair_gate" [$gate getName]] >= 0} {
+    set limit $rotator_max_sinks
+  }
+  set count [expr {([llength $sinks] + $limit - 1) / $limit}]
   if {[llength $sinks] < 2} {
     continue
   }
@@ -174,7 +184,7 @@ foreach gate $gates {
   }
 }
 global_connect
-puts "cts_pre: $copies clock gate copies added, none with more than $max_sinks sinks or a span over [ord::dbu_to_microns $max_span] um"
+puts "cts_pre: $copies clock gate copies added, none with more than $max_sinks sinks ($rotator_max_sinks on a rotator pair gate) or a span over [ord::dbu_to_microns $max_span] um"
 
 # Reorder each scan chain by clock net, keeping its flops. Stitched by
 # location alone, most hops joined two gate branches and needed a hold

@@ -183,7 +183,20 @@ module mmse_cordic_diag
   assign both_positive = !total[SUM-1] && |total && !difference[SUM-1] && |difference;
   assign lead_gap = {1'b0, total_lead_held} - {1'b0, difference_lead_held};
 
-  always_ff @(posedge clk) begin
+  // Only the apply step, the cycle after the sum step, reads them: they are
+  // clocked through a gate that opens for the sum step, beside the pair gate,
+  // rather than from the ungated tree, whose clock path shares nothing below
+  // the clock port with the rotator's (route-4 timed at 1.111 ns)
+  logic lead_clk;
+
+  mmse_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (prerotate_sum),
+    .test_enable (scan_en),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
     total_lead_held <= leading_one(total[WIDTH-1:0]);
     difference_lead_held <= leading_one(difference[WIDTH-1:0]);
     both_positive_held <= both_positive;

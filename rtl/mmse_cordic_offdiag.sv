@@ -97,12 +97,10 @@ module mmse_cordic_offdiag
   logic       rotate_late;
   logic       magnitude_step_late;
   logic       hyperbolic_late;
-  logic [4:0] shift_late;
   logic       correct_phase_late;
   logic       correct_magnitude_late;
   logic       correct_lower_late;
   logic       negate_late;
-  logic [3:0] steps_late;
 
   // Keep one direction copy per cell to avoid a single flop with a column-wide fan-out
   (* keep *) logic direction_late;
@@ -134,13 +132,11 @@ module mmse_cordic_offdiag
     rotate_late <= rotate;
     magnitude_step_late <= magnitude_step;
     hyperbolic_late <= hyperbolic;
-    shift_late <= shift;
     correct_phase_late <= correct_phase;
     correct_magnitude_late <= correct_magnitude;
     correct_lower_late <= correct_lower;
     direction_late <= direction_sign;
     negate_late <= negate;
-    steps_late <= steps;
   end
 
   // Pair 0 carries the real parts, pair 1 the imaginary parts
@@ -156,10 +152,65 @@ module mmse_cordic_offdiag
   logic x_subtract;
   logic y_subtract;
 
+  // Copies of the correction selects, one for each corrector input, held in
+  // the rotator pairs below
+  logic correct_magnitude_real_copy;
+  logic correct_magnitude_imaginary_copy;
+  logic correct_phase_copy;
+
   assign x_subtract = direction_late ^ hyperbolic_late;
   assign y_subtract = ~direction_late;
 
   for (genvar pair = 0; pair < 2; pair++) begin : rotator
+
+    // Copies of the delayed shift for each adder, of the pre-rotation steps
+    // for each pair and of the correction selects for each corrector input.
+    // One register each drove 84, 44 and 40 multiplexers across the cell, and
+    // their buffer trees were the longest way into the rotator registers
+    // (route-4 timed at 1.111 ns). Each adder's copies have a gate of their
+    // own with the follow gate's enable, which the tree builder can place
+    // beside the pair gate, and which keeps flat synthesis from merging the
+    // copies back into one register.
+    logic x_copy_clk;
+    logic y_copy_clk;
+
+    mmse_clock_gate u_x_copy_gate (
+      .clk         (clk),
+      .enable      (follow_enable),
+      .test_enable (scan_en),
+      .gated_clk   (x_copy_clk)
+    );
+
+    mmse_clock_gate u_y_copy_gate (
+      .clk         (clk),
+      .enable      (follow_enable),
+      .test_enable (scan_en),
+      .gated_clk   (y_copy_clk)
+    );
+
+    logic [4:0] x_shift_late;
+    logic [4:0] y_shift_late;
+    logic [3:0] steps_late;
+
+    always_ff @(posedge x_copy_clk) begin
+      x_shift_late <= shift;
+      steps_late <= steps;
+    end
+
+    always_ff @(posedge y_copy_clk) begin
+      y_shift_late <= shift;
+    end
+
+    if (pair == 0) begin : real_select
+      always_ff @(posedge x_copy_clk) begin
+        correct_magnitude_real_copy <= correct_magnitude;
+      end
+    end else begin : imaginary_select
+      always_ff @(posedge y_copy_clk) begin
+        correct_magnitude_imaginary_copy <= correct_magnitude;
+        correct_phase_copy <= correct_phase;
+      end
+    end
 
     // Micro-rotation
     logic [WIDTH:0] x_step;
@@ -170,8 +221,8 @@ module mmse_cordic_offdiag
     logic [SUM-1:0] y_sum;
     logic           active;
 
-    assign x_step = $signed({y[pair], 1'b0}) >>> shift_late;
-    assign y_step = $signed({x[pair], 1'b0}) >>> shift_late;
+    assign x_step = $signed({y[pair], 1'b0}) >>> x_shift_late;
+    assign y_step = $signed({x[pair], 1'b0}) >>> y_shift_late;
     assign x_carry = x_step[0] ^ x_subtract;
     assign y_carry = y_step[0] ^ y_subtract;
 
@@ -319,17 +370,20 @@ module mmse_cordic_offdiag
 
   end
 
-  // Gain correction, two values a cycle
+  // Gain correction, two values a cycle, each selected by its pair's copies
+  // of the correction controls
 
   always_comb begin
-    if (correct_magnitude_late) begin
+    if (correct_magnitude_real_copy) begin
       correct_input[0] = y[0];
-      correct_input[1] = y[1];
-    end else if (correct_phase_late) begin
-      correct_input[0] = x[0];
-      correct_input[1] = y[0];
     end else begin
       correct_input[0] = x[0];
+    end
+    if (correct_magnitude_imaginary_copy) begin
+      correct_input[1] = y[1];
+    end else if (correct_phase_copy) begin
+      correct_input[1] = y[0];
+    end else begin
       correct_input[1] = x[1];
     end
   end

@@ -136,6 +136,16 @@ module mmse_rotation_array
     return entry;
   endfunction
 
+  // The checks below judge nothing before the first core reset, since until
+  // then every register holds the simulator's start value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Group records, two slots
   logic [1:0] record_valid;
   logic [1:0] record_ready;
@@ -150,11 +160,11 @@ module mmse_rotation_array
   assign record_count = {1'b0, record_valid[0]} + {1'b0, record_valid[1]};
   assign admit_slot = record_valid[head] ? ~head : head;
 
-  // Capture the update and downdate at admission
-  logic [127:0] update_held;
-  logic [127:0] downdate_held;
-  logic [1:0]   uv_shift_held;
-  logic         admit_clk;
+  // Capture the downdate at admission, already scaled, so that column 0
+  // switches to it without a multiplexer and scaler in front of its cells
+  logic [WIDTH-1:0] downdate_real_held [4];
+  logic [WIDTH-1:0] downdate_imaginary_held [4];
+  logic             admit_clk;
 
   mmse_clock_gate u_admit_gate (
     .clk         (clk),
@@ -163,10 +173,11 @@ module mmse_rotation_array
     .gated_clk   (admit_clk)
   );
 
-  always_ff @(posedge admit_clk) begin
-    update_held <= admit_update;
-    downdate_held <= admit_downdate;
-    uv_shift_held <= uv_shift;
+  for (genvar lane = 0; lane < 4; lane++) begin : downdate
+    always_ff @(posedge admit_clk) begin
+      downdate_real_held[lane] <= scale_input(admit_downdate[32*lane +: 16], uv_shift);
+      downdate_imaginary_held[lane] <= scale_input(admit_downdate[32*lane + 16 +: 16], uv_shift);
+    end
   end
 
   // Column hand-over
@@ -179,6 +190,7 @@ module mmse_rotation_array
   logic [3:0]       column_overflow_now;
   logic [3:0]       column_indefinite_now;
   logic             column0_downdate;
+  logic             column0_switch;
   logic [WIDTH-1:0] element_real [4][4];
   logic [WIDTH-1:0] element_imaginary [4][4];
   logic [WIDTH-1:0] lower_real [4][4];
@@ -210,13 +222,31 @@ module mmse_rotation_array
   assign read_word[2] = {64'd0, read_data2};
   assign read_word[3] = {96'd0, read_data3};
 
-  // Scale column 0 operands, the update first and the downdate from its magnitude step on
-  for (genvar lane = 0; lane < 4; lane++) begin : source
-    logic [31:0] entry;
+  // Column 0 operands, scaled: the update from admission, and the downdate
+  // from the second cycle of the update's magnitude step, when column0_downdate
+  // rises. Each cell's load then starts from a register.
+  logic source_enable;
+  logic source_clk;
 
-    assign entry = column0_downdate ? downdate_held[32*lane +: 32] : update_held[32*lane +: 32];
-    assign source_real[lane] = scale_input(entry[15:0], uv_shift_held);
-    assign source_imaginary[lane] = scale_input(entry[31:16], uv_shift_held);
+  assign source_enable = admit | column0_switch;
+
+  mmse_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_enable),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : source
+    always_ff @(posedge source_clk) begin
+      if (admit) begin
+        source_real[lane] <= scale_input(admit_update[32*lane +: 16], uv_shift);
+        source_imaginary[lane] <= scale_input(admit_update[32*lane + 16 +: 16], uv_shift);
+      end else begin
+        source_real[lane] <= downdate_real_held[lane];
+        source_imaginary[lane] <= downdate_imaginary_held[lane];
+      end
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : column
@@ -236,6 +266,8 @@ module mmse_rotation_array
       assign v_available = 1'b1;
 
       // Switch the column 0 operands to the downdate during the update's magnitude step
+      assign column0_switch = stage == U_MAGNITUDE && !column0_downdate;
+
       always_ff @(posedge clk) begin
         if (reset || admit) begin
           column0_downdate <= 1'b0;
@@ -329,10 +361,10 @@ module mmse_rotation_array
 
     // Check that the spacing rule keeps a column free for the next group
     always_ff @(posedge clk) begin
-      if (!reset && u_go) begin
+      if (checks_armed && !reset && u_go) begin
         assert (stage == IDLE);
       end
-      if (!reset && column_done[k]) begin
+      if (checks_armed && !reset && column_done[k]) begin
         assert (!pending_transfer[k]);
       end
     end
@@ -770,10 +802,10 @@ module mmse_rotation_array
 
   // Check the handshakes
   always_ff @(posedge clk) begin
-    if (!reset && admit) begin
+    if (checks_armed && !reset && admit) begin
       assert (admit_ready);
     end
-    if (!reset && (verdict_commit || verdict_cancel)) begin
+    if (checks_armed && !reset && (verdict_commit || verdict_cancel)) begin
       assert (verdict_valid);
     end
   end

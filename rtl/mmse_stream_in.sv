@@ -162,19 +162,28 @@ module mmse_stream_in (
     end
   end
 
-  // update beat and group number
+  // The three capture gates below open on registered conditions that cover
+  // every cycle in which their beat can arrive, and the beat's own decision
+  // (from s_axis_tvalid, s_axis_tuser and s_axis_tlast) selects the data at
+  // the registers. The port paths then end at data pins, not at the gates'
+  // enables, which close earlier by the gated branch's insertion delay.
+  // What the block takes and when is unchanged.
+
+  // update beat and group number: a group can start in any cycle that is ready
   logic update_clk;
 
   mmse_clock_gate u_update_gate (
     .clk         (clk),
-    .enable      (starts),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    holding_update <= s_axis_tdata;
-    holding_group <= number;
+    if (starts) begin
+      holding_update <= s_axis_tdata;
+      holding_group <= number;
+    end
   end
 
   // downdate beat and ring base
@@ -184,16 +193,19 @@ module mmse_stream_in (
   // Take the base after the ring has applied the write or rewind still in flight.
   assign ring_base = ring_rewind ? ring_rewind_pointer : ring_write_pointer + 6'(ring_write);
 
+  // The downdate is the beat that a ready cycle of beat 1 may take
   mmse_clock_gate u_downdate_gate (
     .clk         (clk),
-    .enable      (takes_downdate),
+    .enable      (ready & in_group & (beat_index == 5'd1)),
     .test_enable (scan_en),
     .gated_clk   (downdate_clk)
   );
 
   always_ff @(posedge downdate_clk) begin
-    holding_downdate <= s_axis_tdata;
-    holding_ring_base <= ring_base;
+    if (takes_downdate) begin
+      holding_downdate <= s_axis_tdata;
+      holding_ring_base <= ring_base;
+    end
   end
 
   assign ring_rewind_pointer = holding_ring_base;
@@ -201,15 +213,18 @@ module mmse_stream_in (
   // matched-filter beat
   logic beat_clk;
 
+  // A matched-filter beat is one that a ready cycle past beat 1 may take
   mmse_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (writes_ring),
+    .enable      (ready & in_group & (beat_index != 5'd1)),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    ring_write_data <= s_axis_tdata;
+    if (writes_ring) begin
+      ring_write_data <= s_axis_tdata;
+    end
   end
 
 endmodule

@@ -1,4 +1,4 @@
-# Sezana-MMSE sign-off configuration
+# Sezana-MMSE sign-off configuration, 850 MHz grade (the release grade)
 
 include = "signoff/sezana_mmse.limits.toml"
 design = "design.json"
@@ -31,13 +31,16 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The SDC takes the core period from CORE_PERIOD_PS: 1176 ps at this grade
 [[mode]]
 name = "func"
 sdc = ["constraints/sezana_mmse.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sezana_mmse.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # Scan is stitched by the flow after global placement
 [[inserted]]

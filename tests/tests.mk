@@ -30,11 +30,15 @@ bench-lanes3:
 	done
 
 # Sign-off groups that need only the sources
+# Both grades build the same RTL; the 900 MHz bench runs at its own clock
 signoff-ci:
+	python3 scripts/grade_design.py --check design.json 1.111 designs/sezana_mmse_900.json
 	signoff run signoff/sezana_mmse.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/sezana_mmse_900.toml --only design,bench,coverage --out build/signoff/ci_900
 
 signoff-early:
 	signoff run signoff/sezana_mmse.toml --early $(CI_PLACED_ODB) --out build/signoff/early
+	signoff run signoff/sezana_mmse_900.toml --early $(CI_PLACED_ODB) --out build/signoff/early_900
 
 # Small layout picture of the placed database for the README
 PICTURE_ODB ?= build/flow/results/asap7/sezana_mmse/base/6_final.odb
@@ -80,3 +84,8 @@ bench-reset-bad: $(RESET_TB)
 	rm -rf $(RESET_DIR)/bad
 	python3 tests/gen_reset_cases.py --bad --out $(RESET_DIR)/bad/tests/cases
 	tests/reset_bench.sh $(RESET_TB) bad $(RESET_DIR)/bad
+
+# Write the 900 MHz grade's design file from design.json
+.PHONY: designs
+designs:
+	python3 scripts/grade_design.py design.json 1.111 > designs/sezana_mmse_900.json
