@@ -124,7 +124,8 @@ foreach gate $gates {
   }
   set sinks [::sezana_sinks $net]
   set limit $max_sinks
-  if {[string match "u_rotation_array/*" [$gate getName]] && [string first "u_pair_gate" [$gate getName]] >= 0} {
+  set gate_name [string map {\\ {}} [$gate getName]]
+  if {[string match "u_rotation_array/*" $gate_name] && [string first "u_pair_gate" $gate_name] >= 0} {
     set limit $rotator_max_sinks
   }
   set count [expr {([llength $sinks] + $limit - 1) / $limit}]
@@ -183,6 +184,41 @@ foreach gate $gates {
     incr copies
   }
 }
+# Gather each rotation-array cell's gates at one point, so that the tree
+# builder hangs them on one leaf. The paths from the follow, copy and lead
+# registers into the rotators then share the clock path down to that leaf,
+# and the derates fall on the gates' own branches only.
+set cell_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(u_rotation_array/column\[\d\]\.row\[\d\]\.below\.u_offdiagonal)/} $name -> cell]} {
+    dict lappend cell_gates $cell $inst
+  } elseif {[regexp {^(u_rotation_array/column\[\d\])\.(u_diagonal/|u_x_shift_gate/|u_y_shift_gate/|u_correct_mode_gate/)} $name -> column]} {
+    dict lappend cell_gates $column.u_diagonal $inst
+  }
+}
+if {[dict size $cell_gates] != 10} {
+  error "cts_pre: found gates of [dict size $cell_gates] rotation-array cells, not 10"
+}
+dict for {cell gates} $cell_gates {
+  set x_sum 0
+  set y_sum 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set x [expr {$x_sum / [llength $gates]}]
+  set y [expr {$y_sum / [llength $gates]}]
+  foreach gate $gates {
+    $gate setLocation $x $y
+  }
+  puts "cts_pre: [llength $gates] gates of $cell gathered at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+}
+
 global_connect
 puts "cts_pre: $copies clock gate copies added, none with more than $max_sinks sinks ($rotator_max_sinks on a rotator pair gate) or a span over [ord::dbu_to_microns $max_span] um"
 

@@ -15,7 +15,7 @@ set tie [odb::dbInst_create $block $tie_master scan_si_tie_lo]
 
 # Swap each plain flop for the scan flop of its edge, drive and Vt.
 # ASAP7's scan flops have only QN, so a flop with Q gets an inverter.
-set rotator_pattern {^u_rotation_array/column\[\d\]\.(row\[\d\]\.below\.u_offdiagonal/rotator\[\d\]\.([xy]_held|[xy]_shift_late)|u_diagonal/[xy])\[\d+\]}
+set rotator_pattern {^u_rotation_array/column\[\d\]\.(row\[\d\]\.below\.u_offdiagonal/rotator\[\d\]\.([xy]_held|[xy]_shift_late)|u_diagonal/[xy]|diagonal_[xy]_shift)\[\d+\]}
 set rotator_flops 0
 set swapped 0
 set inverted 0
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
   # Rotator loop registers and their shift copies get SLVT: the loop and
   # the paths into it have the least setup slack in the block
-  if {[regexp $rotator_pattern [$inst getName]]} {
+  if {[regexp $rotator_pattern [string map {\\ {}} [$inst getName]]]} {
     set vt SL
     incr rotator_flops
   }
@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops swapped, $inverted with an inverter on Q, $rotator_flops rotator loop flops in SLVT"
-if {$rotator_flops < 800} {
-  error "Scan swap: only $rotator_flops rotator loop flops matched"
+if {$rotator_flops != 800} {
+  error "Scan swap: $rotator_flops rotator loop flops matched, not 800"
 }
 puts "Scan swap: [llength $kept] sequential cells kept"
 foreach line $kept {

@@ -36,6 +36,41 @@ module mmse_cmac_lane (
     return value[32] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  function automatic logic [30:0] round_constant(input logic [4:0] shift);
+    logic [30:0] constant;
+    constant = '0;
+    for (int position = 0; position < 31; position++) begin
+      if (shift == 5'(position + 1)) begin
+        constant[position] = 1'b1;
+      end
+    end
+    return constant;
+  endfunction
+
+  // Bit k is set when total bit 15 + k must match the sign after a shift right by shift
+  function automatic logic [16:0] sign_mask(input logic [4:0] shift);
+    logic [16:0] mask;
+    for (int position = 0; position < 17; position++) begin
+      mask[position] = 5'(position) >= shift;
+    end
+    return mask;
+  endfunction
+
+  // Low 16 bits of an arithmetic shift right, the largest step first
+  function automatic logic [15:0] shift_window(input logic [32:0] value, input logic [4:0] shift);
+    logic [30:0] step16;
+    logic [22:0] step8;
+    logic [18:0] step4;
+    logic [16:0] step2;
+    logic [15:0] step1;
+    step16 = shift[4] ? {{14{value[32]}}, value[32:16]} : value[30:0];
+    step8 = shift[3] ? step16[30:8] : step16[22:0];
+    step4 = shift[2] ? step8[22:4] : step8[18:0];
+    step2 = shift[1] ? step4[18:2] : step4[16:0];
+    step1 = shift[0] ? step2[16:1] : step2[15:0];
+    return step1;
+  endfunction
+
   // Pick the vector element
   logic [31:0] source_element;
   logic [17:0] element_real;
@@ -122,6 +157,7 @@ module mmse_cmac_lane (
   logic signed [23:0] sum_low0;
   logic signed [23:0] sum_high1;
   logic signed [23:0] sum_low1;
+  logic [30:0]        sum_round;
 
   mmse_clock_gate u_sum_gate (
     .clk         (clk),
@@ -148,6 +184,7 @@ module mmse_cmac_lane (
     sum_low0 <= low0;
     sum_high1 <= high1;
     sum_low1 <= low1;
+    sum_round <= round_constant(multiply_shift);
   end
 
   // Join the byte products, with the rounding constant of the following shift
@@ -165,7 +202,7 @@ module mmse_cmac_lane (
   assign term_low0 = 33'(sum_low0);
   assign term_high1 = 33'(signed'({sum_high1, 8'd0}));
   assign term_low1 = 33'(sum_low1);
-  assign term_round = (sum_shift == 5'd0) ? 33'sd0 : 33'sd1 <<< (sum_shift - 5'd1);
+  assign term_round = 33'(sum_round);
 
   // Add both products for a complex part, keep them apart for a scaling
   assign pair_high1 = sum_scale ? 33'sd0 : term_high1;
@@ -180,6 +217,7 @@ module mmse_cmac_lane (
   logic [1:0]         round_row;
   logic [1:0]         round_vector;
   logic [4:0]         round_shift;
+  logic [16:0]        round_sign_mask;
   logic signed [32:0] round_total0;
   logic signed [31:0] round_total1;
   logic [17:0]        round_sum;
@@ -206,27 +244,44 @@ module mmse_cmac_lane (
     round_row <= sum_row;
     round_vector <= sum_vector;
     round_shift <= sum_shift;
+    round_sign_mask <= sign_mask(sum_shift);
     round_total0 <= total0;
     round_total1 <= total1;
     round_sum <= sum_imaginary ? work_imaginary[sum_vector][sum_row] : work_real[sum_vector][sum_row];
   end
 
-  // Round, saturate and accumulate
-  logic signed [32:0] shifted0;
-  logic signed [31:0] shifted1;
-  logic [15:0]        result0;
-  logic [15:0]        result1;
-  logic [17:0]        difference;
-  logic [17:0]        value_real;
-  logic [17:0]        value_imaginary;
-  logic               write_real;
-  logic               write_imaginary;
+  // Round and saturate
+  logic [15:0] window0;
+  logic [15:0] window1;
+  logic        overflow0;
+  logic        overflow1;
+  logic [15:0] limit0;
+  logic [15:0] limit1;
+  logic [15:0] result0;
+  logic [15:0] result1;
 
-  assign shifted0 = round_total0 >>> round_shift;
-  assign shifted1 = round_total1 >>> round_shift;
-  assign result0 = saturate_product(shifted0);
-  assign result1 = saturate_product(33'(shifted1));
-  assign difference = round_sum - {{2{result0[15]}}, result0};
+  assign window0 = shift_window(round_total0, round_shift);
+  assign window1 = shift_window(33'(round_total1), round_shift);
+  assign overflow0 = |((round_total0[31:15] ^ {17{round_total0[32]}}) & round_sign_mask);
+  assign overflow1 = |((round_total1[30:15] ^ {16{round_total1[31]}}) & round_sign_mask[15:0]);
+  assign limit0 = round_total0[32] ? 16'h8000 : 16'h7fff;
+  assign limit1 = round_total1[31] ? 16'h8000 : 16'h7fff;
+  assign result0 = overflow0 ? limit0 : window0;
+  assign result1 = overflow1 ? limit1 : window1;
+
+  // Accumulate, with the saturated differences formed beside the adder so
+  // that the overflow check stays off its carry chain
+  logic [17:0] difference;
+  logic [17:0] difference_window;
+  logic [17:0] difference_limit;
+  logic [17:0] value_real;
+  logic [17:0] value_imaginary;
+  logic        write_real;
+  logic        write_imaginary;
+
+  assign difference_window = round_sum - {{2{window0[15]}}, window0};
+  assign difference_limit = round_sum - {{2{limit0[15]}}, limit0};
+  assign difference = overflow0 ? difference_limit : difference_window;
 
   assign value_real = round_scale ? {{2{result0[15]}}, result0} : difference;
   assign value_imaginary = round_scale ? {{2{result1[15]}}, result1} : difference;

@@ -14,8 +14,10 @@ module mmse_cordic_diag
   input  logic             prerotate_sum,
   input  logic             prerotate_apply,
   input  logic             rotate,
-  input  logic             hyperbolic,
-  input  logic [4:0]       shift,
+  input  logic             rotate_hyperbolic,
+  input  logic             correct_hyperbolic,
+  input  logic [4:0]       x_shift,
+  input  logic [4:0]       y_shift,
   input  logic             correct_phase,
   input  logic             correct_magnitude,
 
@@ -114,9 +116,9 @@ module mmse_cordic_diag
   logic [SUM-1:0]   x_sum;
   logic [SUM-1:0]   y_sum;
 
-  assign x_step = $signed({y, 1'b0}) >>> shift;
-  assign y_step = $signed({x, 1'b0}) >>> shift;
-  assign x_subtract = y[WIDTH-1] ^ hyperbolic;
+  assign x_step = $signed({y, 1'b0}) >>> x_shift;
+  assign y_step = $signed({x, 1'b0}) >>> y_shift;
+  assign x_subtract = y[WIDTH-1] ^ rotate_hyperbolic;
   assign y_subtract = ~y[WIDTH-1];
   assign x_carry = x_step[0] ^ x_subtract;
   assign y_carry = y_step[0] ^ y_subtract;
@@ -213,7 +215,7 @@ module mmse_cordic_diag
   // Gain correction
   logic [SUM-1:0] corrected;
 
-  assign corrected = correct(x, hyperbolic);
+  assign corrected = correct(x, correct_hyperbolic);
 
   // Overflow beside the datapath
   always_comb begin

@@ -96,7 +96,6 @@ module mmse_cordic_offdiag
   logic       prerotate_apply_late;
   logic       rotate_late;
   logic       magnitude_step_late;
-  logic       hyperbolic_late;
   logic       correct_phase_late;
   logic       correct_magnitude_late;
   logic       correct_lower_late;
@@ -131,7 +130,6 @@ module mmse_cordic_offdiag
     prerotate_apply_late <= prerotate_apply;
     rotate_late <= rotate;
     magnitude_step_late <= magnitude_step;
-    hyperbolic_late <= hyperbolic;
     correct_phase_late <= correct_phase;
     correct_magnitude_late <= correct_magnitude;
     correct_lower_late <= correct_lower;
@@ -149,22 +147,23 @@ module mmse_cordic_offdiag
   logic [SUM-1:0]   corrected [2];
   logic [1:0]       corrected_overflow;
 
-  logic x_subtract;
   logic y_subtract;
 
-  // Copies of the correction selects, one for each corrector input, held in
-  // the rotator pairs below
+  // Copies of the correction selects and of the mode, one for each
+  // corrector input and rotator pair, held in the rotator pairs below
   logic correct_magnitude_real_copy;
   logic correct_magnitude_imaginary_copy;
   logic correct_phase_copy;
+  logic real_hyperbolic_copy;
+  logic imaginary_hyperbolic_copy;
 
-  assign x_subtract = direction_late ^ hyperbolic_late;
   assign y_subtract = ~direction_late;
 
   for (genvar pair = 0; pair < 2; pair++) begin : rotator
 
     // Copies of the delayed shift for each adder, of the pre-rotation steps
-    // for each pair and of the correction selects for each corrector input.
+    // and the mode for each pair and of the correction selects for each
+    // corrector input.
     // One register each drove 84, 44 and 40 multiplexers across the cell, and
     // their buffer trees were the longest way into the rotator registers
     // (route-4 timed at 1.111 ns). Each adder's copies have a gate of their
@@ -201,16 +200,27 @@ module mmse_cordic_offdiag
       y_shift_late <= shift;
     end
 
+    logic hyperbolic_copy;
+    logic x_subtract;
+
     if (pair == 0) begin : real_select
       always_ff @(posedge x_copy_clk) begin
         correct_magnitude_real_copy <= correct_magnitude;
+        real_hyperbolic_copy <= hyperbolic;
       end
+
+      assign hyperbolic_copy = real_hyperbolic_copy;
     end else begin : imaginary_select
       always_ff @(posedge y_copy_clk) begin
         correct_magnitude_imaginary_copy <= correct_magnitude;
         correct_phase_copy <= correct_phase;
+        imaginary_hyperbolic_copy <= hyperbolic;
       end
+
+      assign hyperbolic_copy = imaginary_hyperbolic_copy;
     end
+
+    assign x_subtract = direction_late ^ hyperbolic_copy;
 
     // Micro-rotation
     logic [WIDTH:0] x_step;
@@ -388,8 +398,8 @@ module mmse_cordic_offdiag
     end
   end
 
-  assign corrected[0] = correct(correct_input[0], hyperbolic_late);
-  assign corrected[1] = correct(correct_input[1], hyperbolic_late);
+  assign corrected[0] = correct(correct_input[0], real_hyperbolic_copy);
+  assign corrected[1] = correct(correct_input[1], imaginary_hyperbolic_copy);
   assign corrected_overflow[0] = corrected[0][SUM-1] != corrected[0][SUM-2];
   assign corrected_overflow[1] = corrected[1][SUM-1] != corrected[1][SUM-2];
 

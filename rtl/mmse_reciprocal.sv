@@ -41,39 +41,54 @@ module mmse_reciprocal (
   logic [15:0] remainder;
   logic [14:0] quotient;
 
+  // Treat a diagonal below one as one, so the unit never divides by zero
+  function automatic logic [15:0] clamp(input logic [15:0] operand);
+    return (operand[15] || operand == 16'd0) ? 16'd1 : operand;
+  endfunction
+
+  function automatic logic [15:0] smear(input logic [15:0] value);
+    logic [15:0] ones;
+    ones = value;
+    ones = ones | (ones >> 1);
+    ones = ones | (ones >> 2);
+    ones = ones | (ones >> 4);
+    ones = ones | (ones >> 8);
+    return ones;
+  endfunction
+
+  // Prepare every job's divisor and starting remainder from its held
+  // operand, so that the cancel inputs, which arrive late in the cycle,
+  // only select among them
+  logic [4:0][15:0] candidate_divisor;
+  logic [4:0][15:0] candidate_smear;
+
+  for (genvar source = 0; source < 5; source++) begin : candidate
+    if (source < 4) begin : column_source
+      assign candidate_divisor[source] = clamp(column_operand[source]);
+    end else begin : init_source
+      assign candidate_divisor[source] = clamp({1'b0, init_pending_operand});
+    end
+    assign candidate_smear[source] = smear(candidate_divisor[source]);
+  end
+
   // Pick the next job
   logic        launch;
   job_t        launch_job;
-  logic [15:0] launch_operand;
-
-  always_comb begin
-    launch = ~busy & (init_pending | |(column_pending & ~column_cancel));
-    launch_job = JOB_INIT;
-    launch_operand = {1'b0, init_pending_operand};
-    if (!init_pending) begin
-      for (int column = 3; column >= 0; column--) begin
-        if (column_pending[column] && !column_cancel[column]) begin
-          launch_job = job_t'(column);
-          launch_operand = column_operand[column];
-        end
-      end
-    end
-  end
-
-  // Treat a diagonal below one as one, so the unit never divides by zero
   logic [15:0] launch_divisor;
   logic [15:0] launch_smear;
 
   always_comb begin
-    launch_divisor = launch_operand;
-    if (launch_operand[15] || launch_operand == 16'd0) begin
-      launch_divisor = 16'd1;
+    launch = ~busy & (init_pending | |(column_pending & ~column_cancel));
+    launch_job = JOB_INIT;
+    if (!init_pending) begin
+      for (int column = 3; column >= 0; column--) begin
+        if (column_pending[column] && !column_cancel[column]) begin
+          launch_job = job_t'(column);
+        end
+      end
     end
-    launch_smear = launch_divisor;
-    launch_smear = launch_smear | (launch_smear >> 1);
-    launch_smear = launch_smear | (launch_smear >> 2);
-    launch_smear = launch_smear | (launch_smear >> 4);
-    launch_smear = launch_smear | (launch_smear >> 8);
+    launch_divisor = candidate_divisor[launch_job];
+    launch_smear = candidate_smear[launch_job];
   end
 
   // Queue

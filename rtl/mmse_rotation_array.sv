@@ -494,6 +494,54 @@ module mmse_rotation_array
     assign read_group[k] = group;
     assign read_enable[k] = read;
 
+    // Give the diagonal cell its own copies of the shift and mode for each
+    // adder and for the corrector, each on a gate that opens only for the
+    // steps that read it. The step-control registers are on the ungated
+    // tree, and their fan-out into both rotators and the corrector was the
+    // longest way into the diagonal's registers (route-4 timed at 1.111 ns).
+    logic x_shift_clk;
+    logic y_shift_clk;
+    logic correct_mode_clk;
+
+    mmse_clock_gate u_x_shift_gate (
+      .clk         (clk),
+      .enable      (issue_rotate),
+      .test_enable (scan_en),
+      .gated_clk   (x_shift_clk)
+    );
+
+    mmse_clock_gate u_y_shift_gate (
+      .clk         (clk),
+      .enable      (issue_rotate),
+      .test_enable (scan_en),
+      .gated_clk   (y_shift_clk)
+    );
+
+    mmse_clock_gate u_correct_mode_gate (
+      .clk         (clk),
+      .enable      (issue_correct_phase | issue_correct_magnitude),
+      .test_enable (scan_en),
+      .gated_clk   (correct_mode_clk)
+    );
+
+    logic [4:0] diagonal_x_shift;
+    logic [4:0] diagonal_y_shift;
+    logic       diagonal_rotate_hyperbolic;
+    logic       diagonal_correct_hyperbolic;
+
+    always_ff @(posedge x_shift_clk) begin
+      diagonal_x_shift <= issue_shift;
+      diagonal_rotate_hyperbolic <= issue_hyperbolic;
+    end
+
+    always_ff @(posedge y_shift_clk) begin
+      diagonal_y_shift <= issue_shift;
+    end
+
+    always_ff @(posedge correct_mode_clk) begin
+      diagonal_correct_hyperbolic <= issue_hyperbolic;
+    end
+
     // Diagonal cell
     mmse_cordic_diag u_diagonal (
       .clk               (clk),
@@ -505,8 +553,10 @@ module mmse_rotation_array
       .prerotate_sum     (prerotate_sum),
       .prerotate_apply   (prerotate_apply),
       .rotate            (rotate),
-      .hyperbolic        (hyperbolic),
-      .shift             (shift),
+      .rotate_hyperbolic (diagonal_rotate_hyperbolic),
+      .correct_hyperbolic (diagonal_correct_hyperbolic),
+      .x_shift           (diagonal_x_shift),
+      .y_shift           (diagonal_y_shift),
       .correct_phase     (correct_phase),
       .correct_magnitude (correct_magnitude),
       .factor            (widen(read_word[k][15:0])),
