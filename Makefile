@@ -208,14 +208,19 @@ VIEWS_GDS  = $(dir $(VIEWS_ODB))6_final.gds
 VIEWS_DIR  = $(CURDIR)/build/views
 VIEWS_BAD_DIR = $(CURDIR)/build/views_bad
 VIEWS_SDC  = constraints/sezana_mmse.sdc
+VIEWS_SDC_WORK ?= $(CURDIR)/build/views_sdc
+VIEWS_REFERENCE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_reference.tcl LOG_DIR=$(VIEWS_SDC_WORK)/logs \
+  VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/sezana_mmse.spef
 
 .PHONY: views views-bad
 # Leave most cores to a running flow
 views views-bad: NUM_CORES = 3
 
-# The project's SDC is handed over as it stands. It serves both modes and puts
-# the port budgets on whatever clock tree it is read with, where write_sdc
-# would freeze one mode and the reference pins of one corner.
+# The hand-off SDC is the project's with the sign-off tool's reference
+# registers written out, so that it needs nothing beside the views. It keeps
+# the mode switch and CORE_PERIOD_PS and names the registers for each mode and
+# corner, since write_sdc would freeze one mode, one grade and one corner.
+# Each mode and corner is measured in a session of its own.
 views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
@@ -227,9 +232,18 @@ views:
 	    VIEWS_SPEF=$(VIEWS_DIR)/sezana_mmse.spef || exit 1; \
 	done
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/sezana_mmse.gds
-	{ echo "# Hand-off copy of $(VIEWS_SDC), for SIGNOFF_MODE func and shift"; cat $(VIEWS_SDC); } > $(VIEWS_DIR)/sezana_mmse.sdc
+	rm -rf $(VIEWS_SDC_WORK)/reference
+	mkdir -p $(VIEWS_SDC_WORK)/reference $(VIEWS_SDC_WORK)/logs
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(VIEWS_REFERENCE) RUN_LOG_NAME_STEM=reference_$${mode}_$$corner VIEWS_REFERENCE_MODE=$$mode \
+	      VIEWS_REFERENCE_CORNER=$$corner VIEWS_REFERENCE_OUT=$(VIEWS_SDC_WORK)/reference/$${mode}_$$corner.txt || exit 1; \
+	  done; \
+	done
+	tclsh scripts/views_sdc.tcl $(VIEWS_SDC) $(VIEWS_SDC_WORK)/reference $(VIEWS_DIR)/sezana_mmse.sdc
 	tclsh scripts/views_check.tcl views $(VIEWS_DIR) $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_SDC)
 	$(MAKE) --no-print-directory views-ports
+	$(MAKE) --no-print-directory views-handoff
 
 # The corner check on models written with both corners in one session, which
 # it must reject. Needs the SPEF of 'make views'.

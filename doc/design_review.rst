@@ -201,3 +201,95 @@ until the covering run has passed on the design.
        transfer, and the input stays closed until the sweep ends.
      - registers, core_reset
      - passed on the RTL at LANES 2 and 3 (commit 7cef884)
+
+Speed grade review
+------------------
+
+The plan for a 900 MHz grade (core clock at 1.111 ns, one layout signed off
+at both grades) was reviewed against the budgets with the signed-off run's
+records. At 1.111 ns every single-cycle setup slack at SS falls by 65 ps,
+and hold does not move. Findings S1 to S7 come from that review; the run
+record ``runs/speed-1.rst`` gives the failing classes on route-4 at
+1.111 ns that they rest on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - Paths into the loop registers: all ten cells miss by 43 to 60 ps at
+       1.111 ns. Removing the launch-to-capture skew leaves them near zero,
+       and feeders such as ``column0_downdate`` (ungated) and
+       ``uv_shift_held`` (admission gate) cannot move onto a pair gate whose
+       enable lacks their load condition.
+     - Serious
+     - Copies of the shift, steps, mode and correction selects on gates of
+       their own beside the pair gates; column 0 operands from a scaled
+       source register; the diagonal's leading-one registers on a gate that
+       opens for the sum step; each cell's gates gathered onto one leaf;
+       rotator loop registers in SLVT.
+     - ``make loop-paths CORE_PERIOD_PS=1111``; sign-off at 900 MHz
+     - open
+   * - S2
+     - The SDC fixed 1176 ps for the clock and every one-period bound, and
+       synthesis used 1176, so the 900 MHz configuration would read a
+       period and a longest max delay above its limits on a layout built at
+       850 MHz.
+     - Serious
+     - ``CORE_PERIOD_PS`` set per mode by each configuration (1176 and
+       1111), driving the clock, the crossings and the reset bounds;
+       synthesis and the flow at 1111.
+     - ``sdc`` and ``constrained`` of both configurations
+     - open
+   * - S3
+     - One design file cannot serve both grades: at 1.111 ns the 850 MHz
+       configuration misses its target, and at 1.176 ns the 900 MHz bench,
+       gate-level runs and power run at the wrong clock.
+     - Serious
+     - ``designs/sezana_mmse_900.json``, written from ``design.json`` by
+       ``scripts/grade_design.py`` and checked in CI.
+     - bench, gatesim and power of the 900 MHz configuration
+     - open
+   * - S4
+     - One more stage in a substitution lane stalls the slots that read the
+       previous slot's result, about 204 cycles a group against 192.
+     - Serious
+     - No stage added; logic moves between the existing stages.
+     - ``bench_group_cycles`` at most 192 at both grades
+     - open
+   * - S5
+     - A single number cannot stand for the port budgets' reference in a
+       stand-alone hand-off SDC. The mean arrival is 258.9 ps at SS and
+       164.8 ps at FF, so the SS value at FF turns the ``m_axis`` output
+       hold to about -44 ps, and the FF value at SS flatters input setup by
+       94 ps.
+     - Serious
+     - A named port register near the mean at every corner as
+       ``-reference_pin``, with its distance from the mean stated.
+     - port slacks of the hand-off SDC against the project's, SS and FF
+     - open
+   * - S6
+     - The stream-input fix must cover three gates, since ``s_axis_tvalid``,
+       ``s_axis_tuser`` and ``s_axis_tlast`` decide the update, downdate and
+       beat gate enables.
+     - Minor
+     - All three gates open on registered conditions, and the beat's
+       decision selects at the data pins; ``s_axis_tready`` stays a register
+       output timed against its 470 ps budget.
+     - bench runs (unchanged); port timing at 1.111 ns
+     - open
+   * - S7
+     - One leaf per cell is impossible: an off-diagonal cell has about 80
+       loop registers behind two pair gates, and the 60 ps clock slew was
+       met with 12-sink leaves.
+     - Minor
+     - The cell's gates share one leaf, and each pair gate's own subtree
+       balances its 40 registers.
+     - clock slew; loop path report
+     - open

@@ -49,9 +49,85 @@ Hand-off views
      - Extracted parasitics, nominal RC
      - route-4
    * - ``sezana_mmse.sdc``
-     - Copy of ``constraints/sezana_mmse.sdc`` for the modes ``func`` and
-       ``shift``
+     - Stand-alone constraints for the modes ``func`` and ``shift`` at both
+       speed grades, with the reference registers of the port budgets named
      - route-4
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``sezana_mmse.sdc`` needs no file beside the views. It is
+``constraints/sezana_mmse.sdc`` with the port budgets counted from named
+register clock pins, where the project SDC has the sign-off tool measure the
+mean clock arrival. ``scripts/views_sdc.tcl`` writes it from the registers
+that the tool picks on the routed database, each mode and corner timed in an
+OpenROAD session of its own. The first line names the script and the
+database.
+
+Set ``SIGNOFF_MODE`` to ``func`` or ``shift`` and ``CORE_PERIOD_PS`` to 1176
+for the 850 MHz grade or 1111 for 900 MHz, as for the project SDC. The file
+stops if the period is missing. In a session with one corner, also set
+``SEZANA_CORNER`` to ``slow`` or ``fast``, which takes the register nearest
+that corner's mean. Without it the budgets count from the register nearest
+the means of both corners, for a session that times both. On route-4 that
+register moves the port slacks of a one-corner session by up to 0.42 ps at SS
+and 0.26 ps at FF against the project SDC, more than its distance from the
+mean, because setup counts from its late arrival and hold from its early one.
+Read the file once in a session, because OpenSTA can crash after an input
+delay with a reference pin is replaced.
+
+The mean moves with the corner, on ``core_clk`` from 258.9 ps at SS to
+164.8 ps at FF, so no fixed latency can stand in for it. The table gives the
+func-mode registers of route-4, which the hand-off SPEF and sign-off's SPEF
+both give. The shift-mode
+registers, which the file also names, lie within 0.09 ps of their corner's
+mean, and the shift register for both corners within 0.29 ps of either.
+
+.. list-table:: Reference registers in func mode, route-4
+   :header-rows: 1
+
+   * - Clock
+     - ``SEZANA_CORNER``
+     - Register clock pin
+     - From the SS mean (ps)
+     - From the FF mean (ps)
+   * - ``core_clk``
+     - ``slow``
+     - ``u_forward_subst/g_lane[0].u_lane/g_vector[0].g_element[2].real_part[5]$_DFF_P_/CLK``
+     - -0.003 (mean 258.927)
+     -
+   * - ``core_clk``
+     - ``fast``
+     - ``u_back_subst/g_lane[1].u_lane/round_total1[26]$_DFF_P_/CLK``
+     -
+     - -0.002 (mean 164.752)
+   * - ``core_clk``
+     - not set
+     - ``u_back_subst/factor_exponent[7]$_DFF_P_/CLK``
+     - -0.039
+     - -0.041
+   * - ``fabric_clk``
+     - ``slow``
+     - ``u_ahb_regs/last_kept_group[0]$_SDFF_PP0_/CLK``
+     - +0.004 (mean 119.383)
+     -
+   * - ``fabric_clk``
+     - ``fast``
+     - ``u_ahb_regs/config_data[13]$_DFF_P_/CLK``
+     -
+     - +0.001 (mean 75.476)
+   * - ``fabric_clk``
+     - not set
+     - ``u_ahb_regs/status_word[7]$_DFF_P_/CLK``
+     - +0.221
+     - -0.237
+
+``make views-handoff`` times the routed database in func mode at both grades
+and both corners, once with each SDC, and fails on any port whose worst setup
+or hold slack differs by more than 0.1 ps. For route-4 all 2,680 timed port
+slacks agree to 0.001 ps. ``make views-handoff-bad`` shows that the check
+rejects an SDC that counts from the latest register of each clock, 25.3 ps
+after the mean of ``core_clk`` at SS.
 
 
 Outline and pins
@@ -776,8 +852,9 @@ These items are open or were not checked.
   time the ``s_axis_tuser`` inputs at the top with the derates.
 * The DRC deck ran on 77 of the die's 384 windows, and the 25,224 markers in
   16 rules that stock blocks also break were not judged.
-* The SDC sources ``/opt/signoff/sdc.tcl`` to place the port budgets at the
-  mean register arrival, so a top that reads it needs that file.
+* The hand-off SDC names registers of the route-4 layout, so it holds only
+  with the netlist and SPEF of the same run. Its port slacks were compared
+  with the project SDC in func mode only.
 * The models cover the functional mode only, state one delay per output arc
   and carry no derate and no driver.
 * Capture in test mode was not timed.

@@ -416,11 +416,19 @@ module mmse_cordic_offdiag
     end
   end
 
-  // Register the events before the sticky flag to keep the corrector path short
+  // Register the events before the sticky flag to keep the corrector path
+  // short. The event register takes the follow gate's clock, beside the
+  // rotators that feed it. Every event needs a delayed control, which opens
+  // that gate, and the register is loaded again in the cycle of start,
+  // ahead of the flag's clear, so a value held while the gate is shut never
+  // reaches the flag.
   logic overflow_seen;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge follow_clk) begin
     overflow_seen <= overflow_event;
+  end
+
+  always_ff @(posedge clk) begin
     overflow <= (overflow & ~start_late) | overflow_seen;
   end
 

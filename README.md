@@ -57,7 +57,7 @@ Limits of the hand-off:
 - The Liberty models carry only the late clock-to-output of each output. The earliest arrivals at SS and FF are given in [doc/integration.rst](doc/integration.rst) for the top's hold check, and `make views-ports` reports but does not judge them.
 - The four-state reset check runs on the netlist, because Icarus Verilog 13 stops while it elaborates the RTL: `rtl/mmse_rotation_array.sv:481: assert: ../expr_synth.cc:106: failed assertion expr_width() >= rsig->vector_width()`.
 - The scan chains are checked by the project's own flush (`make scan-flush`), since sign-off does not trace them. There is no ATPG pattern set.
-- The hand-off SDC sources `/opt/signoff/sdc.tcl`, which sets the port budgets against the block's mean clock arrival; a top that reads the SDC needs that file or the budgets written out.
+- The hand-off SDC counts the port budgets from registers of this layout that it names for each mode and corner (`SEZANA_CORNER`), so it holds only with the netlist and SPEF of the same run.
 - `duplicates` on the tree lists 156 pairs. Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the gain-correction function in the diagonal and off-diagonal CORDIC cells, the three fakeram behavioural models, and testbenches that repeat the top's port lists and the unit benches' driver tasks.
 
 ## Using the repository
@@ -71,7 +71,7 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 | `make cases`, `make reset-cases` | regenerate the bench and reset vectors from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to the routed database and GDS, results under `build/flow` (`FLOW_VARIANT` names the run) |
 | `make signoff` | the whole flow to GDS, the hand-off views, the project's own checks, `signoff run` and the loop path report; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
-| `make views` | the hand-off views under `build/views`: GDS, LEF, Liberty at SS and at FF (each from its own session), scan netlist, SPEF and SDC, then `make views-ports`, which checks the models' port timing against the block's own |
+| `make views` | the hand-off views under `build/views`: GDS, LEF, Liberty at SS and at FF (each from its own session), scan netlist, SPEF and a stand-alone SDC, then `make views-ports`, which checks the models' port timing against the block's own, and `make views-handoff`, which checks the SDC's port slacks against the project SDC's (`make views-handoff-bad` must fail) |
 | `make check-floorplan` | the floorplan and scan rules on the placed database (`make check-floorplan-bad` must reject the old outline) |
 | `make check-clock-tree`, `make check-vt` | insertion delay and skew at every clock sink, macro pins included (SS and FF, func and shift, 350 ps), and the SLVT share (35%) |
 | `make scan-flush`, `make reset-check` | the scan flush and the four-state reset check on a placed or routed netlist (Icarus) |
