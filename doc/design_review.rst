@@ -293,3 +293,82 @@ record ``runs/speed-1.rst`` gives the failing classes on route-4 at
        balances its 40 registers.
      - clock slew; loop path report
      - open
+
+Timing changes after freeze
+---------------------------
+
+The RTL changes for the 900 MHz grade keep every cycle count and latency.
+Each was read against the module it replaces by a reviewer who had no part
+in it, looking for an input sequence after which a port differs in any
+cycle (stalls, aborts, restarts inside a group, resets in the middle of a
+group, back-to-back groups). The equivalence proofs named below ran on a
+scratch copy beside the repository, with each clock gate written as an
+enable on the plain clock, and are not part of the repository. Rows C1 to
+C4 cover commit cadebe8, the first of these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - Stream input gates. No port differs with ``scan_en`` low. With
+       ``scan_en`` high the old RTL loaded the holding and beat registers in
+       every cycle and the new one does not, which only a mode that the
+       block does not list can see. The three gate enables stuck at 1, and
+       the decisions at the data pins stuck at 1, change no port, so they
+       may stay as mutant survivors.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` of the module against 13dd043 with
+       ``scan_en`` low (462 of 462 proven); every bench run
+     - passed
+   * - C2
+     - Off-diagonal copies of the shift, steps and correction selects. None
+       found: each copy equals the register it copies in every cycle. The
+       copy gates stuck at 1 change no port.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` with the copies related to the old registers
+       (2,507 of 2,507 proven); every bench run
+     - passed
+   * - C3
+     - Column 0 source register. No port differs. After a core reset with
+       ``column0_downdate`` high, the old operands return to the scaled
+       update while the new ones keep the downdate until the next
+       admission. A cell that loads them in that cycle overwrites them
+       before any read. No bench run resets the core in that cycle. The
+       term ``!column0_downdate`` in ``column0_switch`` can be dropped
+       without a change at any port, so a mutant there survives.
+     - None
+     - None needed. Dropping the term, which the review proved equivalent,
+       would remove the survivor at the cost of 19 more source loads a
+       group; not done.
+     - k-induction to depth 6 (sby, Yices) of the operands against the old
+       ones whenever column 0 is busy; every bench run
+     - passed
+   * - C4
+     - Diagonal leading-one registers on a gate. No block port differs. The
+       cell's own ``steps`` output now differs from the old one outside the
+       apply step, which is the only cycle in which any cell reads it. The
+       gate stuck at 1 is the old design, so that mutant survives.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` of ``steps`` in apply steps (1,197 of 1,197
+       proven); every bench run
+     - passed
+   * - C5
+     - Bench reach. The differential run of the old and new RTL side by
+       side gave no port difference in any cycle of the twelve runs, but no
+       run makes the new column 0 source differ from the old while a cell
+       takes it.
+     - Low
+     - A directed core reset on column 0's load step would reach it; not
+       added, since the bench is locked.
+     - both RTL versions in one bench, every port in every cycle
+     - open

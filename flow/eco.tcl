@@ -1,6 +1,7 @@
 # Post-route ECO (POST_DETAIL_ROUTE_TCL)
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 # Helpers
 proc ::sezana_eco_unrouted {} {
@@ -62,6 +63,7 @@ proc ::sezana_eco_report {tag} {
   dict set figures "failing hold endpoints" [sta::endpoint_violation_count min]
   dict set figures "max slew violations" [sta::max_slew_violation_count]
   dict set figures "max cap violations" [sta::max_capacitance_violation_count]
+  dict set figures "clock pins over 55 ps" [llength [::sezana_clock_slew_pins]]
   dict set figures "instances" [llength [[ord::get_db_block] getInsts]]
   dict for {name value} $figures {
     puts [format "eco:   %-26s %10s" $name $value]
@@ -166,7 +168,8 @@ set before [::sezana_eco_report before]
 
 # Leave a clean database alone
 set failing [expr {[dict get $before "failing setup endpoints"] + [dict get $before "failing hold endpoints"] \
-  + [dict get $before "max slew violations"] + [dict get $before "max cap violations"]}]
+  + [dict get $before "max slew violations"] + [dict get $before "max cap violations"] \
+  + [dict get $before "clock pins over 55 ps"]}]
 if {$failing == 0} {
   puts "eco: setup, hold, slew and capacitance are met, so the routed database is left unchanged"
   return
@@ -176,6 +179,13 @@ if {$failing == 0} {
 set original [::sezana_eco_snapshot]
 log_cmd global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Shorten the clock wires over the slew limit first, so that timing repair
+# sees the new clock arrivals
+set clock_pins [::sezana_clock_slew_pins]
+if {[llength $clock_pins] > 0} {
+  ::sezana_repair_clock_slew $clock_pins
+}
 
 # Keep the extracted parasitics on untouched nets. The resizer estimates only
 # the nets it edits, from their incremental global routes.

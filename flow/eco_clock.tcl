@@ -1,0 +1,103 @@
+# Clock pins over the slew limit (sourced by eco.tcl)
+
+# Register clock pins whose slow-corner slew is over 55 ps, macros aside. Sign-off holds
+# them to 60 ps at TT, which a long clock wire reaches at SS and TT alike.
+proc ::sezana_clock_slew_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match "*/CLK" [get_full_name $pin]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 55} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc ::sezana_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ::sezana_is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ::sezana_find_iterm {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "eco: no pin $pin_name in the database"
+  }
+  return $iterm
+}
+
+# Put a buffer beside the registers at the far end of each long clock wire.
+# On a leaf the buffer is driven from the leaf buffer's own input, which keeps
+# the registers' insertion delay. A register that hangs on a branch of the
+# tree gets a buffer of its own on that branch, since the nearest leaf of the
+# same tree can lie 50 um away.
+proc ::sezana_add_clock_buffer {master name input_net iterms} {
+  set block [ord::get_db_block]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set count [llength $iterms]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $count registers moved to clock buffer $name"
+}
+
+proc ::sezana_repair_clock_slew {pins} {
+  set block [ord::get_db_block]
+  set added 0
+  set by_net [dict create]
+  foreach pin_name $pins {
+    set iterm [::sezana_find_iterm $pin_name]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set driver [::sezana_driver $net]
+    if {$driver eq ""} {
+      error "eco: clock net $net_name has no driver"
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {[::sezana_is_leaf $net]} {
+      set input_net [[$driver_inst findITerm A] getNet]
+      ::sezana_add_clock_buffer $master "clkbuf_eco_$added" $input_net $iterms
+      incr added
+    } else {
+      foreach iterm $iterms {
+        ::sezana_add_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] "clkbuf_eco_$added" $net [list $iterm]
+        incr added
+      }
+    }
+  }
+  global_connect
+  puts "eco: clock slew repair added $added clock buffers"
+}
