@@ -75,7 +75,8 @@
       "+test=registers",
       "+test=random",
       "+test=wide"
-    ]
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/specification.rst",
   "model": "model/mmse_model.py",

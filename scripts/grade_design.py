@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the design file of a speed grade from design.json (the 850 MHz
-grade's), with core_clk's period_ns and target_ns set to the grade's period.
-Everything else is copied, so that both grades build the same RTL, bench and
-macros.
+grade's), with core_clk's period_ns and target_ns set to the grade's period
+and the bench at a time precision of 100 fs. Everything else is copied, so
+that both grades build the same RTL, bench and macros.
 
 Usage: grade_design.py DESIGN.json PERIOD_NS > designs/NAME.json
        grade_design.py --check DESIGN.json PERIOD_NS designs/NAME.json
@@ -19,6 +19,9 @@ def graded(source, period):
         sys.exit("grade_design: %s has %d core_clk entries, not 1" % (source, len(clocks)))
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
+    # A half period of 0.5555 ns rounds to 0.556 at 1 ps, and the bench's
+    # core edges then drift 1 ps a cycle from the times it computes
+    design["bench"]["timescale"] = "1ns/100fs"
     return json.dumps(design, indent=2) + "\n"
 
 
