@@ -62,7 +62,7 @@ check-floorplan:
 	  PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB)
 
 # The outline check on the previous 229.608 x 153.09 um core, which it must
-# reject: the same cells give 51.3% there.
+# reject as a core other than the frozen one
 FLOORPLAN_BAD_DIR = $(CURDIR)/build/floorplan_bad
 check-floorplan-bad:
 	rm -rf $(FLOORPLAN_BAD_DIR)
@@ -81,7 +81,7 @@ check-floorplan-bad:
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  LOG_DIR=$(FLOORPLAN_BAD_DIR) PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOORPLAN_BAD_DIR)/old_core.odb \
 	  CORE_WIDTH=229.608 CORE_HEIGHT=153.09
-	grep "FAIL  utilisation" $(FLOORPLAN_BAD_DIR)/check_floorplan_bad.log
+	grep "FAIL  frozen_outline" $(FLOORPLAN_BAD_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the floorplan check rejected the old outline, as it must"
 
 check-constraints:

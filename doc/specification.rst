@@ -871,9 +871,14 @@ The floorplan snaps the 53% outline to the placement grid. The core holds
 557 rows of 0.27 um, and its width is 4,180 placement sites of 0.054 um, so
 that the east edge keeps the offset from the M5 grid on which the macro
 comb was laid out. The die adds a margin of 2.16 um on every side and
-covers 35,590 um2. The floorplan check holds the starting utilisation to
-53 +- 0.5% and the core to 3:2 within 0.01. The earlier
-229.608 x 153.090 um core (51.3%) fails that check.
+covers 35,590 um2. The floorplan check holds the core to this outline and
+to 3:2 within 0.01. The earlier 229.608 x 153.090 um core fails that check.
+
+The outline stays fixed after RTL freeze. The timing changes for the
+900 MHz grade add copies of control registers, clock gates and source
+registers inside it, which raise the starting utilisation of the layout
+built for both grades from 53.1% to 54.8% (run signoff-5). The floorplan
+check allows 52.5% to 55.5%.
 
 Macro placement
 ~~~~~~~~~~~~~~~

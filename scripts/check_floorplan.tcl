@@ -72,7 +72,11 @@ foreach inst [$floorplan_block getInsts] {
   }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilisation [expr {abs($utilisation - 53.0) <= 0.5}] [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 53 +- 0.5%%)" $utilisation $cell_area $macro_area $core_area]
+# The outline was fixed at RTL freeze at 53% starting utilisation. The timing
+# changes after freeze add cells inside it, up to a ceiling of 55.5%.
+verdict utilisation [expr {$utilisation >= 52.5 && $utilisation <= 55.5}] [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52.5 to 55.5%%)" $utilisation $cell_area $macro_area $core_area]
+verdict frozen_outline [expr {abs([um [$floorplan_core dx]] - 225.72) < 0.06 && abs([um [$floorplan_core dy]] - 150.39) < 0.28}] \
+  [format "core %.3f x %.3f um (225.720 x 150.390 fixed at RTL freeze)" [um [$floorplan_core dx]] [um [$floorplan_core dy]]]
 verdict core_size [expr {abs([um [$floorplan_core dx]] - $core_width) < 0.06 && abs([um [$floorplan_core dy]] - $core_height) < 0.28}] \
   [format "core %.3f x %.3f um" [um [$floorplan_core dx]] [um [$floorplan_core dy]]]
 
