@@ -304,7 +304,10 @@ cycle (stalls, aborts, restarts inside a group, resets in the middle of a
 group, back-to-back groups). The equivalence proofs named below ran on a
 scratch copy beside the repository, with each clock gate written as an
 enable on the plain clock, and are not part of the repository. Rows C1 to
-C4 cover commit cadebe8, the first of these changes.
+C5 cover commit cadebe8, the first of these changes, and rows C6 to C11
+commits 92f0348 and f36fab8. Every claim is for mission mode (``scan_en``
+low); in shift mode the state is arbitrary, and a reset of both domains must
+follow, as the integration notes say.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +375,64 @@ C4 cover commit cadebe8, the first of these changes.
        added, since the bench is locked.
      - both RTL versions in one bench, every port in every cycle
      - open
+   * - C6
+     - Diagonal cells' copies of the shift and mode. None found with
+       ``scan_en`` low: ``rotate`` in a cycle implies ``issue_rotate`` and no
+       reset in the cycle before, which is when the copies load, so they
+       equal ``shift`` and ``hyperbolic`` in every rotation and correction
+       step. With ``scan_en`` high, a core reset during the magnitude step
+       clears ``hyperbolic`` but not its copy, and ``held`` then loads the
+       other gain, which shift mode allows.
+     - Low
+     - None for function. The slice proof of the column's control registers
+       with the cell did not finish in 30 minutes and is not claimed.
+     - reasoning only; every bench run
+     - open
+   * - C7
+     - Off-diagonal cells' mode copies. None found: the copies share the
+       follow gate's enable and so equal ``hyperbolic_late`` in every cycle.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` with ``scan_en`` free (2,508 of 2,508 proven)
+     - passed
+   * - C8
+     - Reciprocal unit's prepared candidates. None found: a combinational
+       regrouping, with ``launch_job`` taking only the values 0 to 4.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` (175 of 175 proven)
+     - passed
+   * - C9
+     - Overflow event registers on gates. None found. In an off-diagonal
+       cell every port is equal and only ``overflow_seen`` differs, holding a
+       1 while ``overflow`` is already 1 and ``start_late`` is low. In a
+       diagonal cell ``overflow_seen`` equals the ungated register in every
+       cycle. With ``| overflow_seen`` dropped from the diagonal's enable, a
+       1 from a group's last correction would survive the next start, which
+       only a run whose group overflows in that step can catch.
+     - None
+     - None needed.
+     - Yosys ``equiv_induct`` (2,513 proven in the off-diagonal cell with
+       ``overflow_seen`` alone unproven, 1,173 of 1,173 in the diagonal)
+     - passed
+   * - C10
+     - Commit 92f0348 also changed ``rtl/mmse_cmac_lane.sv``, which its
+       message does not list: the rounding constant and the sign mask of the
+       saturation check are registered one stage ahead from the shift, and
+       the saturated difference is formed beside the accumulator's adder.
+       Read against the parent, it equals it once the sum stage has loaded
+       once; it is not proved.
+     - Medium
+     - Listed here and in ``runs/signoff-5.rst``. A proof is open.
+     - every bench run; sign-off's mutant check on 92f0348 and f36fab8
+     - open
+   * - C11
+     - The new gates of the copies and of the event registers leave the
+       reset out of their enables. Their registers have no reset, so
+       function is unaffected, but the specification's rule that every
+       gated bank opens in reset holds only for banks with a reset.
+     - Minor
+     - The specification now gives the rule for banks with a reset only.
+     - reading of the RTL
+     - passed
+

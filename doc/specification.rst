@@ -761,9 +761,9 @@ The two clocks are asynchronous. Timing is signed off at SS with 5% OCV
 get 10% because their Liberty is typical only.
 
 Every register bank with an enable has its own clock gate
-(``mmse_clock_gate``, an ICGx1 cell). The gate's enable is the bank's enable
-ORed with the synchronised reset, so that a closed gate can never hold off a
-reset, and its test enable is ``scan_en``. Registers outside the reset
+(``mmse_clock_gate``, an ICGx1 cell). For a bank with a reset, the gate's
+enable is the bank's enable ORed with the synchronised reset, so that a
+closed gate can never hold off a reset. Its test enable is ``scan_en``. Registers outside the reset
 synchronisers have a synchronous reset or none, because the ASAP7 scan flops
 have no asynchronous reset. Only control state (valid bits, counters, state
 machines) is reset. Datapath registers are qualified by it.

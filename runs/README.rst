@@ -120,6 +120,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router, 0 in the deck
      - 13,626 without macros (104,655 cells before the ECO, 6 buffers added by it)
+   * - route-5
+     - 92f0348
+     - first layout for both grades, built at 1.111 ns: clean ``make signoff`` (signoff-5, SIGNOFF FAIL at both grades)
+     - +60.8 at 1.176 ns, -4.2 at 1.111 ns
+     - 0.0 at 1.176 ns, -4.2 at 1.111 ns
+     - +4.2 (FF)
+     - 0
+     - 0 router, 0 in the deck
+     - 14,347 without macros (110,335 cells, 58.2%)
 
 Records:
 
@@ -139,3 +148,7 @@ Records:
   class, the loop and direction-bit paths by name.
 - signoff-4.rst: the clean rebuild with the ECO stage, SIGNOFF PASS, the
   ECO's before and after, the loop and direction-bit paths by name.
+- speed-1.rst: route-4 timed at 1.111 ns, the failing endpoints by class
+  and their causes, and the first fixes.
+- signoff-5.rst: the first layout for both grades, the timing along the
+  flow at 1.111 ns, the loops, and the three causes of its failures.

@@ -7,6 +7,11 @@ layout built with the core clock at 1.111 ns in synthesis and the flow. It
 carried every fix of ``runs/speed-1.rst`` and the diagonal copies of the
 shift and mode, the mode copies of the off-diagonal cells, the reciprocal
 unit's prepared candidates and the gathering of each cell's clock gates.
+Commit 92f0348 also changed the substitution lanes' rounding
+(``rtl/mmse_cmac_lane.sv``: the rounding constant and the saturation mask
+registered one stage ahead, the saturated difference formed beside the
+accumulator's adder), which its message does not list; finding C10 in
+``doc/design_review.rst`` covers it.
 The whole run took 2 hours 46 minutes on 8 threads (detailed routing with
 the ECO 48 minutes, global routing 30), and the second attempt's flow shared
 the machine for its last 1 hour 29 minutes.
