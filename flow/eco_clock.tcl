@@ -43,6 +43,8 @@ proc ::sezana_find_iterm {pin_name} {
 }
 
 # Put a buffer beside the registers at the far end of each long clock wire.
+# Its supplies are joined by name: global_connect here rewired 6,945 cells in
+# signoff-6, whose nets the ECO then had to route again.
 # On a leaf the buffer is driven from the leaf buffer's own input, which keeps
 # the registers' insertion delay. A register that hangs on a branch of the
 # tree gets a buffer of its own on that branch, since the nearest leaf of the
@@ -65,6 +67,12 @@ proc ::sezana_add_clock_buffer {master name input_net iterms} {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
+  }
+  foreach iterm [$buffer getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    }
   }
   $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
   $buffer setPlacementStatus PLACED
@@ -98,6 +106,5 @@ proc ::sezana_repair_clock_slew {pins} {
       }
     }
   }
-  global_connect
   puts "eco: clock slew repair added $added clock buffers"
 }
