@@ -1,28 +1,12 @@
-# Every setup endpoint below zero slack at SS in the functional mode, with its
-# start point and the clock arrivals at both ends: the input to the path
-# classes of a speed-grade analysis (scripts/path_classes.py)
+# Failing setup endpoints
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] one_corner.tcl]
 
 set odb [setting LOOP_ODB]
 set spef [setting LOOP_SPEF]
 set out [setting ENDPOINTS_OUT]
-foreach file [list $odb $spef] {
-  if {![file exists $file]} {
-    error "no file at $file"
-  }
-}
-define_corners slow
-foreach library [setting SLOW_LIB_FILES] {
-  read_liberty -corner slow $library
-}
-read_db $odb
-read_spef $spef
+require_files [list $odb $spef]
+load_corner slow $odb $spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source [setting SEZANA_SDC]

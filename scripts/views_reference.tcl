@@ -1,32 +1,17 @@
 # Reference registers of the port budgets
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] one_corner.tcl]
 
 set mode [setting VIEWS_REFERENCE_MODE]
 set corner [setting VIEWS_REFERENCE_CORNER]
 set out_path [setting VIEWS_REFERENCE_OUT]
-foreach file [list [setting VIEWS_ODB] [setting VIEWS_SPEF] [setting SEZANA_SDC]] {
-  if {![file exists $file]} {
-    error "no file at $file"
-  }
-}
+require_files [list [setting VIEWS_ODB] [setting VIEWS_SPEF] [setting SEZANA_SDC]]
 puts "Reference registers of $::env(VIEWS_ODB), mode $mode, corner $corner"
 
 # Load one corner. With both corners loaded the FF clock arrivals come out
 # about 6 ps early on this layout, and at_mean_arrival would rank the
 # registers on them.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners $corner
-foreach lib_file [setting [string toupper $corner]_LIB_FILES] {
-  read_liberty -corner $corner $lib_file
-}
-read_db $::env(VIEWS_ODB)
-read_spef $::env(VIEWS_SPEF)
+load_corner $corner $::env(VIEWS_ODB) $::env(VIEWS_SPEF)
 
 # Read the project's constraints, which call at_mean_arrival. The core period
 # does not move the tree, so either grade's serves.

@@ -1,30 +1,15 @@
 # Port slacks of one SDC at one corner
 
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] one_corner.tcl]
 
 set corner [setting VIEWS_SLACKS_CORNER]
 set sdc [setting VIEWS_SLACKS_SDC]
 set out_path [setting VIEWS_SLACKS_OUT]
-foreach file [list [setting VIEWS_ODB] [setting VIEWS_SPEF] $sdc] {
-  if {![file exists $file]} {
-    error "no file at $file"
-  }
-}
+require_files [list [setting VIEWS_ODB] [setting VIEWS_SPEF] $sdc]
 puts "Port slacks at $corner, func mode, core period [setting CORE_PERIOD_PS] ps, with $sdc"
 
 # Load one corner
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners $corner
-foreach lib_file [setting [string toupper $corner]_LIB_FILES] {
-  read_liberty -corner $corner $lib_file
-}
-read_db $::env(VIEWS_ODB)
-read_spef $::env(VIEWS_SPEF)
+load_corner $corner $::env(VIEWS_ODB) $::env(VIEWS_SPEF)
 
 # Read the constraints with the tree built
 set ::SIGNOFF_MODE func
