@@ -44,12 +44,14 @@ proc ::sezana_find_iterm {pin_name} {
 
 # Put a buffer beside the registers at the far end of each long clock wire.
 # Its supplies are joined by name: global_connect here rewired 6,945 cells in
-# signoff-6, whose nets the ECO then had to route again.
+# signoff-6, whose nets the ECO then had to route again. The net's name must
+# differ from the buffer's: in signoff-6 sign-off's parasitics check found
+# no parasitics on a net named like its driver.
 # On a leaf the buffer is driven from the leaf buffer's own input, which keeps
 # the registers' insertion delay. A register that hangs on a branch of the
 # tree gets a buffer of its own on that branch, since the nearest leaf of the
 # same tree can lie 50 um away.
-proc ::sezana_add_clock_buffer {master name input_net iterms} {
+proc ::sezana_add_clock_buffer {master index input_net iterms} {
   set block [ord::get_db_block]
   set x_sum 0
   set y_sum 0
@@ -59,8 +61,9 @@ proc ::sezana_add_clock_buffer {master name input_net iterms} {
     set y_sum [expr {$y_sum + $y}]
   }
   set count [llength $iterms]
+  set name clkbuf_eco_$index
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clknet_eco_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net
@@ -97,11 +100,11 @@ proc ::sezana_repair_clock_slew {pins} {
     set master [$driver_inst getMaster]
     if {[::sezana_is_leaf $net]} {
       set input_net [[$driver_inst findITerm A] getNet]
-      ::sezana_add_clock_buffer $master "clkbuf_eco_$added" $input_net $iterms
+      ::sezana_add_clock_buffer $master $added $input_net $iterms
       incr added
     } else {
       foreach iterm $iterms {
-        ::sezana_add_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] "clkbuf_eco_$added" $net [list $iterm]
+        ::sezana_add_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $added $net [list $iterm]
         incr added
       }
     }
