@@ -414,7 +414,7 @@ follow, as the integration notes say.
      - None needed.
      - Yosys ``equiv_induct`` (2,513 proven in the off-diagonal cell with
        ``overflow_seen`` alone unproven, 1,173 of 1,173 in the diagonal)
-     - passed
+     - passed; the diagonal's gate is withdrawn (C12)
    * - C10
      - Commit 92f0348 also changed ``rtl/mmse_cmac_lane.sv``, which its
        message does not list: the rounding constant and the sign mask of the
@@ -435,4 +435,17 @@ follow, as the integration notes say.
      - The specification now gives the rule for banks with a reset only.
      - reading of the RTL
      - passed
+   * - C12
+     - The diagonal cell's event gate took ``overflow_seen`` into its own
+       enable, which closes a loop from the register's clock pin through
+       its output back to the gate. In signoff-6 sign-off found the three
+       event registers of columns 0, 2 and 3 unclocked and their paths
+       unconstrained in both modes; CI's constraint check on the placed
+       database did not report them.
+     - Serious
+     - The diagonal's event register is back on the ungated clock, as in
+       92f0348; the off-diagonal cells keep theirs on the follow gate, whose
+       enable does not depend on it.
+     - sign-off's ``constrained`` check on the next layout
+     - open
 

@@ -234,29 +234,11 @@ module mmse_cordic_diag
     end
   end
 
-  // Register the events before the sticky flag to keep the corrector path
-  // short. The event register is gated beside the rotator that feeds it. Its
-  // gate opens in every step that can raise an event, and while it holds a
-  // 1, so that it always equals the last cycle's event as an ungated
-  // register would.
+  // Register the events before the sticky flag to keep the corrector path short
   logic overflow_seen;
-  logic event_enable;
-  logic event_clk;
-
-  assign event_enable = load_phase | rotate | prerotate_apply | correct_phase | correct_magnitude | overflow_seen;
-
-  mmse_clock_gate u_event_gate (
-    .clk         (clk),
-    .enable      (event_enable),
-    .test_enable (scan_en),
-    .gated_clk   (event_clk)
-  );
-
-  always_ff @(posedge event_clk) begin
-    overflow_seen <= overflow_event;
-  end
 
   always_ff @(posedge clk) begin
+    overflow_seen <= overflow_event;
     overflow <= (overflow & ~start) | overflow_seen;
   end
 
