@@ -129,6 +129,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router, 0 in the deck
      - 14,347 without macros (110,335 cells, 58.2%)
+   * - route-6
+     - fb40b63 (started at f36fab8)
+     - second layout for both grades, with the ECO clock slew step: ``make signoff`` to GDS, sign-off run beside it (signoff-6, SIGNOFF FAIL at both grades)
+     - -10.1 at 1.111 ns
+     - see signoff-6.rst
+     - +5.3 (FF, ECO extraction)
+     - 0
+     - 0 router
+     - see signoff-6.rst
 
 Records:
 
@@ -152,3 +161,5 @@ Records:
   and their causes, and the first fixes.
 - signoff-5.rst: the first layout for both grades, the timing along the
   flow at 1.111 ns, the loops, and the three causes of its failures.
+- signoff-6.rst: the second layout for both grades, the event registers'
+  gates, the ECO clock slew step and the three causes of its failures.

@@ -1,6 +1,6 @@
 # Sezana-MMSE
 
-Sezana-MMSE is a Cholesky-update MMSE MIMO detector for a 5G base-station uplink. For each two-RB group and symbol it applies the channel tracker's rank-one update and downdate to the group's stored Cholesky factor with a triangular array of CORDIC cells, then solves the 24 matched-filter vectors by forward and back substitution. The block is hardened flat on ASAP7 as `sezana_mmse` at 850 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, and is handed to chip integration as GDS, LEF, Liberty (SS, FF), scan netlist, SPEF and SDC.
+Sezana-MMSE is a Cholesky-update MMSE MIMO detector for a 5G base-station uplink. For each two-RB group and symbol it applies the channel tracker's rank-one update and downdate to the group's stored Cholesky factor with a triangular array of CORDIC cells, then solves the 24 matched-filter vectors by forward and back substitution. The block is hardened flat on ASAP7 as `sezana_mmse` at 850 MHz (SS, 0.63 V, 100 C) with ten SRAM macros, and is handed to chip integration as GDS, LEF, Liberty (SS, FF), scan netlist, SPEF and SDC. A 900 MHz grade on the same layout is in progress and not yet reached (see [900 MHz grade](#900-mhz-grade)).
 
 ![Routed layout](runs/routed.png)
 
@@ -8,7 +8,7 @@ The picture is the routed database of run route-4 (the clean `make signoff` of r
 
 ## Targets and measured results
 
-Figures are from the sign-off run signoff-4 (recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks, all made by one clean `make signoff` that started at commit 0891203 and ran its sign-off step at commit 3ea5d04, which differs only in the README and the emptied pending list ([runs/signoff-4.rst](runs/signoff-4.rst)). Macro timing and power rest on typical-only Liberty views, so every timing and power figure is an estimate.
+These are release 1.1's figures, at 850 MHz. Figures are from the sign-off run signoff-4 (recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own checks, all made by one clean `make signoff` that started at commit 0891203 and ran its sign-off step at commit 3ea5d04, which differs only in the README and the emptied pending list ([runs/signoff-4.rst](runs/signoff-4.rst)). Macro timing and power rest on typical-only Liberty views, so every timing and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,22 +28,55 @@ Figures are from the sign-off run signoff-4 (recorded in [runs/signoff.csv](runs
 
 ## Status
 
-The block is signed off. The clean `make signoff` of run signoff-4 gives `SIGNOFF PASS sezana_mmse: 27 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), and every project check passes on its database. `signoff/pending` is empty. `signoff run --release` on the same database from the project's checkout, where the lock is compared and the run's figures are held to `runs/signoff.csv`, gives `SIGNOFF PASS sezana_mmse: 29 passed` with the release bars met.
+Release 1.1 (commit e3634ab, layout route-4) is the signed-off release, at 850 MHz. Its figures are in the table above and its sign-off in [Release 1.1](#release-11).
 
-The run started at commit 0891203 in a fresh clone with `build/` linked to an empty folder. While its views were written the clone moved to commit 3ea5d04, which empties the pending list and changes the README and nothing that the flow, the views or the checks read, so that `signoff run` judged the database without the rows for signoff-3's misses. The ECO stage after detailed routing (`flow/eco.tcl`) took setup at SS from -17.5 ps on 8 endpoints to +5.2 ps on its own extraction (+2.2 ps in sign-off) and the five slew pins to none, with 6 buffers, 28 resized cells, 680 rerouted nets and 0 routing violations ([runs/signoff-4.rst](runs/signoff-4.rst)).
+The RTL and the flow have changed since, for the 900 MHz grade, and no layout of the current commit is signed off yet. Two clean `make signoff` runs built a layout for both grades:
 
-RTL freeze is declared at commit 7cef884, and no RTL change followed it. The outline (derived in [doc/specification.rst](doc/specification.rst)) is the 53% outline on the frozen netlist.
-
-Closed since route-2: setup at SS and the signal slew (the ECO stage), the 53% outline with its tighter floorplan check, the power grid's M6 width rule (M7 straps in place of the M5-to-M8 stacks), the clock slew at TT (leaf clusters of 12 sinks in 30 um), the scan outputs' buffers and every port buffer at its pin, hold buffers cut from 8,560 to 2,037 by reordering each scan chain by clock net ([runs/cts-2.rst](runs/cts-2.rst)), the hand-off models' port timing check, the reset test plan with the runs it lacked, and a cell breakdown by unit. The specification now asks for double spacing alone on the clock trunk, since double width broke RECTONLY in route-1.
+| Run | Commit | 850 MHz | 900 MHz | Record |
+|---|---|---|---|---|
+| signoff-5 (route-5) | 92f0348 | SIGNOFF FAIL, clock slew at TT only (88.7 ps on 15 pins); setup +60.8 ps at SS, hold +4.2 ps at FF | SIGNOFF FAIL: setup -4.2 ps on one endpoint, clock slew, and the bench at 1 ps precision | [runs/signoff-5.rst](runs/signoff-5.rst) |
+| signoff-6 (route-6) | fb40b63 | FAIL: parasitics on the two clock nets the ECO added (named like their buffers), and three diagonal event registers unclocked through their own gate; the timing, slew and clock checks passed on every constrained path | FAIL: the same two, and setup -10.1 ps at SS on 6 endpoints | [runs/signoff-6.rst](runs/signoff-6.rst) |
 
 Open:
 
-- The setup margin at SS is small (+2.2 ps), and the paths into the rotator loop registers close by sizing (+5.3 ps worst), not by a shared clock path: their launch and capture registers sit behind different gates, up to 66 ps apart. Clocking the feeding registers through the loop register's gate is an RTL change after freeze and was not made.
+- The 900 MHz grade misses setup at SS after two attempts: -4.2 ps on one endpoint in signoff-5 and -10.1 ps on 6 endpoints in signoff-6. Both worst paths run from a correction control copy through the CORDIC cell's corrector into its overflow event register, and the placement of the cell moves the figure by several picoseconds between runs. Taking the corrector's overflow off that path is the plan for the third attempt.
+- Both causes of signoff-6's failures outside setup are fixed in the RTL and the ECO step (commits c4c00ec and 1e6db25) but not yet checked on a layout.
+- The RTL changes after freeze (findings C1 to C11 in [doc/design_review.rst](doc/design_review.rst)) were proved equivalent at the ports on a scratch copy, except the diagonal cells' shift and mode copies (argued, the proof did not finish) and the substitution lanes' rounding change that commit 92f0348 carried without naming it (read, not proved). The proof scripts are not in the repository.
+- A restructuring of the substitution lanes' round and issue stages was proved equivalent on a scratch copy but not landed: in full-design synthesis the lanes' slack moved by about 50 ps with the order of the sources alone, more than the change gained, and the lanes do not fail in either new layout.
 - The forward and back substitution modules still share about 250 lines that one module could hold.
-- Sign-off's mutant check passes with four survivors that no test kills: `rtl/mmse_sequencer.sv:540` (`load_bank == 1` stuck at 1, so a back-substitution load marks both output banks loaded), `rtl/mmse_back_subst.sv:311` (the lane's reset of `lane_valid` lost) and `rtl/mmse_rotation_array.sv:554` (`column_done[0]` and `column_done[2]` inverted in the overflow fold). Each was traced in simulation and none reaches a port at LANES = 2 with legal inputs: back starts and back loads alternate, so the other bank is never busy and unloaded at a load; a legal core reset (two cycles or more) gives the lane's gated clock at least four edges, which shift zeros through the three bits of `lane_valid` from `ahead_valid`; and the 126-cycle spacing of admissions holds each folded flag until the next column reads it, with two cycles to spare. Sign-off's proofs of the last two did not finish, so they are not proved equivalent. The `lane_valid` reset would matter at LANES = 3 or with a reset shorter than the specification allows; the benches run LANES = 2 only. Two earlier survivors are now caught, by the end of the `registers` run (a register rewritten with the value the core holds must not drain the input) and of the `downdate` run (groups whose column-1 magnitude wraps must set OVERFLOW).
-- The RTL assertion at `rtl/mmse_rotation_array.sv:333` (`!pending_transfer[k]`) fires in simulation before the first reset, where the reset benches mask it, and in the `both_resets` run with Verilator's random initial values at seed 5 (column 3). Sign-off runs seed 1, and seeds 1, 2, 3, 7 and 9 pass. The cause has not been traced.
-- The ECO stage only warns when its detailed routing leaves violations (it left none in signoff-4; sign-off's routing and DRC checks judge the result), and its DRT-1231 retry has never triggered.
+- Sign-off's mutant check passes with the same four survivors as in release 1.1 (`rtl/mmse_sequencer.sv:540`, `rtl/mmse_back_subst.sv:311` and the two overflow-fold conditions in `rtl/mmse_rotation_array.sv`), traced as reaching no port at LANES = 2 and not proved equivalent. Several of the new gate enables are supersets of their loads, so a mutant that widens one changes no port; sign-off set one aside in its draw.
+- The project's own OpenSTA scripts time little of shift mode: with `test_mode` high the clock gates' test enable is held at 1, and OpenSTA then passes no clock edge through them. Sign-off times shift mode itself.
+- The ECO stage only warns when its detailed routing leaves violations (it left none in signoff-5 and signoff-6), and its DRT-1231 retry has never triggered.
 - Output hold at the top must use the earliest clock-to-output given in the integration notes, since the Liberty models carry only the late one.
+
+## 900 MHz grade
+
+The next speed grade runs `core_clk` at 1.111 ns (900 MHz) in the same outline, with every other target of the 850 MHz grade, and is to be signed off at both grades on one layout. `signoff/sezana_mmse_900.toml` judges a layout against the 900 MHz limits, with its own design file (`designs/sezana_mmse_900.json`, written from `design.json` by `scripts/grade_design.py`), so that the bench, the gate-level runs and the power workload run at 1.111 ns. The SDC takes the core period from `CORE_PERIOD_PS`, which each configuration sets per mode (1176 and 1111) and which drives the clock, the crossings and the reset bounds. Synthesis and the flow work at 1111, and `make signoff` runs sign-off for both configurations on the one layout.
+
+The grade is not reached yet. Timed at 1.111 ns, release 1.1's layout failed 1,058 endpoints, worst -62.8 ps ([runs/speed-1.rst](runs/speed-1.rst)). The causes were the derates on clock paths that the launching and capturing registers do not share (the clock gates on one tree, the ungated registers on another, and rotator pair gates split in two), high-fanout control registers ahead of the rotators' shifters and correctors, and the stream input's decisions at clock-gate enables. The fixes, all without a change to any cycle count:
+
+- Copies of the shift, the pre-rotation steps, the hyperbolic mode and the correction selects for each adder or pair of a CORDIC cell, on gates of their own beside the pair gates.
+- Column 0's operands from a scaled source register, the diagonal's leading-one and overflow event registers on gates beside their rotators, and the reciprocal unit's candidates prepared ahead of the cancel inputs.
+- The stream input's gates opened by registered conditions, with the beat's decision at the data pins.
+- In the flow, rotator pair gates kept whole, each cell's gates gathered onto one leaf, the rotator loop registers in SLVT, and an ECO step that puts a clock buffer beside any register clock pin whose slow-corner slew is over 55 ps.
+
+Each change was reviewed for a port difference in any cycle, with equivalence proofs on a scratch copy ([doc/design_review.rst](doc/design_review.rst), findings S1 to S7 and C1 to C5).
+
+Every rotator loop and direction-bit path is reported by name, with its launch and capture clock arrival, by `make loop-paths CORE_PERIOD_PS=1111` (or 1176) on a routed database with sign-off's extraction. The worst of each kind at SS:
+
+| Layout | Period | Loops | Into a loop register | Into a direction copy | From a direction copy |
+|---|---|---|---|---|---|
+| route-4 (release 1.1) | 1.176 ns | +36.8 ps | +5.3 ps | +857.0 ps | +109.0 ps |
+| route-4 (release 1.1) | 1.111 ns | -28.2 ps | -59.7 ps | +792.0 ps | +44.0 ps |
+| route-5 (signoff-5) | 1.176 ns | +103.0 ps | +74.7 ps | +806.7 ps | +83.1 ps |
+| route-5 (signoff-5) | 1.111 ns | +38.0 ps | +9.7 ps | +741.7 ps | +18.1 ps |
+| route-6 (signoff-6) | 1.176 ns | +83.0 ps | +77.8 ps | +852.4 ps | +118.8 ps |
+| route-6 (signoff-6) | 1.111 ns | +18.0 ps | +12.8 ps | +787.4 ps | +53.8 ps |
+
+Every path of route-6, by name with its launch and capture arrival, is in [runs/route-6-loops-1111.txt](runs/route-6-loops-1111.txt) and [runs/route-6-loops-1176.txt](runs/route-6-loops-1176.txt).
+The hand-off SDC is now stand-alone. `scripts/views_sdc.tcl` writes it from the project's SDC with the reference registers of the port budgets named for each mode and corner (`SEZANA_CORNER`), since the mean clock arrival moves from 258.9 ps at SS to 164.8 ps at FF on route-4 and no single value serves both. It keeps the mode switch and `CORE_PERIOD_PS`, so one file serves both grades. `make views-handoff` times the routed database with both SDCs at SS and FF and both periods and fails on any port slack that differs by more than 0.1 ps; on route-4 all 2,680 agreed to 0.001 ps ([doc/integration.rst](doc/integration.rst)).
+
+The 900 MHz design file runs the bench at a time precision of 100 fs. At 1 ps the 0.5555 ns half period rounded to 0.556 ns, the bench's core clock ran at 1.112 ns, and after about 1,400 cycles its own edge arithmetic had drifted a whole period, so two reset runs asserted `core_rst_n` on a clock edge and failed on the race (signoff-5). The locked bench is unchanged.
 
 ## Release 1.1
 
@@ -57,8 +90,14 @@ Limits of the hand-off:
 - The Liberty models carry only the late clock-to-output of each output. The earliest arrivals at SS and FF are given in [doc/integration.rst](doc/integration.rst) for the top's hold check, and `make views-ports` reports but does not judge them.
 - The four-state reset check runs on the netlist, because Icarus Verilog 13 stops while it elaborates the RTL: `rtl/mmse_rotation_array.sv:481: assert: ../expr_synth.cc:106: failed assertion expr_width() >= rsig->vector_width()`.
 - The scan chains are checked by the project's own flush (`make scan-flush`), since sign-off does not trace them. There is no ATPG pattern set.
-- The hand-off SDC counts the port budgets from registers of this layout that it names for each mode and corner (`SEZANA_CORNER`), so it holds only with the netlist and SPEF of the same run.
+- Release 1.1's hand-off SDC sources `/opt/signoff/sdc.tcl`, which sets the port budgets against the block's mean clock arrival; a top that reads it needs that file or the budgets written out. From commit f36fab8 on, `make views` writes a stand-alone SDC instead (see [900 MHz grade](#900-mhz-grade)).
 - `duplicates` on the tree lists 156 pairs. Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the gain-correction function in the diagonal and off-diagonal CORDIC cells, the three fakeram behavioural models, and testbenches that repeat the top's port lists and the unit benches' driver tasks.
+
+## Assertion before the first reset
+
+In release 1.1 the check `assert (stage == IDLE)` in the column loop of `rtl/mmse_rotation_array.sv` failed at the first core edge (588 ps) in the bench that sign-off builds, which is `tests/sezana_mmse_tb.sv` without `tests/reset_monitor.sv`. With `+test=both_resets +verilator+rand+reset+2 +verilator+seed+N +period_ns=1.176` for N from 1 to 20 it failed at seeds 4, 5, 8, 11, 13, 15 and 17, in column 1, 2 or 3, and with the same plusargs every other run failed at the same seeds. No core reset had been applied by then: the bench holds `core_rst_n` high from time 0 and first pulls it low at 6,644 ps. The core reset is the inverted second stage of the two-flop synchroniser in `rtl/mmse_reset_sync.sv`, which reaches the array with no register between. When that stage starts at 1, reset is low from time 0 and the array runs six edges from its random state, and a random `u_passed` in the previous column then raises `u_go` while the column's stage holds a value other than IDLE. The reset monitor turns assertions off until `core_rst_n` first falls, so with it all 20 seeds passed.
+
+Every assertion in the array now also requires `checks_armed`, a register that starts at 0 and is set at any edge where reset is high. With it, all 12 bench runs at seeds 1 to 20 end with BENCH PASS, with and without the monitor. The check still works after reset: a scratch copy with the admission spacing cut to 40 cycles fails it in column 0 at 284,004 ps in the `workload` run, and forcing column 0's `u_go` high for one edge while the column is busy fails it at 261,660 ps.
 
 ## Using the repository
 
@@ -66,20 +105,22 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, mutants, coverage), the reset runs and their bad inputs, and the flow through global placement with its constraint and floorplan checks, side by side; then `signoff run --early` on the placed database |
+| `make ci` | the test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, mutants, coverage at 850 MHz; design, bench, coverage at 900 MHz, on the same RTL), the reset runs and their bad inputs, and the flow through global placement with its constraint and floorplan checks, side by side; then `signoff run --early` of both configurations on the placed database |
 | `make bench`, `make bench-reset` | every bench run on the RTL; the reset runs with the transfer monitor (`make bench-reset-bad` must fail on each forced fault) |
 | `make cases`, `make reset-cases` | regenerate the bench and reset vectors from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to the routed database and GDS, results under `build/flow` (`FLOW_VARIANT` names the run) |
-| `make signoff` | the whole flow to GDS, the hand-off views, the project's own checks, `signoff run` and the loop path report; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | the whole flow to GDS (built at 1.111 ns), the hand-off views, the project's own checks, `signoff run` of `signoff/sezana_mmse.toml` (850 MHz) and of `signoff/sezana_mmse_900.toml` (900 MHz) on the one layout, and the loop path report at both periods; fails if any of them fails (`SIGNOFF_ARGS=--record` records the figures) |
 | `make views` | the hand-off views under `build/views`: GDS, LEF, Liberty at SS and at FF (each from its own session), scan netlist, SPEF and a stand-alone SDC, then `make views-ports`, which checks the models' port timing against the block's own, and `make views-handoff`, which checks the SDC's port slacks against the project SDC's (`make views-handoff-bad` must fail) |
 | `make check-floorplan` | the floorplan and scan rules on the placed database (`make check-floorplan-bad` must reject the old outline) |
 | `make check-clock-tree`, `make check-vt` | insertion delay and skew at every clock sink, macro pins included (SS and FF, func and shift, 350 ps), and the SLVT share (35%) |
 | `make scan-flush`, `make reset-check` | the scan flush and the four-state reset check on a placed or routed netlist (Icarus) |
-| `make loop-paths` | every rotator loop and direction-bit path by name at SS, with launch and capture clock arrival, on the routed database with sign-off's extraction |
+| `make loop-paths CORE_PERIOD_PS=1111` | every rotator loop and direction-bit path by name at SS, with launch and capture clock arrival, on the routed database with sign-off's extraction, at the given core period (1111 or 1176) |
+| `make path-classes CORE_PERIOD_PS=1111` | every failing setup endpoint at SS with sign-off's extraction, sorted into path classes |
+| `make designs` | write `designs/sezana_mmse_900.json` from `design.json` (CI checks that they agree) |
 | `make report-paths` | the worst paths and the loops on a placed database |
 | `make unit-breakdown` | cells and area by unit from a synthesis that keeps the hierarchy |
 | `make picture` | the layout picture above |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), the reset test plan in [doc/test_plan.rst](doc/test_plan.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
-`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit 0891203, with an empty `HOME`, `.ci/run` passed in 14 minutes 30 seconds (870 s) on this machine while a full `make signoff` ran beside it on 10 threads; an earlier run at commit 1b1a936 took 43 minutes with two flow runs loading the machine. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` on the placed database.
+`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit d2bebe0, with an empty `HOME`, `.ci/run` passed in 19 minutes 29 seconds on this machine while a full `make signoff` ran beside it on 6 threads; at commit 0891203, with one configuration, it took 14 minutes 30 seconds. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` of both configurations on the placed database.
