@@ -30,7 +30,7 @@ These are release 1.1's figures, at 850 MHz. Figures are from the sign-off run s
 
 Release 1.1 (commit e3634ab, layout route-4) is the signed-off release, at 850 MHz. Its figures are in the table above and its sign-off in [Release 1.1](#release-11).
 
-The RTL and the flow have changed since, for the 900 MHz grade, and no layout of the current commit is signed off yet. Two clean `make signoff` runs built a layout for both grades:
+The RTL and the flow have changed since, for the 900 MHz grade, and no layout of the current commit is signed off yet. Two clean `make signoff` runs built a layout for both grades. Sign-off of signoff-6's layout was run by hand beside its `make signoff`, as its record says.
 
 | Run | Commit | 850 MHz | 900 MHz | Record |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ Open:
 
 - The 900 MHz grade misses setup at SS after two attempts: -4.2 ps on one endpoint in signoff-5 and -10.1 ps on 6 endpoints in signoff-6. Both worst paths run from a correction control copy through the CORDIC cell's corrector into its overflow event register, and the placement of the cell moves the figure by several picoseconds between runs. Taking the corrector's overflow off that path is the plan for the third attempt.
 - Both causes of signoff-6's failures outside setup are fixed in the RTL and the ECO step (commits c4c00ec and 1e6db25) but not yet checked on a layout.
-- The RTL changes after freeze (findings C1 to C11 in [doc/design_review.rst](doc/design_review.rst)) were proved equivalent at the ports on a scratch copy, except the diagonal cells' shift and mode copies (argued, the proof did not finish) and the substitution lanes' rounding change that commit 92f0348 carried without naming it (read, not proved). The proof scripts are not in the repository.
+- The RTL changes after freeze (findings C1 to C12 in [doc/design_review.rst](doc/design_review.rst)) were proved equivalent at the ports on a scratch copy, except the diagonal cells' shift and mode copies (argued, the proof did not finish) and the substitution lanes' rounding change that commit 92f0348 carried without naming it (read, not proved). The proof scripts are not in the repository.
 - A restructuring of the substitution lanes' round and issue stages was proved equivalent on a scratch copy but not landed: in full-design synthesis the lanes' slack moved by about 50 ps with the order of the sources alone, more than the change gained, and the lanes do not fail in either new layout.
 - The forward and back substitution modules still share about 250 lines that one module could hold.
 - Sign-off's mutant check passes with the same four survivors as in release 1.1 (`rtl/mmse_sequencer.sv:540`, `rtl/mmse_back_subst.sv:311` and the two overflow-fold conditions in `rtl/mmse_rotation_array.sv`), traced as reaching no port at LANES = 2 and not proved equivalent. Several of the new gate enables are supersets of their loads, so a mutant that widens one changes no port; sign-off set one aside in its draw.
@@ -56,11 +56,11 @@ The next speed grade runs `core_clk` at 1.111 ns (900 MHz) in the same outline, 
 The grade is not reached yet. Timed at 1.111 ns, release 1.1's layout failed 1,058 endpoints, worst -62.8 ps ([runs/speed-1.rst](runs/speed-1.rst)). The causes were the derates on clock paths that the launching and capturing registers do not share (the clock gates on one tree, the ungated registers on another, and rotator pair gates split in two), high-fanout control registers ahead of the rotators' shifters and correctors, and the stream input's decisions at clock-gate enables. The fixes, all without a change to any cycle count:
 
 - Copies of the shift, the pre-rotation steps, the hyperbolic mode and the correction selects for each adder or pair of a CORDIC cell, on gates of their own beside the pair gates.
-- Column 0's operands from a scaled source register, the diagonal's leading-one and overflow event registers on gates beside their rotators, and the reciprocal unit's candidates prepared ahead of the cancel inputs.
+- Column 0's operands from a scaled source register, the diagonal cells' leading-one registers and the off-diagonal cells' overflow event registers on gates beside their rotators, and the reciprocal unit's candidates prepared ahead of the cancel inputs. The diagonal cells' event registers went onto gates of their own in signoff-6 and are back on the ungated clock (finding C12).
 - The stream input's gates opened by registered conditions, with the beat's decision at the data pins.
 - In the flow, rotator pair gates kept whole, each cell's gates gathered onto one leaf, the rotator loop registers in SLVT, and an ECO step that puts a clock buffer beside any register clock pin whose slow-corner slew is over 55 ps.
 
-Each change was reviewed for a port difference in any cycle, with equivalence proofs on a scratch copy ([doc/design_review.rst](doc/design_review.rst), findings S1 to S7 and C1 to C5).
+Each change was reviewed for a port difference in any cycle, with equivalence proofs on a scratch copy ([doc/design_review.rst](doc/design_review.rst), findings S1 to S7 and C1 to C12).
 
 Every rotator loop and direction-bit path is reported by name, with its launch and capture clock arrival, by `make loop-paths CORE_PERIOD_PS=1111` (or 1176) on a routed database with sign-off's extraction. The worst of each kind at SS:
 
@@ -74,6 +74,7 @@ Every rotator loop and direction-bit path is reported by name, with its launch a
 | route-6 (signoff-6) | 1.111 ns | +18.0 ps | +12.8 ps | +787.4 ps | +53.8 ps |
 
 Every path of route-6, by name with its launch and capture arrival, is in [runs/route-6-loops-1111.txt](runs/route-6-loops-1111.txt) and [runs/route-6-loops-1176.txt](runs/route-6-loops-1176.txt).
+
 The hand-off SDC is now stand-alone. `scripts/views_sdc.tcl` writes it from the project's SDC with the reference registers of the port budgets named for each mode and corner (`SEZANA_CORNER`), since the mean clock arrival moves from 258.9 ps at SS to 164.8 ps at FF on route-4 and no single value serves both. It keeps the mode switch and `CORE_PERIOD_PS`, so one file serves both grades. `make views-handoff` times the routed database with both SDCs at SS and FF and both periods and fails on any port slack that differs by more than 0.1 ps; on route-4 all 2,680 agreed to 0.001 ps ([doc/integration.rst](doc/integration.rst)).
 
 The 900 MHz design file runs the bench at a time precision of 100 fs. At 1 ps the 0.5555 ns half period rounded to 0.556 ns, the bench's core clock ran at 1.112 ns, and after about 1,400 cycles its own edge arithmetic had drifted a whole period, so two reset runs asserted `core_rst_n` on a clock edge and failed on the race (signoff-5). The locked bench is unchanged.
