@@ -81,8 +81,8 @@ At 850 MHz the timing, slew and clock checks passed on every constrained
 path: setup, hold, the clock slew at TT (no pin over 60 ps after the ECO
 step) and the port skew. The 12 unconstrained endpoints of the unclocked
 event registers are not judged by them. The gate-level build stopped on the
-same name clash. The ``drc`` and ``mutants`` checks had not finished when
-this record was written.
+same name clash. ``drc`` passed at both grades. The ``mutants`` check had not finished
+when this record was written.
 
 The project's own checks in the ``make signoff`` run found the same two
 faults: the clock tree check failed on two clock nets without parasitics
