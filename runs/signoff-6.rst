@@ -58,13 +58,21 @@ Sign-off
 
 ``signoff run`` of both configurations ran on route-6's database from the
 clone at fb40b63, four cores each, beside the ``make signoff`` whose views
-and own checks were still running; ``make signoff``'s own sign-off step had
-not started when this record was written. Both fail, on three causes:
+and own checks were still running; that run was stopped before its own
+sign-off step. Verdicts::
+
+    SIGNOFF FAIL sezana_mmse (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, constrained, record
+    SIGNOFF FAIL sezana_mmse_900 (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, constrained, record
+
+They come from three causes. Every check that reads the final netlist
+(gatesim, equiv, rtl, structure, crossings, power, ir) stopped in Yosys on
+the first, and ``record`` then missed the power figure:
 
 - ``parasitics``: the two clock nets that the ECO step added were named
   like their buffers (``clkbuf_eco_0`` and ``clkbuf_eco_1``). They are
-  routed, but sign-off found no parasitics on them, and the gate-level
-  build stopped on the name clash. With the two nets renamed on a copy of
+  routed, but sign-off found no parasitics on them, and Yosys stopped on
+  the final netlist (``Cannot add cell \clkbuf_eco_0 because a signal with
+  the same name was already created``). With the two nets renamed on a copy of
   the database, ``signoff run --only parasitics`` passes. The step now names
   them ``clknet_eco_N`` (commit c4c00ec).
 - ``constrained``: the diagonal cells' new event gate took
@@ -80,9 +88,7 @@ not started when this record was written. Both fail, on three causes:
 At 850 MHz the timing, slew and clock checks passed on every constrained
 path: setup, hold, the clock slew at TT (no pin over 60 ps after the ECO
 step) and the port skew. The 12 unconstrained endpoints of the unclocked
-event registers are not judged by them. The gate-level build stopped on the
-same name clash. ``drc`` passed at both grades. The ``mutants`` check had not finished
-when this record was written.
+event registers are not judged by them. ``drc``, ``lvs``, ``routing`` and ``mutants`` passed at both grades.
 
 The project's own checks in the ``make signoff`` run found the same two
 faults: the clock tree check failed on two clock nets without parasitics

@@ -35,7 +35,7 @@ The RTL and the flow have changed since, for the 900 MHz grade, and no layout of
 | Run | Commit | 850 MHz | 900 MHz | Record |
 |---|---|---|---|---|
 | signoff-5 (route-5) | 92f0348 | SIGNOFF FAIL, clock slew at TT only (88.7 ps on 15 pins); setup +60.8 ps at SS, hold +4.2 ps at FF | SIGNOFF FAIL: setup -4.2 ps on one endpoint, clock slew, and the bench at 1 ps precision | [runs/signoff-5.rst](runs/signoff-5.rst) |
-| signoff-6 (route-6) | fb40b63 | FAIL: parasitics on the two clock nets the ECO added (named like their buffers), and three diagonal event registers unclocked through their own gate; the timing, slew and clock checks passed on every constrained path | FAIL: the same two, and setup -10.1 ps at SS on 6 endpoints | [runs/signoff-6.rst](runs/signoff-6.rst) |
+| signoff-6 (route-6) | fb40b63 | FAIL: the two clock nets that the ECO added were named like their buffers, which stopped every check that reads the final netlist in Yosys and left them without parasitics, and three diagonal event registers were unclocked through their own gate; the timing, slew and clock checks passed on every constrained path | FAIL: the same two, and setup -10.1 ps at SS on 6 endpoints | [runs/signoff-6.rst](runs/signoff-6.rst) |
 
 Open:
 
