@@ -124,4 +124,4 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), the reset test plan in [doc/test_plan.rst](doc/test_plan.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
-`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit d2bebe0, with an empty `HOME`, `.ci/run` passed in 19 minutes 29 seconds on this machine while a full `make signoff` ran beside it on 6 threads; at commit 0891203, with one configuration, it took 14 minutes 30 seconds. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` of both configurations on the placed database.
+`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit d2bebe0, with an empty `HOME`, `.ci/run` passed in 19 minutes 29 seconds on this machine while a full `make signoff` ran beside it on 6 threads, and at commit 90f8a10 in 27 minutes 31 seconds beside two `signoff run`s on 4 cores each; at commit 0891203, with one configuration, it took 14 minutes 30 seconds. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` of both configurations on the placed database.
