@@ -38,7 +38,6 @@ module mmse_cordic_diag
 );
 
   localparam int SUM = WIDTH + 1;
-  localparam int PRODUCT = WIDTH + 17;
   localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
 
   logic [WIDTH-1:0] x;
@@ -47,47 +46,6 @@ module mmse_cordic_diag
   logic [SUM-1:0]   held;
   logic             overflow_event;
 
-  // Scale by the inverse CORDIC gain, rounding half up. The low product
-  // bits only carry into the result, so their sum bits go unused.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [SUM-1:0] correct(input logic [WIDTH-1:0] value, input logic scale_hyperbolic);
-    logic [PRODUCT-1:0] wide;
-    logic [PRODUCT-1:0] doubled;
-    logic [PRODUCT-1:0] row [7];
-    logic [PRODUCT-1:0] level1 [4];
-    logic [PRODUCT-1:0] level2 [2];
-    logic [PRODUCT-1:0] level3 [2];
-    logic [PRODUCT-1:0] level4 [2];
-    logic [PRODUCT-1:0] total;
-    wide = PRODUCT'($signed(value));
-    doubled = scale_hyperbolic ? wide << 1 : wide;
-
-    // Form the seven signed-digit terms of 39797 or 79135. The free low bits of
-    // rows 0 and 1 hold the rounding constant 2^15 plus one per complemented row.
-    row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
-    row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
-    row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
-    row[3] = scale_hyperbolic ? wide << 10 : ~(wide << 7);
-    row[4] = scale_hyperbolic ? wide << 8 : ~(wide << 4);
-    row[5] = scale_hyperbolic ? wide << 5 : wide << 2;
-    row[6] = scale_hyperbolic ? ~wide : wide;
-
-    // Reduce with carry-save adders
-    level1[0] = row[0] ^ row[1] ^ row[2];
-    level1[1] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    level1[2] = row[3] ^ row[4] ^ row[5];
-    level1[3] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-    level2[0] = level1[0] ^ level1[1] ^ level1[2];
-    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
-    level3[0] = level2[0] ^ level2[1] ^ level1[3];
-    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level1[3]) | (level2[1] & level1[3])) << 1;
-    level4[0] = level3[0] ^ level3[1] ^ row[6];
-    level4[1] = ((level3[0] & level3[1]) | (level3[0] & row[6]) | (level3[1] & row[6])) << 1;
-
-    total = level4[0] + level4[1];
-    return total[PRODUCT-1:16];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Find the leading one of a positive value
   function automatic logic [4:0] leading_one(input logic [WIDTH-1:0] value);
@@ -173,7 +131,14 @@ module mmse_cordic_diag
 
   assign total = rotated_x[SUM-1:0];
   assign difference = rotated_y[SUM-1:0];
-  assign indefinite = prerotate_sum & (difference[SUM-1] | ~|difference);
+  // The sum step's test for a difference at or below zero compares the
+  // operands rather than reading the shared adder: through the adder's
+  // operand select, the apply step's shifter (from the leading-one
+  // registers) lay on this path in timing, though the two steps never
+  // coincide (route-6 at 1.111 ns, difference_lead_held to indefinite_flag).
+  // In the sum step the difference of two WIDTH-bit values fits in SUM bits,
+  // so its sign and zero test is this comparison.
+  assign indefinite = prerotate_sum & ($signed(held[WIDTH-1:0]) <= $signed(magnitude[WIDTH-1:0]));
 
   // Register the leading ones and take their difference in the apply step,
   // because the adder and detectors fill the sum step
@@ -215,7 +180,7 @@ module mmse_cordic_diag
   // Gain correction
   logic [SUM-1:0] corrected;
 
-  assign corrected = correct(x, correct_hyperbolic);
+  assign corrected = gain_correct(x, correct_hyperbolic);
 
   // Overflow beside the datapath
   always_comb begin

@@ -43,50 +43,8 @@ module mmse_cordic_offdiag
 );
 
   localparam int SUM = WIDTH + 1;
-  localparam int PRODUCT = WIDTH + 17;
   localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
 
-  // Scale by the inverse CORDIC gain, rounding half up. The low product
-  // bits only carry into the result, so their sum bits go unused.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [SUM-1:0] correct(input logic [WIDTH-1:0] value, input logic scale_hyperbolic);
-    logic [PRODUCT-1:0] wide;
-    logic [PRODUCT-1:0] doubled;
-    logic [PRODUCT-1:0] row [7];
-    logic [PRODUCT-1:0] level1 [4];
-    logic [PRODUCT-1:0] level2 [2];
-    logic [PRODUCT-1:0] level3 [2];
-    logic [PRODUCT-1:0] level4 [2];
-    logic [PRODUCT-1:0] total;
-    wide = PRODUCT'($signed(value));
-    doubled = scale_hyperbolic ? wide << 1 : wide;
-
-    // Form the seven signed-digit terms of 39797 or 79135. The free low bits of
-    // rows 0 and 1 hold the rounding constant 2^15 plus one per complemented row.
-    row[0] = (doubled << 15) | PRODUCT'(16'h7fff);
-    row[1] = (doubled << 13) | (scale_hyperbolic ? PRODUCT'(3) : PRODUCT'(4));
-    row[2] = ~(scale_hyperbolic ? wide << 12 : wide << 10);
-    row[3] = scale_hyperbolic ? wide << 10 : ~(wide << 7);
-    row[4] = scale_hyperbolic ? wide << 8 : ~(wide << 4);
-    row[5] = scale_hyperbolic ? wide << 5 : wide << 2;
-    row[6] = scale_hyperbolic ? ~wide : wide;
-
-    // Reduce with carry-save adders
-    level1[0] = row[0] ^ row[1] ^ row[2];
-    level1[1] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    level1[2] = row[3] ^ row[4] ^ row[5];
-    level1[3] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-    level2[0] = level1[0] ^ level1[1] ^ level1[2];
-    level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
-    level3[0] = level2[0] ^ level2[1] ^ level1[3];
-    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level1[3]) | (level2[1] & level1[3])) << 1;
-    level4[0] = level3[0] ^ level3[1] ^ row[6];
-    level4[1] = ((level3[0] & level3[1]) | (level3[0] & row[6]) | (level3[1] & row[6])) << 1;
-
-    total = level4[0] + level4[1];
-    return total[PRODUCT-1:16];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Delay the diagonal cell's control by one cycle
   logic       start_late;
@@ -398,8 +356,8 @@ module mmse_cordic_offdiag
     end
   end
 
-  assign corrected[0] = correct(correct_input[0], real_hyperbolic_copy);
-  assign corrected[1] = correct(correct_input[1], imaginary_hyperbolic_copy);
+  assign corrected[0] = gain_correct(correct_input[0], real_hyperbolic_copy);
+  assign corrected[1] = gain_correct(correct_input[1], imaginary_hyperbolic_copy);
   assign corrected_overflow[0] = corrected[0][SUM-1] != corrected[0][SUM-2];
   assign corrected_overflow[1] = corrected[1][SUM-1] != corrected[1][SUM-2];
 

@@ -491,6 +491,15 @@ module mmse_rotation_array
       group <= record_group[slot];
     end
 
+    // The diagonal cell's sign test reads its operands, not the shared
+    // adder, which holds only while the two pre-rotation steps never
+    // coincide (both decode one count register)
+    always_ff @(posedge clk) begin
+      if (checks_armed && !reset) begin
+        assert (!(prerotate_sum && prerotate_apply));
+      end
+    end
+
     assign read_group[k] = group;
     assign read_enable[k] = read;
 
