@@ -307,6 +307,7 @@ ci:
 ci-reset:
 	$(MAKE) --no-print-directory bench-reset
 	$(MAKE) --no-print-directory bench-reset-bad
+	$(MAKE) --no-print-directory corrector-check
 
 # The flow's own makefile is not safe to run in parallel, so it gets one job
 ci-flow:

@@ -29,6 +29,11 @@ bench-lanes3:
 	    || { echo "bench: $$run failed at LANES 3"; exit 1; }; \
 	done
 
+# Check the CORDIC gain corrector on every input, and on a broken copy
+.PHONY: corrector-check
+corrector-check:
+	tests/unit/corrector/run.sh
+
 # Sign-off groups that need only the sources
 # Both grades build the same RTL; the 900 MHz bench runs at its own clock
 signoff-ci:
