@@ -180,7 +180,11 @@ module mmse_cordic_diag
   // Gain correction
   logic [SUM-1:0] corrected;
 
-  assign corrected = gain_correct(x, correct_hyperbolic);
+  mmse_gain_corrector u_corrector (
+    .value            (x),
+    .scale_hyperbolic (correct_hyperbolic),
+    .corrected        (corrected)
+  );
 
   // Overflow beside the datapath
   always_comb begin
