@@ -41,10 +41,6 @@ export SYNTH_ARGS           = -noabc
 export ADDER_MAP_FILE       =
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
-# Map the gain corrector on its own, since ABC relaxes every cone of the flat
-# design to its deepest path, and the corrector then set the rotation array's
-# slack at 1.111 ns
-export SYNTH_KEEP_MODULES   = mmse_gain_corrector
 
 # Repair corners
 export CORNERS        = slow fast

@@ -1,9 +1,10 @@
 // CORDIC gain corrector
 
-// Synthesis keeps this module's hierarchy (SYNTH_KEEP_MODULES), so that the
-// technology mapper maps the corrector for its own depth. Mapped inside the
-// flat design, it was relaxed to the design's deepest path and took about
-// 30 cells from the correction selects to overflow_seen at placement.
+// Keep this module's hierarchy through synthesis, so that the technology
+// mapper maps the corrector for its own depth. Mapped inside the flat design,
+// it was relaxed to the design's deepest path and took about 30 cells from
+// the correction selects to overflow_seen at placement.
+(* keep_hierarchy *)
 module mmse_gain_corrector
   import mmse_pkg::*;
 (
