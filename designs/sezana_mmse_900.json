@@ -14,7 +14,6 @@
     "rtl/mmse_factor_store.sv",
     "rtl/mmse_stream_in.sv",
     "rtl/mmse_prefix_adder.sv",
-    "rtl/mmse_gain_corrector.sv",
     "rtl/mmse_cordic_diag.sv",
     "rtl/mmse_cordic_offdiag.sv",
     "rtl/mmse_reciprocal.sv",

@@ -180,11 +180,7 @@ module mmse_cordic_diag
   // Gain correction
   logic [SUM-1:0] corrected;
 
-  mmse_gain_corrector u_corrector (
-    .value            (x),
-    .scale_hyperbolic (correct_hyperbolic),
-    .corrected        (corrected)
-  );
+  assign corrected = gain_correct(x, correct_hyperbolic);
 
   // Overflow beside the datapath
   always_comb begin

@@ -356,18 +356,8 @@ module mmse_cordic_offdiag
     end
   end
 
-  mmse_gain_corrector u_real_corrector (
-    .value            (correct_input[0]),
-    .scale_hyperbolic (real_hyperbolic_copy),
-    .corrected        (corrected[0])
-  );
-
-  mmse_gain_corrector u_imaginary_corrector (
-    .value            (correct_input[1]),
-    .scale_hyperbolic (imaginary_hyperbolic_copy),
-    .corrected        (corrected[1])
-  );
-
+  assign corrected[0] = gain_correct(correct_input[0], real_hyperbolic_copy);
+  assign corrected[1] = gain_correct(correct_input[1], imaginary_hyperbolic_copy);
   assign corrected_overflow[0] = corrected[0][SUM-1] != corrected[0][SUM-2];
   assign corrected_overflow[1] = corrected[1][SUM-1] != corrected[1][SUM-2];
 

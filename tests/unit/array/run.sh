@@ -6,7 +6,7 @@ root=../../..
 build=$root/build/array/sim
 
 rtl="$root/rtl/mmse_pkg.sv $root/rtl/mmse_clock_gate.sv $root/tests/models/ICGx1_ASAP7_75t_R.v
-  $root/rtl/mmse_prefix_adder.sv $root/rtl/mmse_gain_corrector.sv $root/rtl/mmse_cordic_diag.sv $root/rtl/mmse_cordic_offdiag.sv $root/rtl/mmse_reciprocal.sv
+  $root/rtl/mmse_prefix_adder.sv $root/rtl/mmse_cordic_diag.sv $root/rtl/mmse_cordic_offdiag.sv $root/rtl/mmse_reciprocal.sv
   $root/rtl/mmse_rotation_array.sv"
 
 echo "linting the array"
