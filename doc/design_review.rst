@@ -304,8 +304,9 @@ cycle (stalls, aborts, restarts inside a group, resets in the middle of a
 group, back-to-back groups). The equivalence proofs named below ran on a
 scratch copy beside the repository, with each clock gate written as an
 enable on the plain clock, and are not part of the repository. Rows C1 to
-C5 cover commit cadebe8, the first of these changes, and rows C6 to C11
-commits 92f0348 and f36fab8. Every claim is for mission mode (``scan_en``
+C5 cover commit cadebe8, the first of these changes, rows C6 to C11
+commits 92f0348 and f36fab8, and rows C13 to C15 commits be2d4a9, d0a255d
+and feaeff9 (the last two withdrawn). Every claim is for mission mode (``scan_en``
 low); in shift mode the state is arbitrary, and a reset of both domains must
 follow, as the integration notes say.
 
@@ -448,4 +449,44 @@ follow, as the integration notes say.
        enable does not depend on it.
      - sign-off's ``constrained`` check on the next layout
      - open
-
+   * - C13
+     - Gain corrector summed by a Kogge-Stone carry tree, in one function
+       ``gain_correct`` in ``rtl/mmse_pkg.sv`` that replaces the two
+       identical copies in the CORDIC cells. None found.
+     - None
+     - None needed.
+     - ``make corrector-check`` (every 20-bit input in both modes against
+       the product rounded half up, 2,097,152 inputs; fails on a tree with
+       every other level); Yosys ``equiv_simple`` on the off-diagonal cell,
+       2,603 of 2,603 proven
+     - passed
+   * - C14
+     - The diagonal cell's sum-step test for a difference at or below zero
+       compares ``held`` and ``magnitude`` instead of reading the shared
+       adder. It differs from the old test only in a cycle where
+       ``prerotate_sum`` and ``prerotate_apply`` are both high. The array
+       never drives that after reset, since both decode one count register
+       (``count == 0`` and ``count == 1`` in ``V_MAGNITUDE``) and reset
+       together; before the first clock edge or after a scan load the state
+       is arbitrary anyway.
+     - Minor
+     - An assertion in ``rtl/mmse_rotation_array.sv`` checks that the two
+       never coincide. It runs in builds with assertions enabled (sign-off's
+       bench and the array unit bench), not in ``make bench``.
+     - Yosys ``equiv_induct`` on the diagonal cell with the assumption
+       that the two are never both high, 1,317 of 1,317 proven, and without
+       it only ``indefinite`` unproven; a copy with ``<`` for ``<=`` fails;
+       ``sat -seq 2`` on the rotation array found no state and input that
+       raise both, in any column
+     - passed
+   * - C15
+     - The corrector as a module of its own, ``mmse_gain_corrector``, whose
+       hierarchy synthesis kept so that ABC would map it apart from the flat
+       design. Function and cycles were unchanged. ABC then took the
+       module's inputs and outputs for ports and mapped the correction
+       select ahead of it and the overflow test behind it deep.
+     - None
+     - Withdrawn in 19e52cb after placement at 1.111 ns: -27.8 ps and
+       -277.9 ps TNS, against -5.1 ps and -72.6 ps without it.
+     - placement of the build at feaeff9
+     - withdrawn
