@@ -228,9 +228,26 @@ puts "eco: dont_touch released on [dict size $protected] cells"
 set after_setup [::sezana_eco_snapshot]
 ::sezana_eco_compare "repair_timing -setup" $after_design $after_setup
 
+# Delay the capture clock of the registers that sizing left within the
+# margin, where their own launches and hold have room. In route-6 the six
+# endpoints that missed at 1.111 ns after sizing (at most -10.1 ps, all into
+# correction and event registers) launched with 114 ps or more to spare.
+# The step only moves clock edges, so an error in it is reported and the ECO
+# goes on without it; sign-off and the after table judge the result.
+if {[catch {
+  set skew_candidates [::sezana_skew_candidates 5 10 100]
+  if {[llength $skew_candidates] > 0} {
+    ::sezana_add_skew_buffers $skew_candidates BUFx2_ASAP7_75t_SL
+  }
+} message]} {
+  puts "eco: WARNING the clock skew step stopped: $message"
+}
+set after_skew [::sezana_eco_snapshot]
+::sezana_eco_compare "clock skew" $after_setup $after_skew
+
 log_cmd repair_timing -hold -setup_margin 5 -hold_margin 5 -max_passes 20 -max_iterations 600 -verbose
 set after_hold [::sezana_eco_snapshot]
-::sezana_eco_compare "repair_timing -hold" $after_setup $after_hold
+::sezana_eco_compare "repair_timing -hold" $after_skew $after_hold
 
 # Lock the cells the repair kept, so that only new and resized cells are legalised
 set locked {}

@@ -111,3 +111,81 @@ proc ::sezana_repair_clock_slew {pins} {
   }
   puts "eco: clock slew repair added $added clock buffers"
 }
+
+# Setup endpoints that sizing left within the margin, on registers whose own
+# launches and hold have room, get their capture clock later by a chain of
+# one to three small buffers on the clock pin (about 10 ps each at SS). Only
+# a register's D pin qualifies; clock-gate enables and ports keep their
+# clocks, and hold repair runs after this step.
+proc ::sezana_skew_candidates {margin step limit} {
+  set report $::env(OBJECTS_DIR)/eco_skew_endpoints.txt
+  report_checks -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $margin \
+    -format end > $report
+  set candidates {}
+  set file [open $report r]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^(\S+)/D \(} $line match inst_name]} {
+      continue
+    }
+    set pin [get_pins "$inst_name/D"]
+    set outputs [get_pins -quiet "$inst_name/QN"]
+    if {[llength $outputs] == 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    set launch_slack [get_property $outputs slack_max]
+    set hold_slack [get_property $pin slack_min]
+    set count [expr {int(ceil(($margin - $slack) / $step))}]
+    if {$count > 3} {
+      puts [format "eco: skew: %s/D at %.1f ps needs more than three buffers, left" $inst_name $slack]
+      continue
+    }
+    set room [expr {1.5 * $count * $step + $margin}]
+    if {$launch_slack < $room || $hold_slack < $room} {
+      puts [format "eco: skew: %s/D at %.1f ps left, own launch %.1f ps, hold %.1f ps" \
+        $inst_name $slack $launch_slack $hold_slack]
+      continue
+    }
+    puts [format "eco: skew: %s/D at %.1f ps gets %d buffers, own launch %.1f ps, hold %.1f ps" \
+      $inst_name $slack $count $launch_slack $hold_slack]
+    lappend candidates "$inst_name/CLK" $count
+  }
+  return $candidates
+}
+
+proc ::sezana_add_skew_buffers {candidates master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: skew: no master $master_name"
+  }
+  set index 0
+  foreach {pin_name count} $candidates {
+    set iterm [::sezana_find_iterm $pin_name]
+    set input_net [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $master clkbuf_skew_$index]
+      set net [odb::dbNet_create $block clknet_skew_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $net
+      foreach supply [$buffer getITerms] {
+        set type [[$supply getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          $supply connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        }
+      }
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set input_net $net
+      incr index
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "eco: skew: $index clock buffers added on [expr {[llength $candidates] / 2}] registers"
+  return $index
+}
