@@ -301,9 +301,11 @@ The RTL changes for the 900 MHz grade keep every cycle count and latency.
 Each was read against the module it replaces by a reviewer who had no part
 in it, looking for an input sequence after which a port differs in any
 cycle (stalls, aborts, restarts inside a group, resets in the middle of a
-group, back-to-back groups). The equivalence proofs named below ran on a
-scratch copy beside the repository, with each clock gate written as an
-enable on the plain clock, and are not part of the repository. Rows C1 to
+group, back-to-back groups). The equivalence proofs of rows C1 to C9 ran on
+a scratch copy beside the repository, with each clock gate written as an
+enable on the plain clock, and are not part of the repository. Those of rows
+C10, C13 and C14 are (``make equiv-cmac-lane`` and ``make
+equiv-cordic-cells``), and each also runs broken copies that must fail. Rows C1 to
 C5 cover commit cadebe8, the first of these changes, rows C6 to C11
 commits 92f0348 and f36fab8, and rows C13 to C15 commits be2d4a9, d0a255d
 and feaeff9 (the last two withdrawn). Every claim is for mission mode (``scan_en``
@@ -421,12 +423,19 @@ follow, as the integration notes say.
        message does not list: the rounding constant and the sign mask of the
        saturation check are registered one stage ahead from the shift, and
        the saturated difference is formed beside the accumulator's adder.
-       Read against the parent, it equals it once the sum stage has loaded
-       once; it is not proved.
+       A proof shows ``result_data`` equal to the parent's in every cycle
+       when both lanes start from the same shared state with ``sum_valid``
+       and ``round_valid`` low, as any reset edge leaves them, and
+       ``scan_en`` low; every other input is free. With ``round_valid`` or
+       ``sum_valid`` high at power-up, or ``scan_en`` high, it finds
+       differences, all from registers that no reset has loaded.
      - Medium
-     - Listed here and in ``runs/signoff-5.rst``. A proof is open.
-     - every bench run; sign-off's mutant check on 92f0348 and f36fab8
-     - open
+     - Listed here and in ``runs/signoff-5.rst``.
+     - ``make equiv-cmac-lane`` (SymbiYosys PDR on a miter of both lanes,
+       and Yosys ``sat -tempinduct`` with the gates as enables; a changed
+       saturation constant and a changed mask comparison both fail); every
+       bench run; sign-off's mutant check on 92f0348 and f36fab8
+     - passed
    * - C11
      - The new gates of the copies and of the event registers leave the
        reset out of their enables. Their registers have no reset, so
@@ -457,8 +466,8 @@ follow, as the integration notes say.
      - None needed.
      - ``make corrector-check`` (every 20-bit input in both modes against
        the product rounded half up, 2,097,152 inputs; fails on a tree with
-       every other level); Yosys ``equiv_simple`` on the off-diagonal cell,
-       2,603 of 2,603 proven
+       every other level); ``make equiv-cordic-cells``, Yosys
+       ``equiv_simple`` on the off-diagonal cell, 2,603 of 2,603 proven
      - passed
    * - C14
      - The diagonal cell's sum-step test for a difference at or below zero
@@ -473,7 +482,8 @@ follow, as the integration notes say.
      - An assertion in ``rtl/mmse_rotation_array.sv`` checks that the two
        never coincide. It runs in builds with assertions enabled (sign-off's
        bench and the array unit bench), not in ``make bench``.
-     - Yosys ``equiv_induct`` on the diagonal cell with the assumption
+     - ``make equiv-cordic-cells``: Yosys ``equiv_induct`` on the diagonal
+       cell with the assumption
        that the two are never both high, 1,317 of 1,317 proven, and without
        it only ``indefinite`` unproven; a copy with ``<`` for ``<=`` fails;
        ``sat -seq 2`` on the rotation array found no state and input that

@@ -94,3 +94,13 @@ bench-reset-bad: $(RESET_TB)
 .PHONY: designs
 designs:
 	python3 scripts/grade_design.py design.json 1.111 > designs/sezana_mmse_900.json
+
+# Prove the CMAC lane against its parent
+.PHONY: equiv-cmac-lane
+equiv-cmac-lane:
+	tests/equiv/cmac_lane/run.sh
+
+# Prove the CORDIC cells against their parent
+.PHONY: equiv-cordic-cells
+equiv-cordic-cells:
+	tests/equiv/cordic_cells/run.sh
