@@ -138,6 +138,24 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router
      - see signoff-6.rst
+   * - place-7b
+     - feaeff9
+     - placement of a build with the gain corrector's hierarchy kept, stopped there (finding C15)
+     - -27.8 at 1.111 ns
+     - -277.9 at 1.111 ns
+     - n/a
+     - n/a
+     - n/a
+     - 17,793 with macros (105,572 cells)
+   * - route-7
+     - be2d4a9
+     - third layout for both grades, Kogge-Stone gain correctors: clean ``make signoff`` (signoff-7, SIGNOFF PASS at 850 MHz, FAIL at 900 MHz)
+     - +56.4 at 1.176 ns, -8.6 at 1.111 ns
+     - 0.0 at 1.176 ns, -29.6 at 1.111 ns (ECO extraction)
+     - +1.5 (FF)
+     - 0
+     - 0 router, 0 in the deck
+     - 14,277 without macros (103,421 cells at synthesis, 109,942 placed, 58.0%)
 
 Records:
 
@@ -163,3 +181,6 @@ Records:
   flow at 1.111 ns, the loops, and the three causes of its failures.
 - signoff-6.rst: the second layout for both grades, the event registers'
   gates, the ECO clock slew step and the three causes of its failures.
+- signoff-7.rst: the third layout for both grades, the Kogge-Stone gain
+  corrector, why synthesis gave its depth back, and the withdrawn build
+  with the corrector's hierarchy kept.

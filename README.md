@@ -53,14 +53,19 @@ Open:
 
 The next speed grade runs `core_clk` at 1.111 ns (900 MHz) in the same outline, with every other target of the 850 MHz grade, and is to be signed off at both grades on one layout. `signoff/sezana_mmse_900.toml` judges a layout against the 900 MHz limits, with its own design file (`designs/sezana_mmse_900.json`, written from `design.json` by `scripts/grade_design.py`), so that the bench, the gate-level runs and the power workload run at 1.111 ns. The SDC takes the core period from `CORE_PERIOD_PS`, which each configuration sets per mode (1176 and 1111) and which drives the clock, the crossings and the reset bounds. Synthesis and the flow work at 1111, and `make signoff` runs sign-off for both configurations on the one layout.
 
-The grade is not reached yet. Timed at 1.111 ns, release 1.1's layout failed 1,058 endpoints, worst -62.8 ps ([runs/speed-1.rst](runs/speed-1.rst)). The causes were the derates on clock paths that the launching and capturing registers do not share (the clock gates on one tree, the ungated registers on another, and rotator pair gates split in two), high-fanout control registers ahead of the rotators' shifters and correctors, and the stream input's decisions at clock-gate enables. The fixes, all without a change to any cycle count:
+Timed at 1.111 ns, release 1.1's layout failed 1,058 endpoints, worst -62.8 ps ([runs/speed-1.rst](runs/speed-1.rst)). The causes were the derates on clock paths that the launching and capturing registers do not share (the clock gates on one tree, the ungated registers on another, and rotator pair gates split in two), high-fanout control registers ahead of the rotators' shifters and correctors, and the stream input's decisions at clock-gate enables. The fixes, all without a change to any cycle count:
 
 - Copies of the shift, the pre-rotation steps, the hyperbolic mode and the correction selects for each adder or pair of a CORDIC cell, on gates of their own beside the pair gates.
 - Column 0's operands from a scaled source register, the diagonal cells' leading-one registers and the off-diagonal cells' overflow event registers on gates beside their rotators, and the reciprocal unit's candidates prepared ahead of the cancel inputs. The diagonal cells' event registers went onto gates of their own in signoff-6 and are back on the ungated clock (finding C12).
 - The stream input's gates opened by registered conditions, with the beat's decision at the data pins.
 - In the flow, rotator pair gates kept whole, each cell's gates gathered onto one leaf, the rotator loop registers in SLVT, and an ECO step that puts a clock buffer beside any register clock pin whose slow-corner slew is over 55 ps.
 
-Each change was reviewed for a port difference in any cycle, with equivalence proofs on a scratch copy ([doc/design_review.rst](doc/design_review.rst), findings S1 to S7 and C1 to C12).
+Each change was reviewed for a port difference in any cycle, with equivalence proofs ([doc/design_review.rst](doc/design_review.rst), findings S1 to S7 and C1 to C15).
+
+After those fixes the worst paths at 1.111 ns ran from the correction controls of a CORDIC cell through its gain corrector into the lower-element, element and overflow event registers: -4.2 ps in signoff-5 and -10.1 ps in signoff-6. The later attempts worked on that path:
+
+- Attempt 3 (signoff-7, commit be2d4a9) adds the corrector's carry-save rows with a Kogge-Stone carry tree, one function for both cells in `rtl/mmse_pkg.sv` (finding C13, checked on every input by `make corrector-check`), and takes the diagonal cell's indefinite test from its operands rather than the shared adder (C14). ABC's speed script maps every cone of the flat design only as fast as the design's deepest path needs, so the corrector kept about 30 cells of depth at placement, against 16 when mapped alone. A build that kept the corrector's hierarchy (C15) was slower still at placement and was stopped there. Signoff-7 passed at 850 MHz and missed 900 MHz by 8.6 ps on five endpoints at the ends of the correction path and of one substitution lane.
+- Attempt 4 (signoff-8, commit 1f7492f) keeps that RTL and adds a step to the ECO stage (`flow/eco_clock.tcl`): each register whose setup is still within 5 ps after the sizing repair, and whose own launches and hold have room, gets a chain of one to three BUFx2 on its clock pin, about 10 ps each at SS, before hold repair. The five registers that missed in signoff-7 launch with 200 ps or more to spare. Placement, the tree, global and detailed routing repeat signoff-7's at the same thread count.
 
 Every rotator loop and direction-bit path is reported by name, with its launch and capture clock arrival, by `make loop-paths CORE_PERIOD_PS=1111` (or 1176) on a routed database with sign-off's extraction. The worst of each kind at SS:
 
@@ -72,8 +77,10 @@ Every rotator loop and direction-bit path is reported by name, with its launch a
 | route-5 (signoff-5) | 1.111 ns | +38.0 ps | +9.7 ps | +741.7 ps | +18.1 ps |
 | route-6 (signoff-6) | 1.176 ns | +83.0 ps | +77.8 ps | +852.4 ps | +118.8 ps |
 | route-6 (signoff-6) | 1.111 ns | +18.0 ps | +12.8 ps | +787.4 ps | +53.8 ps |
+| route-7 (signoff-7) | 1.176 ns | +117.7 ps | +74.5 ps | +855.8 ps | +115.2 ps |
+| route-7 (signoff-7) | 1.111 ns | +52.7 ps | +9.5 ps | +790.8 ps | +50.2 ps |
 
-Every path of route-6, by name with its launch and capture arrival, is in [runs/route-6-loops-1111.txt](runs/route-6-loops-1111.txt) and [runs/route-6-loops-1176.txt](runs/route-6-loops-1176.txt).
+Every path, by name with its launch and capture arrival, is in [runs/route-6-loops-1111.txt](runs/route-6-loops-1111.txt) and [runs/route-6-loops-1176.txt](runs/route-6-loops-1176.txt) for route-6, and in [runs/route-7-loops-1111.txt](runs/route-7-loops-1111.txt) and [runs/route-7-loops-1176.txt](runs/route-7-loops-1176.txt) for route-7.
 
 The hand-off SDC is now stand-alone. `scripts/views_sdc.tcl` writes it from the project's SDC with the reference registers of the port budgets named for each mode and corner (`SEZANA_CORNER`), since the mean clock arrival moves from 258.9 ps at SS to 164.8 ps at FF on route-4 and no single value serves both. It keeps the mode switch and `CORE_PERIOD_PS`, so one file serves both grades. `make views-handoff` times the routed database with both SDCs at SS and FF and both periods and fails on any port slack that differs by more than 0.1 ps; on route-4 all 2,680 agreed to 0.001 ps ([doc/integration.rst](doc/integration.rst)).
 
@@ -92,7 +99,7 @@ Limits of the hand-off:
 - The four-state reset check runs on the netlist, because Icarus Verilog 13 stops while it elaborates the RTL: `rtl/mmse_rotation_array.sv:481: assert: ../expr_synth.cc:106: failed assertion expr_width() >= rsig->vector_width()`.
 - The scan chains are checked by the project's own flush (`make scan-flush`), since sign-off does not trace them. There is no ATPG pattern set.
 - Release 1.1's hand-off SDC sources `/opt/signoff/sdc.tcl`, which sets the port budgets against the block's mean clock arrival; a top that reads it needs that file or the budgets written out. From commit f36fab8 on, `make views` writes a stand-alone SDC instead (see [900 MHz grade](#900-mhz-grade)).
-- `duplicates` on the tree lists 156 pairs. Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the gain-correction function in the diagonal and off-diagonal CORDIC cells, the three fakeram behavioural models, and testbenches that repeat the top's port lists and the unit benches' driver tasks.
+- `duplicates` on the tree lists 156 pairs (run at commit 3ea5d04). Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the three fakeram behavioural models, and testbenches that repeat the top's port lists and the unit benches' driver tasks. The gain-correction function, which the diagonal and off-diagonal CORDIC cells each held, is one function in `rtl/mmse_pkg.sv` from commit be2d4a9 on.
 
 ## Assertion before the first reset
 
@@ -106,7 +113,7 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, mutants, coverage at 850 MHz; design, bench, coverage at 900 MHz, on the same RTL), the reset runs and their bad inputs, and the flow through global placement with its constraint and floorplan checks, side by side; then `signoff run --early` of both configurations on the placed database |
+| `make ci` | the test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, mutants, coverage at 850 MHz; design, bench, coverage at 900 MHz, on the same RTL), the reset runs and their bad inputs, the gain corrector check, and the flow through global placement with its constraint and floorplan checks, side by side; then `signoff run --early` of both configurations on the placed database |
 | `make bench`, `make bench-reset` | every bench run on the RTL; the reset runs with the transfer monitor (`make bench-reset-bad` must fail on each forced fault) |
 | `make cases`, `make reset-cases` | regenerate the bench and reset vectors from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages to the routed database and GDS, results under `build/flow` (`FLOW_VARIANT` names the run) |
@@ -118,6 +125,8 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 | `make loop-paths CORE_PERIOD_PS=1111` | every rotator loop and direction-bit path by name at SS, with launch and capture clock arrival, on the routed database with sign-off's extraction, at the given core period (1111 or 1176) |
 | `make path-classes CORE_PERIOD_PS=1111` | every failing setup endpoint at SS with sign-off's extraction, sorted into path classes |
 | `make designs` | write `designs/sezana_mmse_900.json` from `design.json` (CI checks that they agree) |
+| `make corrector-check` | the CORDIC gain corrector on every 20-bit input in both modes against the product rounded half up, then on a copy with a broken carry tree, which must fail (part of `make ci`) |
+| `make equiv-cmac-lane`, `make equiv-cordic-cells` | the equivalence proofs of the substitution lane's rounding change (finding C10) and of the CORDIC cells' corrector and sign test (C13, C14) against their parent commits, each with broken copies that must fail (SymbiYosys and Yosys, 5 and 13 minutes) |
 | `make report-paths` | the worst paths and the loops on a placed database |
 | `make unit-breakdown` | cells and area by unit from a synthesis that keeps the hierarchy |
 | `make picture` | the layout picture above |
