@@ -1002,8 +1002,8 @@ The first synthesis of the whole design (run synth-1 in runs/) gave 101,013
 cells and 12,030 um2 of cells, and placement (place-1) brought the count to
 111,334. The frozen netlist has 99,487 standard cells of 11,942 um2 and the
 ten macros after synthesis (run place-3). The timing changes for the 900 MHz
-grade add cells inside the frozen outline: synthesis gave 101,765 cells in
-signoff-6 and 103,431 in signoff-7, whose Kogge-Stone gain correctors added
+grade add cells inside the frozen outline: synthesis gave 101,755 cells in
+signoff-6 and 103,421 in signoff-7, whose Kogge-Stone gain correctors added
 1,666, over the planned 102,000 but within sign-off's bound.
 
 Cells by unit

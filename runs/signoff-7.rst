@@ -16,7 +16,8 @@ changes aimed at signoff-6's worst paths at 1.111 ns:
   the shifter behind ``difference_lead_held`` on the path into
   ``indefinite_flag`` (finding C14).
 
-Synthesis gave 103,421 cells (17,558 um2), 1,656 more than signoff-6.
+Synthesis gave 103,421 cells (17,558 um2 with the macros), 1,666 more than
+signoff-6.
 The whole run took about 3 hours 45 minutes on 10 threads. The withdrawn
 build of finding C15, the fourth attempt's flow, two CI runs and an ECO
 trial shared the machine for most of it.
