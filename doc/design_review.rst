@@ -456,8 +456,9 @@ follow, as the integration notes say.
      - The diagonal's event register is back on the ungated clock, as in
        92f0348; the off-diagonal cells keep theirs on the follow gate, whose
        enable does not depend on it.
-     - sign-off's ``constrained`` check on the next layout
-     - open
+     - sign-off's ``constrained`` check on the next layout: passed in
+       signoff-7 at both grades
+     - passed
    * - C13
      - Gain corrector summed by a Kogge-Stone carry tree, in one function
        ``gain_correct`` in ``rtl/mmse_pkg.sv`` that replaces the two
