@@ -12,11 +12,22 @@ SoC top. The ports, registers and framing rules are in
 ``doc/specification.rst``.
 
 Each figure names the run that made it. Layout, clock-tree and model figures
-come from run route-4, the routed database that ``make signoff`` built from a
-clean checkout (commit 3ea5d04, started at 0891203; flow variant ``base``),
-with the scripted ECO after detailed routing, and from the views that ``make
-views`` wrote from it. Sign-off figures come from run signoff-4 on the same
-database, which gives SIGNOFF PASS.
+come from run route-4, the routed database of release 1.1 that ``make
+signoff`` built from a clean checkout (commit 3ea5d04, started at 0891203;
+flow variant ``base``), with the scripted ECO after detailed routing, and
+from the views that ``make views`` wrote from it. Sign-off figures come from
+run signoff-4 on the same database, which gives SIGNOFF PASS at 850 MHz.
+
+Release 1.2 (route-8, run signoff-8, commit 1f7492f) keeps the outline, the
+macro placement, the pins and the power grid of route-4,
+and is signed off at 850 MHz and at 900 MHz. Its own figures are in the
+README and in ``runs/signoff-8.rst``: the clock tree reaches its sinks in
+245.7 to 334.7 ps at SS (89.0 ps skew) and 153.3 to 210.4 ps at FF, against
+route-4's 303.5 ps worst. The route-4 figures below were not regenerated
+for route-8; ``make views`` on route-8 passed the models' port-timing check
+and the stand-alone SDC's 2,680 port slacks. At 900 MHz set
+``CORE_PERIOD_PS`` to 1111; nothing else in this guide changes with the
+grade.
 
 
 Hand-off views

@@ -156,6 +156,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router, 0 in the deck
      - 14,277 without macros (103,421 cells at synthesis, 109,942 placed, 58.0%)
+   * - route-8
+     - 1f7492f
+     - fourth layout for both grades, route-7 with the ECO clock skew step: clean ``make signoff`` (signoff-8, SIGNOFF PASS at 850 and 900 MHz; release 1.2)
+     - +67.2 at 1.176 ns, +2.2 at 1.111 ns
+     - 0.0 at both periods
+     - +1.5 (FF)
+     - 0
+     - 0 router, 0 in the deck
+     - 14,278 without macros (103,421 cells at synthesis, 109,960 placed, 58.0%)
 
 Records:
 
@@ -184,3 +193,5 @@ Records:
 - signoff-7.rst: the third layout for both grades, the Kogge-Stone gain
   corrector, why synthesis gave its depth back, and the withdrawn build
   with the corrector's hierarchy kept.
+- signoff-8.rst: the fourth layout, the ECO clock skew step, SIGNOFF PASS
+  at both grades, and the release runs of release 1.2.
