@@ -120,7 +120,7 @@ Limits of the hand-off:
 - The four-state reset check runs on the netlist, because Icarus Verilog 13 stops while it elaborates the RTL: `rtl/mmse_rotation_array.sv:481: assert: ../expr_synth.cc:106: failed assertion expr_width() >= rsig->vector_width()`.
 - The scan chains are checked by the project's own flush (`make scan-flush`), since sign-off does not trace them. There is no ATPG pattern set.
 - Release 1.1's hand-off SDC sources `/opt/signoff/sdc.tcl`, which sets the port budgets against the block's mean clock arrival; a top that reads it needs that file or the budgets written out. From commit f36fab8 on, `make views` writes a stand-alone SDC instead (see [900 MHz grade](#900-mhz-grade)).
-- `duplicates` on the tree lists 156 pairs (run at commit 3ea5d04). Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the three fakeram behavioural models, and testbenches that repeat the top's port lists and the unit benches' driver tasks. The gain-correction function, which the diagonal and off-diagonal CORDIC cells each held, is one function in `rtl/mmse_pkg.sv` from commit be2d4a9 on.
+- `duplicates` on the tree lists 164 pairs (run at commit 52c01e5). Those that stay: the forward and back substitution modules (about 250 lines, kept as they are at RTL freeze), the three fakeram behavioural models, testbenches that repeat the top's port lists and the unit benches' driver tasks, and the lane miter of `make equiv-cmac-lane`, which repeats the lane's ports. The gain-correction function, which the diagonal and off-diagonal CORDIC cells each held, is one function in `rtl/mmse_pkg.sv` from commit be2d4a9 on.
 
 ## Assertion before the first reset
 
@@ -154,4 +154,4 @@ You need the `signoff` command (sign-off of this block is its verdict, `SIGNOFF 
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), the reset test plan in [doc/test_plan.rst](doc/test_plan.rst), and the review findings with their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
-`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit d2bebe0, with an empty `HOME`, `.ci/run` passed in 19 minutes 29 seconds on this machine while a full `make signoff` ran beside it on 6 threads, and at commit 90f8a10 in 27 minutes 31 seconds beside two `signoff run`s on 4 cores each; at commit 0891203, with one configuration, it took 14 minutes 30 seconds. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` of both configurations on the placed database.
+`make ci` runs the source checks and the reset runs beside the flow through global placement. On a clean clone of commit d0c48ea, with an empty `HOME`, `.ci/run` passed in 35 minutes 11 seconds while two full `make signoff` runs and an ECO trial shared the machine, and at 92e12df in 24 minutes 41 seconds beside two flows. On a clean clone of commit d2bebe0, with an empty `HOME`, `.ci/run` passed in 19 minutes 29 seconds on this machine while a full `make signoff` ran beside it on 6 threads, and at commit 90f8a10 in 27 minutes 31 seconds beside two `signoff run`s on 4 cores each; at commit 0891203, with one configuration, it took 14 minutes 30 seconds. The flow through global placement is most of that time, and it is kept, with its constraint and floorplan checks and `signoff run --early` of both configurations on the placed database.
