@@ -61,11 +61,10 @@ Sign-off
 The sign-off runs of the ``make signoff`` itself gave::
 
     SIGNOFF PASS sezana_mmse: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sezana_mmse_900: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock check has nothing to compare in a clone outside the project's
-folder, and ``--record`` wrote the figures rather than compare them. The
-run's own 900 MHz sign-off and loop report had not ended when this record
-was written.
+folder, and ``--record`` wrote the figures rather than compare them.
 
 Beside it, from the project's folder on the same database, a ``signoff run
 --record`` of each configuration wrote ``runs/signoff.csv``::
