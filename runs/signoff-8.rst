@@ -72,9 +72,14 @@ Beside it, from the project's folder on the same database, a ``signoff run
     SIGNOFF PASS sezana_mmse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sezana_mmse_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run --release`` of each configuration, from the project's folder
-after the record was written, was still running when this record was
-written.
+Then ``signoff run --release`` of each configuration, from the project's
+folder, compared its figures with that record and passed::
+
+    SIGNOFF PASS sezana_mmse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sezana_mmse_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``make signoff``'s own ``--record`` wrote a ``runs/signoff.csv`` equal
+to the committed one, and its last line was ``signoff: every step passed``.
 
 At 850 MHz the layout passes with setup +67.2 ps at SS, +219.1 ps at TT and
 +289.3 ps at FF, hold +1.5 ps at FF, the worst clock slew 42.4 ps at TT,

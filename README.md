@@ -94,7 +94,7 @@ The 900 MHz design file runs the bench at a time precision of 100 fs. At 1 ps th
 
 ## Release 1.2
 
-Release 1.2 is tagged `release-1.2`. Its layout is route-8, built by the clean `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` of run signoff-8 at commit 1f7492f (flow variant `base`); the commits after 1f7492f up to the tag change only documents, run records, `runs/signoff.csv`, the layout picture, and the proof scripts under `tests/equiv` with their make targets, none of which the flow or sign-off reads. The same database gives SIGNOFF PASS for `signoff/sezana_mmse.toml` (850 MHz) and for `signoff/sezana_mmse_900.toml` (900 MHz), and `signoff run --release` of both configurations was running at the commit that declares the release (see [runs/signoff-8.rst](runs/signoff-8.rst)).
+Release 1.2 is tagged `release-1.2`. Its layout is route-8, built by the clean `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` of run signoff-8 at commit 1f7492f (flow variant `base`); the commits after 1f7492f up to the tag change only documents, run records, `runs/signoff.csv`, the layout picture, and the proof scripts under `tests/equiv` with their make targets, none of which the flow or sign-off reads. The same database gives SIGNOFF PASS for `signoff/sezana_mmse.toml` (850 MHz) and for `signoff/sezana_mmse_900.toml` (900 MHz), and `signoff run --release` passed on both configurations (29 checks each, lock and record included; see [runs/signoff-8.rst](runs/signoff-8.rst)).
 
 What changed since release 1.1, and why:
 
