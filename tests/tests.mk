@@ -45,13 +45,14 @@ signoff-early:
 	signoff run signoff/sezana_mmse.toml --early $(CI_PLACED_ODB) --out build/signoff/early
 	signoff run signoff/sezana_mmse_900.toml --early $(CI_PLACED_ODB) --out build/signoff/early_900
 
-# Small layout picture of the placed database for the README
+# Layout picture for the README, cells coloured by unit
 PICTURE_ODB ?= build/flow/results/asap7/sezana_mmse/base/6_final.odb
 PICTURE_PNG ?= runs/routed.png
+PICTURE_WORK = build/picture
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=build/picture_full.png openroad -no_splash -exit scripts/layout_picture.tcl
-	convert build/picture_full.png -resize 640x -colors 16 $(PICTURE_PNG)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_WORK=$(PICTURE_WORK) PICTURE_WIDTH=640 openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(PICTURE_WORK)/cells.ppm -statistic Mode 5x5 -draw "$$(cat $(PICTURE_WORK)/macros.mvg)" -strip $(PICTURE_PNG)
 
 # Own checks on the placed database: scan flush and four-state reset
 .PHONY: scan-flush reset-check
