@@ -3,7 +3,7 @@
 BENCH_DIR   := build/bench
 BENCH_RUNS  := workload downdate framing reset_backpressure core_reset fabric_reset both_resets burst saturate registers random wide
 BENCH_FILES := -f rtl/files.f -f rtl/models.f tests/models/ICGx1_ASAP7_75t_R.v tests/sezana_mmse_tb.sv
-VERILATOR_BENCH = verilator --binary --timing -Wno-fatal --top-module sezana_mmse_tb --build-jobs 4 -j 4 -o tb
+VERILATOR_BENCH = verilator --binary --timing --assert -Wno-fatal --top-module sezana_mmse_tb --build-jobs 4 -j 4 -o tb
 
 .PHONY: cases bench bench-lanes3 signoff-ci signoff-early ci
 
