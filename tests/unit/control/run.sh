@@ -8,6 +8,7 @@ build=$root/build/ctrl/unit
 for lanes in ${LANES_LIST:-2 1 3}; do
   echo "building for LANES = $lanes"
   rm -rf "$build/lanes$lanes"
+  mkdir -p "$build"
   verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module tb_control \
     -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-MULTIDRIVEN \
     +define+MMSE_LANES=$lanes \

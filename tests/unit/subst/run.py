@@ -36,6 +36,7 @@ def lint(lanes):
 
 def simulate(lanes):
     folder = os.path.join(BUILD, f'lanes{lanes}')
+    os.makedirs(folder, exist_ok=True)
     command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '--build-jobs', '4',
                '-O1', '--x-assign', 'unique', '--x-initial', 'unique', '--Mdir', folder, '-o', 'subst_tb', f'+define+MMSE_LANES={lanes}', '--top-module', 'subst_tb',
                WAIVERS] + RTL + MODELS + ['tests/unit/subst/subst_tb.sv']
