@@ -310,3 +310,49 @@ These were not run:
 * A release inside the synchroniser's setup and hold window. The bench keeps
   each pin change at least 8% of a period away from the edges of its clock.
 * Resets in the shift mode, and clock periods other than the nominal ones.
+
+
+Unit testbenches
+----------------
+
+The rotation array, the control path, the substitution units and the gain
+corrector each have a testbench of their own under ``tests/unit``. You run
+them with the targets of ``tests/unit/unit.mk``. Each target prints the
+bench's progress, keeps its log in ``build/unit/logs`` and ends on a line
+``unit-<name>: PASS`` or ``unit-<name>: FAIL``. A bench fails when its script
+exits with an error, when its log lacks the closing line of a passing run, or
+when it runs longer than ``UNIT_TIMEOUT`` (900 s). Every build uses at most 4
+jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Command
+     - What it runs
+     - Time
+   * - ``make unit-array``
+     - Lints ``mmse_rotation_array`` with ``-Wall`` and the waivers of
+       ``tests/unit/array/lint.vlt``, then runs the groups of ``cases.hex``
+       and the reciprocals of the initial diagonal
+     - 19 s
+   * - ``make unit-control``
+     - Runs the stream ports, factor store and sequencer against models of
+       the array and the substitution units at LANES = 2, 1 and 3
+     - 39 s
+   * - ``make unit-subst``
+     - Lints the forward and back substitution and the ping-pong buffer, then
+       runs the substitution vectors, at LANES = 2, 3 and 1
+     - 24 s
+   * - ``make unit-corrector``
+     - Checks ``mmse_pkg::gain_correct`` on every input in both modes, then
+       on a copy with a broken carry tree, which must fail (the script of
+       ``make corrector-check``)
+     - 14 s
+   * - ``make unit``
+     - All four in turn, and fails at the end if any of them failed
+     - 96 s
+
+The times are from empty build directories. Each bench failed, as it must,
+on a scratch copy with one corrupted expected vector (array and substitution)
+or one changed RTL line (control path and corrector).
