@@ -182,6 +182,7 @@ unit-breakdown:
 # Rotator loops and direction-bit paths at SS, with sign-off's extraction
 CORE_PERIOD_PS ?= 1111
 LOOP_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT ?= build/signoff/sezana_mmse
 LOOP_SPEF ?= $(abspath $(SIGNOFF_OUT))/parasitics/SS.spef
 .PHONY: loop-paths
 loop-paths: NUM_CORES = 1
@@ -259,39 +260,55 @@ views-bad:
 	fi
 	@echo "views-bad: the corner check rejected the mixed models, as it must"
 
-# Sign-off: the whole flow to GDS, the hand-off views, the sign-off command
-# and the project's own checks. Every step runs, and the target fails at the
-# end if any of them failed.
-FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-SIGNOFF_OUT ?= build/signoff/sezana_mmse
-SIGNOFF_OUT_900 ?= build/signoff/sezana_mmse_900
+# Sign-off of one layout: the hand-off views, the sign-off command at both
+# grades and the project's own checks. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_VARIANT ?= base
+SIGNOFF_CONFIGS ?= sezana_mmse sezana_mmse_900
+SIGNOFF_RESULTS  = $(FLOW_WORK)/results/asap7/sezana_mmse/$(SIGNOFF_VARIANT)
+SIGNOFF_ODB      = $(SIGNOFF_RESULTS)/6_final.odb
 # Extra arguments of signoff run, such as --record
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff:
-	$(ORFS) finish
+.PHONY: signoff signoff-1.2 signoff-layout
+signoff-layout:
 	@failed=""; \
-	for step in views "check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_place.odb" \
-	    "check-clock-tree CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(VIEWS_DIR)/sezana_mmse.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/sezana_mmse.spef" \
-	    "check-vt VT_ODB=$(FINAL_ODB)" \
-	    "scan-flush PLACED_ODB=$(FINAL_ODB)" "reset-check PLACED_ODB=$(FINAL_ODB)"; do \
+	for step in "views VIEWS_ODB=$(SIGNOFF_ODB)" \
+	    "check-floorplan PLACED_ODB=$(SIGNOFF_ODB) FLOORPLAN_ODB=$(FLOORPLAN_ODB)" \
+	    "check-clock-tree CLOCK_ODB=$(SIGNOFF_ODB) CLOCK_SPEF_SLOW=$(VIEWS_DIR)/sezana_mmse.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/sezana_mmse.spef" \
+	    "check-vt VT_ODB=$(SIGNOFF_ODB)" \
+	    "scan-flush PLACED_ODB=$(SIGNOFF_ODB)" "reset-check PLACED_ODB=$(SIGNOFF_ODB)"; do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
-	echo "signoff: signoff run at 850 MHz"; \
-	signoff run signoff/sezana_mmse.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  || failed="$$failed [signoff run 850 MHz]"; \
-	echo "signoff: signoff run at 900 MHz"; \
-	signoff run signoff/sezana_mmse_900.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT_900) $(SIGNOFF_ARGS) \
-	  || failed="$$failed [signoff run 900 MHz]"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: signoff run signoff/$$config.toml"; \
+	  signoff run signoff/$$config.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/$$config $(SIGNOFF_ARGS) \
+	    || failed="$$failed [signoff run $$config]"; \
+	done; \
 	for period in 1176 1111; do \
 	  echo "signoff: make loop-paths CORE_PERIOD_PS=$$period"; \
-	  $(MAKE) --no-print-directory loop-paths CORE_PERIOD_PS=$$period || failed="$$failed [loop-paths $$period]"; \
+	  $(MAKE) --no-print-directory loop-paths CORE_PERIOD_PS=$$period LOOP_ODB=$(SIGNOFF_ODB) \
+	    SIGNOFF_OUT=build/signoff/$(firstword $(SIGNOFF_CONFIGS)) || failed="$$failed [loop-paths $$period]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Release 1.3: route-8 rebuilt, the saturation-status ECO on it, and the
+# ECO'd layout signed off under the ECO configurations
+signoff:
+	$(ORFS) finish FLOW_VARIANT=base
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-layout SIGNOFF_VARIANT=$(ECO_VARIANT) \
+	  SIGNOFF_CONFIGS="sezana_mmse_eco1 sezana_mmse_eco1_900"
+
+# Release 1.2: route-8 signed off under its own configurations
+signoff-1.2:
+	$(ORFS) finish FLOW_VARIANT=base
+	$(MAKE) --no-print-directory signoff-layout SIGNOFF_VARIANT=base SIGNOFF_CONFIGS="sezana_mmse sezana_mmse_900"
+
 include tests/tests.mk
+include tests/unit/unit.mk
+include eco/eco.mk
 include scripts/views_ports.mk
 
 # The test command: source checks, the reset runs, the flow through global
@@ -301,7 +318,7 @@ CI_PLACED_ODB = $(FLOW_WORK)/results/asap7/sezana_mmse/ci/3_3_place_gp.odb
 # Run the source checks beside the flow, which takes most of the time.
 .PHONY: ci ci-flow ci-reset
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-ci ci-flow ci-reset
+	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-ci signoff-ci-eco ci-flow ci-reset
 	$(MAKE) --no-print-directory signoff-early CI_PLACED_ODB=$(CI_PLACED_ODB)
 
 ci-reset:

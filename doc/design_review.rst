@@ -501,3 +501,148 @@ follow, as the integration notes say.
        -277.9 ps TNS, against -5.1 ps and -72.6 ps without it.
      - placement of the build at feaeff9
      - withdrawn
+
+Saturation-status ECO (release 1.3)
+-----------------------------------
+
+The functional ECO on route-8 (STATUS.SATURATED, STATUS.CONFIG_APPLIED and
+ID.REVISION) was read by a reviewer who had no part in its plan, with the
+requirements, the plan and release 1.2's RTL and run records. Rows E1 to E5
+are that review. Rows F1 to F5 are findings on release 1.2 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A flag taken from the round stage's two overflows sets on clean data
+       and misses a clip. On a product slot the second overflow tests one
+       partial product alone (Z_SHIFT = 8, L00 = 1000, L10 = 509 + j1229,
+       y0 = 11480 + j27716: the product is -28218 + j28216, yet
+       -1229 x 7095 shifted by 8 is -34,062). The row sum is clipped at the
+       operand select, outside the round stage (X_SHIFT = 8, z2 = 30000,
+       z3 = 1280, L22 = 16384, L32 = -1000, L33 = 256: the sum 35000 clips
+       to 32767 and x2 reads 512 instead of 547).
+     - Serious
+     - Every clip that shapes a result counts, each only where it is used.
+       A product slot counts its full sum (``overflow0``) only. A scaling
+       slot counts both results and its row sum, whose real part is the
+       copy that the sum stage already fetches into ``round_sum`` and whose
+       imaginary part is tested on a fetch of its own in the sum stage
+       (``round_sum_clipped``), away from the operand select. The model
+       gives the flag by the same rule.
+     - substitution unit bench with both examples; full-chip ``saturation``
+       run
+     - see the run record
+   * - E2
+     - Across a drain the flag cannot be tied to a SCALE setting. After a
+       change of Z_SHIFT and CONFIG_PENDING reading 0, groups admitted
+       earlier still run at the old setting for up to about 600 core cycles
+       and set SATURATED after software cleared it.
+     - Serious
+     - STATUS.CONFIG_APPLIED (read-only, bit 10) reads 1 once the core has
+       applied the last word. The core reports it only after its side of
+       the configuration handshake has ended, and the register port takes
+       the report only after its own side has, so a report loaded before
+       the core took the word is never taken. CONFIG_PENDING is unchanged.
+       ``doc/interface.rst`` gives the sequence: write, wait for the bit,
+       clear.
+     - full-chip ``config_applied`` run (SCALE change in mid-symbol, clear
+       after the bit)
+     - see the run record
+   * - E3
+     - Repair on touched nets only cannot hold +2.2 ps setup at 900 MHz or
+       +1.5 ps hold at FF. A new sink on a leaf delays every sink there by
+       about 1 ps, and the incremental router moves neighbouring wires, on
+       endpoints that such a repair never looks at.
+     - Serious
+     - After the ECO route the whole design is extracted and timed at
+       1.111 ns at SS and FF, and every endpoint within 5 ps of setup and
+       within the hold margin is repaired wherever it is (sizing in place,
+       the clock skew step, hold buffers). New sinks go only on leaves
+       whose registers all have 10 ps of setup and hold slack.
+     - sign-off at both grades on the ECO'd layout; the before-and-after
+       table of ``runs/eco-1.rst``
+     - see the run record
+   * - E4
+     - Putting a new fabric register into the nearest chain puts it in a
+       core chain. Shift hold on that hop misses by 50 to 100 ps at FF, the
+       SDC's clock-to-clock false path hides it, and the zero-delay flush
+       passes.
+     - Serious
+     - Each new register joins a chain of its own clock root, ahead of the
+       nearest register of that root. ``scripts/scan_chains.tcl`` fails
+       any chain with more than one clock root.
+     - scan flush on the ECO'd layout; ``make scan-chains-bad`` (a fabric
+       and a core register trade places, and the trace fails on two
+       chains)
+     - passed (bad input)
+   * - E5
+     - A held flag reports again. If the last scaling slot before idle
+       saturates, a flag loaded only on valid slots stays 1, the pending
+       bit sets again in every cycle and undoes software's clear; without a
+       reset it reports a lost group's event after a core reset.
+     - Minor
+     - Each lane's event is a one-cycle register with a synchronous reset,
+       loaded in every cycle with the round stage's valid and its clip.
+     - full-chip ``saturation`` run (saturate on the last slot, idle, clear,
+       read 0; core reset with an event pending)
+     - see the run record
+   * - F1
+     - The integration notes' layout, clock-tree and reference-register
+       figures were route-4's for a route-8 release, so a top integrating
+       the block read another layout's numbers.
+     - Serious
+     - Every figure in ``doc/integration.rst`` is regenerated from the
+       release's layout, with the run that made it named beside it.
+     - ``make views`` and the clock check on the ECO'd layout
+     - see the run record
+   * - F2
+     - The equivalence proofs of rows C1 to C9 ran only on a scratch copy,
+       and the diagonal cells' shift and mode copies were argued, their
+       proof undecided.
+     - Minor
+     - The proofs are make targets in the repository, each with a broken
+       copy that must fail.
+     - ``make equiv``
+     - see rows C1 to C9
+   * - F3
+     - ``make bench`` built without ``--assert``, the unit benches ran from
+       no make target but the corrector's, and the array bench's lint step
+       stopped on four warnings.
+     - Minor
+     - ``make bench`` and ``make bench-lanes3`` build with ``--assert``
+       (Verilator 5.046 enables assertions by default, so the generated
+       model is the same; the flag keeps them on with older versions).
+       ``make unit`` runs the array, control, substitution and corrector
+       benches. The four warnings are in the frozen RTL and are waived by
+       name in the array bench's lint file, each with its reason.
+     - ``make bench``, ``make unit``, each bench seen to fail on a broken
+       scratch copy
+     - passed
+   * - F4
+     - The README was 28 KB, against a short README that opens with the
+       design, one small picture and the targets table.
+     - Minor
+     - The README keeps the design, the picture, the targets, the status
+       and the use of the repository. The release history, the 900 MHz
+       attempts and the open items in full moved to
+       ``doc/releases.rst``, the make targets and CI times to
+       ``doc/usage.rst``.
+     - README
+     - passed
+   * - F5
+     - The layout picture showed M1 to M4 wires over everything, so the
+       floorplan could not be read.
+     - Minor
+     - ``make picture`` draws no wires. The macros are outlined and
+       named, the standard cells are coloured by unit, and the legend is in
+       the caption.
+     - ``runs/routed.png``
+     - passed

@@ -281,7 +281,7 @@ Registers
      - Reset value
    * - 0x000
      - ID
-     - 0x53A7_0020 at LANES = 2
+     - 0x53A7_0021 at LANES = 2 (REVISION 1)
    * - 0x004
      - CONTROL
      - 0x0000_0000
@@ -332,10 +332,11 @@ ID (0x000)
      - LANES
      - Substitution lanes per unit in this build.
    * - 3:0
-     - 
+     - REVISION
      - RO
-     - 0
-     - Reserved.
+     - 1
+     - Design revision. Release 1.3 reads 1, and release 1.2 read 0. The
+       bits marked REVISION 1 in STATUS are present from revision 1.
 
 CONTROL (0x004)
 ~~~~~~~~~~~~~~~
@@ -459,11 +460,20 @@ STATUS (0x014)
      - Access
      - Reset
      - Description
-   * - 31:10
+   * - 31:11
      - 
      - RO
      - 0
      - Reserved.
+   * - 10
+     - CONFIG_APPLIED
+     - RO
+     - 0
+     - REVISION 1. The core runs with the configuration that the registers
+       hold. It reads 0 while CONFIG_PENDING reads 1 and while the core waits
+       for a configuration after its reset. After CONFIG_PENDING falls it
+       stays 0 until the core has applied the last word, after the drain, or
+       found it equal to its settings. See the sequence below.
    * - 9
      - CONFIG_PENDING
      - RO
@@ -482,11 +492,17 @@ STATUS (0x014)
        for a drain or a commanded sweep. It clears within a few
        ``fabric_clk`` cycles after ``core_rst_n`` is asserted, and after a
        fabric reset it is restored by the first status transfer.
-   * - 7:3
+   * - 7:4
      - 
      - RO
      - 0
      - Reserved.
+   * - 3
+     - SATURATED
+     - W1C
+     - 0
+     - REVISION 1. A substitution pass clipped a value to 16 bits on the way
+       to a result. The rule is given below.
    * - 2
      - OVERFLOW
      - W1C
@@ -509,6 +525,41 @@ The W1C bits are set by status transfers from the core, a few cycles of each
 clock after the event. Writing 1 clears a bit, and writing 0 leaves it. If a
 status transfer sets a bit in the same cycle as a write clears it, the bit
 stays set.
+
+SATURATED is set when the forward substitution (with Z_SHIFT) or the back
+substitution (with X_SHIFT), in any lane and for any vector of a group,
+clips one of these values to 16 bits:
+
+* a product of a factor entry and a solved element, in either part, when
+  the part's full sum of partial products and rounding does not fit 16 bits
+  after the shift,
+* a row sum (the input element less the products, held in 18 bits), in
+  either part, before it is scaled by the reciprocal,
+* a result ``z`` or ``x``, in either part, after the scaling.
+
+A clip counts only where its value is used. Inside a lane the imaginary
+half of a product slot also forms one partial product alone, whose overflow
+is never used and never counts. A kept group is solved with the previous
+factor and sets SATURATED by the same rule, and an aborted group is never
+solved and never sets it.
+
+To find out whether a SCALE setting clips, use this sequence:
+
+1. Write SCALE.
+2. Poll STATUS until CONFIG_APPLIED reads 1. Groups admitted before the
+   write still run at the old setting for up to about 600 core cycles.
+3. Write 1 to STATUS bit 3 to clear SATURATED.
+
+From then on SATURATED reports only groups processed under the new
+setting, because the saturations of the earlier groups reach STATUS no
+later than the report that sets CONFIG_APPLIED. A clear made before
+CONFIG_APPLIED reads 1 can be followed by a set from an earlier group.
+
+CONFIG_APPLIED is taken only from status words that the core loaded after it
+had taken the last configuration word. The fabric side accepts the core's
+report only once the configuration handshake has ended on both sides, and
+the core reports only once its side of the handshake has ended, so a report
+that was loaded earlier can never set the bit.
 
 LAST_KEPT (0x018)
 ~~~~~~~~~~~~~~~~~
@@ -746,11 +797,16 @@ core captured its word, and is lost otherwise.
 
 *Core reset during a status transfer.* The fabric side takes the whole status
 word or none of it. After the reset the core reports CORE_READY = 0 and later
-1. Events of groups lost in the reset are not reported.
+1. Events of groups lost in the reset are not reported, SATURATED included,
+because the lanes' event registers and the core's pending bit are reset.
+SATURATED keeps its value through a core reset alone, and CONFIG_APPLIED
+reads 0 until the core has applied its first word after the reset.
 
 *Fabric reset during a status transfer.* STATUS and LAST_KEPT return to their
-reset values. After the reset the core sends a fresh status word, which
-restores CORE_READY and reports the events still pending in the core. An event
+reset values, SATURATED and CONFIG_APPLIED included. After the reset the core
+sends a fresh status word, which restores CORE_READY and reports the events
+still pending in the core. CONFIG_APPLIED reads 1 again once the core has
+applied the reset values. An event
 reported at the time of the fabric reset may or may not appear in STATUS
 afterwards.
 

@@ -641,6 +641,20 @@ Forward substitution takes ``in_i = y_i`` and the products ``L_ij z_j`` for
 ``j < i``, rows 0 to 3. Back substitution takes ``in_i = z_i`` and the
 products ``conj(L_ji) x_j`` for ``j > i``, rows 3, 2, 1, 0.
 
+From REVISION 1 each of the three ``sat16`` above that changes its value sets
+STATUS.SATURATED, in either part, in either pass. Each lane registers a
+one-cycle event in the cycle after its round stage, with a synchronous reset:
+
+* a product slot counts the clip of its full sum of partial products only,
+* a scaling slot counts the clip of either result part and of either part
+  of its row sum. The real part is tested on ``round_sum``, which the sum
+  stage already fetches, and the imaginary part on a fetch of its own in the
+  sum stage (``round_sum_clipped``). The row sum is never tested on the
+  operand select, which carries the slowest path at 1.111 ns.
+
+The core ORs the four lanes' events into a pending bit, which the status
+transfer carries beside OVERFLOW.
+
 Scaling and the initial factor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -708,8 +722,26 @@ so their reset values are sent after it. A pending command is cleared only by
 a completed transfer that carried it.
 
 The core starts a status transfer when it has pending events (kept, framing,
-overflow), when its ready state differs from the one last sent, and while the
-fabric side asks for status after its own reset (``needs_status``).
+overflow and, from REVISION 1, saturated), when its ready state differs from
+the one last sent, and while the fabric side asks for status after its own
+reset (``needs_status``).
+
+From REVISION 1 the status word also carries ``config_settled``: the core
+holds no word that it has not applied and is in neither reset wait nor
+handshake (its acknowledge and the synchronised request are both low). The
+core sends one transfer each time the level rises. The fabric side takes the
+level into CONFIG_APPLIED only from a transfer that arrives after its own
+side of the configuration handshake has ended (request and synchronised
+acknowledge low), and clears it whenever it loads a new word. A status word
+that the core loaded before it took the last word has its request raised
+before the core's acknowledge, so the fabric side captures it at most one
+cycle after it sees the acknowledge, while the acknowledge takes at least
+three ``fabric_clk`` cycles to fall again on its side. Such a word is
+therefore never taken.
+
+The new bits (SATURATED, ``config_settled``) ride in the status word's
+qualified crossing like the others, and the new STATUS bits are read from
+registers of the fabric domain only.
 
 Each level stays set after a reset until a transfer completes, so neither
 domain needs to catch the other's reset pulse. The core's shadow always ends

@@ -48,12 +48,48 @@ proc next_stop {net {depth 0}} {
   return [list none "" 0]
 }
 
-# Trace every chain from its scan input
+# Find the clock port behind a flop, through the tree's buffers and
+# inverters and the clock gates
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Trace every chain from its scan input. A chain must stay in one clock
+# domain, because the SDC's clock-to-clock false paths leave the shift
+# hold between domains untimed.
 set chains [open $out_dir/chains.txt w]
+set mixed 0
 set index 0
 while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   set length 0
   set inversions 0
+  set roots [dict create]
   set net [$bterm getNet]
   while {1} {
     lassign [next_stop $net] kind object step
@@ -61,6 +97,7 @@ while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
     if {$kind eq "flop"} {
       incr length
       incr inversions
+      dict lappend roots [clock_root $object] [$object getName]
       set net [[$object findITerm QN] getNet]
     } else {
       break
@@ -69,11 +106,22 @@ while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   if {$kind ne "port" || $object ne "scan_out\[$index\]"} {
     error "scan chain $index: after $length flops it reaches '$object' instead of scan_out\[$index\]"
   }
-  puts "Scan chain $index: $length flops, [expr {$inversions % 2 ? "inverting" : "non-inverting"}]"
+  set root_names [lsort [dict keys $roots]]
+  puts "Scan chain $index: $length flops, [expr {$inversions % 2 ? "inverting" : "non-inverting"}], clock root [join $root_names {, }]"
+  if {[llength $root_names] != 1 || [lindex $root_names 0] eq ""} {
+    foreach root $root_names {
+      set flops [dict get $roots $root]
+      puts "Scan chain $index: [llength $flops] flops on clock root '$root', for example [lindex $flops 0]"
+    }
+    incr mixed
+  }
   puts $chains "$index $length [expr {$inversions % 2}]"
   incr index
 }
 close $chains
+if {$mixed > 0} {
+  error "scan chains: $mixed chains have more than one clock root or a flop without one"
+}
 
 # Leave out the physical-only cells, which have no function
 set physical_only {}

@@ -62,6 +62,35 @@ scan-flush:
 reset-check:
 	scripts/reset_xcheck.sh $(PLACED_ODB) build/xcheck
 
+# The chain trace on a scratch database in which a fabric register and a core
+# register trade places in their chains (scan input and output), so that two
+# chains cross clock domains, which it must reject
+SCAN_BAD_DIR = build/scan_bad
+.PHONY: scan-chains-bad
+scan-chains-bad:
+	rm -rf $(SCAN_BAD_DIR)
+	mkdir -p $(SCAN_BAD_DIR)
+	printf '%s\n' \
+	  'read_db $(PLACED_ODB)' \
+	  'set block [ord::get_db_block]' \
+	  'set fabric [$$block findInst {u_ahb_regs\/overflow$$_SDFF_PP0_}]' \
+	  'set core [$$block findInst {u_core_link\/overflow_pending$$_SDFF_PP0_}]' \
+	  'foreach pin {SI QN} {' \
+	  '  set fabric_net [[$$fabric findITerm $$pin] getNet]' \
+	  '  set core_net [[$$core findITerm $$pin] getNet]' \
+	  '  [$$fabric findITerm $$pin] disconnect' \
+	  '  [$$core findITerm $$pin] disconnect' \
+	  '  [$$fabric findITerm $$pin] connect $$core_net' \
+	  '  [$$core findITerm $$pin] connect $$fabric_net' \
+	  '}' \
+	  'write_db $(SCAN_BAD_DIR)/mixed.odb' \
+	  > $(SCAN_BAD_DIR)/mixed.tcl
+	openroad -no_splash -exit $(SCAN_BAD_DIR)/mixed.tcl > $(SCAN_BAD_DIR)/mixed.log 2>&1
+	! SCAN_ODB=$(SCAN_BAD_DIR)/mixed.odb SCAN_DIR=$(SCAN_BAD_DIR) openroad -no_splash -exit scripts/scan_chains.tcl \
+	  > $(SCAN_BAD_DIR)/trace.log 2>&1
+	grep "more than one clock root" $(SCAN_BAD_DIR)/trace.log
+	@echo "scan-chains-bad: the chain trace rejected the chains that cross clock domains, as it must"
+
 # Reset runs on the RTL, with the transfer monitor bound into the bench
 RESET_LANES ?= 2
 RESET_JOBS  ?= 3

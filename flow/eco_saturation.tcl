@@ -1,0 +1,1017 @@
+# Functional ECO on route-8: saturation status, configuration applied, REVISION 1
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+package require json
+
+set block [ord::get_db_block]
+set flow_dir [file dirname [info script]]
+
+# Take the procedures of the route ECO without running its body
+set file [open $flow_dir/eco.tcl r]
+set command ""
+foreach line [split [read $file] "\n"] {
+  append command $line "\n"
+  if {[info complete $command]} {
+    if {[regexp {^\s*proc\s} $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+close $file
+
+# Take the clock procedures with names of their own for the new buffers,
+# since route-8 already holds clkbuf_skew_0 and up
+set file [open $flow_dir/eco_clock.tcl r]
+eval [string map {clkbuf_skew_ clkbuf_eco1_skew_ clknet_skew_ clknet_eco1_skew_
+  clkbuf_eco_ clkbuf_eco1_slew_ clknet_eco_ clknet_eco1_slew_} [read $file]]
+close $file
+
+set eco_json $::env(ECO_CELLS_JSON)
+set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set new_cells {}
+
+# The database keeps names with the hierarchy separator and bus brackets
+# escaped
+proc escaped {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
+proc plain {name} {
+  return [string map {\\/ / \\[ [ \\] ]} $name]
+}
+
+# Registers by their RTL names
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [regexp {^(.*)\$_[A-Z0-9_]+_$} [plain [$inst getName]] match base]} {
+    dict set registers $base $inst
+  }
+}
+puts "eco1: [dict size $registers] registers found"
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco1: no register $name"
+  }
+  return [dict get $::registers $name]
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc qn {name} {
+  return [output_net [register $name]]
+}
+
+proc connect_supplies {inst} {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      $iterm connect [$::block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    }
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "eco1: net $name exists already"
+  }
+  return $net
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc sta_pin {inst pin_name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} "[plain [$inst getName]]/$pin_name"]]
+}
+
+# Time at the flow's period, both modes, with the parasitics of the routed database
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE flow
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
+source $::env(SEZANA_SDC)
+::sezana_eco_extract before $::env(RESULTS_DIR)/5_eco_start.odb
+set before [::sezana_eco_report before]
+set original [::sezana_eco_snapshot]
+
+# Find the reset nets. With test_mode at 0 and the synchroniser's last stage
+# at 0 the reset is asserted, so a net that reads 0 there carries its
+# inverse. Only the reset's buffer tree is searched.
+proc reset_nets {sync} {
+  set stage [register "$sync/stage2"]
+  if {$stage eq ""} {
+    error "eco1: no reset synchroniser $sync"
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 1 [sta_pin $stage QN]
+  set found {}
+  set queue {}
+  foreach iterm [[output_net $stage] getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $stage} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [::sezana_driver $net]
+    set value [sta::pin_sim_logic_value [sta_pin [$driver getInst] [[$driver getMTerm] getName]]]
+    if {$value eq "0"} {
+      lappend found $net
+    }
+    if {$value ni {0 1}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  unset_case_analysis [sta_pin $stage QN]
+  unset_case_analysis [get_ports test_mode]
+  if {[llength $found] == 0} {
+    error "eco1: no inverted reset net behind $sync"
+  }
+  puts "eco1: [llength $found] nets carry the inverse of the reset behind $sync"
+  return $found
+}
+
+proc nearest_net {nets point} {
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    set driver [::sezana_driver $net]
+    set here [location [$driver getInst]]
+    set gap [distance $here $point]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+set core_reset_nets [reset_nets u_core_reset_sync]
+set fabric_reset_nets [reset_nets u_fabric_reset_sync]
+
+# Clock leaves. A leaf qualifies when every register on it has 10 ps of
+# setup and hold slack, at its D and at its output, so that the load of a new
+# sink cannot push a register that is near its limit over it.
+proc leaf_room {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match "SDF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin_name {D QN} {
+      set pin [sta_pin $inst $pin_name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      foreach property {slack_max slack_min} {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && $slack ne "INF" && $slack < 10.0} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Leaves of a clock: the nets with register clock pins below a driver that
+# the given net reaches through buffers alone
+proc clock_leaves {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set has_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set has_sinks 1
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {$has_sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc choose_leaf {leaves point} {
+  set ordered {}
+  foreach net $leaves {
+    set driver [::sezana_driver $net]
+    lappend ordered [list [distance [location [$driver getInst]] $point] $net]
+  }
+  foreach entry [lsort -integer -index 0 $ordered] {
+    set net [lindex $entry 1]
+    if {[leaf_room $net]} {
+      return $net
+    }
+    puts "eco1: clock leaf [$net getName] has a register within 10 ps, passed over"
+  }
+  error "eco1: no clock leaf with room"
+}
+
+# The gated clock of a register bank, taken from a register of the bank
+proc bank_clock {register_name} {
+  set clock_iterm [[register $register_name] findITerm CLK]
+  set net [$clock_iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [::sezana_driver $net]
+    if {$driver eq ""} {
+      error "eco1: the clock of $register_name has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "eco1: no clock gate above $register_name"
+}
+
+# Clock root of a register, through buffers and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [::sezana_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set driver_inst [$driver getInst]
+    set input [expr {[string match "ICG*" [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver_inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+# Chain register of the same clock root nearest to a point
+set scan_flops [dict create core_clk {} fabric_clk {}]
+foreach inst [$block getInsts] {
+  if {[string match "SDF*" [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+    set root [clock_root $inst]
+    if {[dict exists $scan_flops $root]} {
+      dict lappend scan_flops $root $inst
+    }
+  }
+}
+puts "eco1: scan registers by clock root: core_clk [llength [dict get $scan_flops core_clk]], fabric_clk [llength [dict get $scan_flops fabric_clk]]"
+
+proc nearest_scan_flop {root point} {
+  set best ""
+  set best_distance 0
+  foreach inst [dict get $::scan_flops $root] {
+    set gap [distance [location $inst] $point]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+# Start the incremental global route before the netlist changes
+log_cmd global_route -start_incremental
+
+# New registers, first at the register they follow in the RTL
+set new_registers [dict create]
+proc add_register {name place_near} {
+  set inst [odb::dbInst_create $::block $::flop_master [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco1: cannot create register $name"
+  }
+  connect_supplies $inst
+  $inst setLocation {*}[location [register $place_near]]
+  $inst setPlacementStatus PLACED
+  dict set ::new_registers $name $inst
+  lappend ::new_cells $inst
+  dict set ::registers [regsub {\$_[A-Z0-9_]+_$} $name ""] $inst
+  return $inst
+}
+
+set lanes {}
+foreach unit {u_forward_subst u_back_subst} {
+  foreach lane {0 1} {
+    set prefix "$unit/g_lane\[$lane\].u_lane"
+    lappend lanes $prefix
+    add_register "$prefix/saturated\$_SDFF_PP0_" "$prefix/round_valid"
+    add_register "$prefix/round_sum_clipped\$_DFF_P_" "$prefix/round_sum\[17\]"
+  }
+}
+add_register {u_core_link/saturated_pending$_SDFF_PP0_} u_core_link/overflow_pending
+add_register {u_core_link/settled_reported$_SDFF_PP0_} u_core_link/overflow_pending
+add_register {u_core_link/status_data[13]$_DFF_P_} {u_core_link/status_data[12]}
+add_register {u_core_link/status_data[14]$_DFF_P_} {u_core_link/status_data[12]}
+add_register {u_ahb_regs/saturated$_SDFF_PP0_} u_ahb_regs/overflow
+add_register {u_ahb_regs/config_applied$_SDFFE_PP0P_} u_ahb_regs/overflow
+add_register {u_ahb_regs/status_word[13]$_DFF_P_} {u_ahb_regs/status_word[12]}
+add_register {u_ahb_regs/status_word[14]$_DFF_P_} {u_ahb_regs/status_word[12]}
+
+# ECO cells from the synthesised netlist. Each port maps to a list of
+# nets, least significant bit first; internal nets are made here.
+set netlist [json::json2dict [read [set file [open $eco_json r]]]]
+close $file
+
+proc instantiate {module prefix port_nets point} {
+  set definition [dict get $::netlist modules $module]
+  set bit_nets [dict create]
+  dict for {port info} [dict get $definition ports] {
+    if {![dict exists $port_nets $port]} {
+      error "eco1: $prefix: port $port is not mapped"
+    }
+    set nets [dict get $port_nets $port]
+    set bits [dict get $info bits]
+    if {[llength $nets] != [llength $bits]} {
+      error "eco1: $prefix: port $port has [llength $bits] bits and [llength $nets] nets"
+    }
+    foreach bit $bits net $nets {
+      if {![string is integer $bit]} {
+        error "eco1: $prefix: port $port bit is the constant $bit"
+      }
+      if {[dict exists $bit_nets $bit] && [dict get $bit_nets $bit] ne $net} {
+        error "eco1: $prefix: port $port shares a net with another port"
+      }
+      dict set bit_nets $bit $net
+    }
+  }
+  set cells {}
+  dict for {cell_name cell} [dict get $definition cells] {
+    set master [[ord::get_db] findMaster [dict get $cell type]]
+    if {$master eq "NULL"} {
+      error "eco1: no master [dict get $cell type]"
+    }
+    regsub -all {[^A-Za-z0-9_]} $cell_name "" short
+    set inst [odb::dbInst_create $::block $master "${prefix}_$short"]
+    if {$inst eq "NULL"} {
+      error "eco1: cannot create ${prefix}_$short"
+    }
+    connect_supplies $inst
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    dict for {pin bits} [dict get $cell connections] {
+      set bit [lindex $bits 0]
+      if {![string is integer $bit]} {
+        error "eco1: $prefix: pin $pin of $cell_name is tied to $bit"
+      }
+      if {![dict exists $bit_nets $bit]} {
+        dict set bit_nets $bit [new_net "${prefix}_n$bit"]
+      }
+      [$inst findITerm $pin] connect [dict get $bit_nets $bit]
+    }
+    lappend cells $inst
+    lappend ::new_cells $inst
+  }
+  puts "eco1: $prefix: [llength $cells] cells of $module"
+  return $cells
+}
+
+proc qn_bits {name high low} {
+  set nets {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend nets [qn "$name\[$bit\]"]
+  }
+  return $nets
+}
+
+proc d_net {register_name} {
+  set inst [dict get $::new_registers $register_name]
+  set net [new_net [escaped "[regsub {\$_[A-Z0-9_]+_$} $register_name ""]_next"]]
+  [$inst findITerm D] connect $net
+  return $net
+}
+
+# Lanes
+set lane_saturated {}
+set index 0
+foreach prefix $lanes {
+  set work {}
+  for {set vector 0} {$vector < 4} {incr vector} {
+    for {set element 0} {$element < 4} {incr element} {
+      lappend work {*}[qn_bits "$prefix/g_vector\[$vector\].g_element\[$element\].imaginary_part" 17 15]
+    }
+  }
+  set point [location [register "$prefix/round_valid"]]
+  set ports [dict create \
+    reset_n [list [nearest_net $core_reset_nets $point]] \
+    round_valid_n [list [qn "$prefix/round_valid"]] \
+    round_scale_n [list [qn "$prefix/round_scale"]] \
+    round_total0_n [qn_bits "$prefix/round_total0" 32 15] \
+    round_total1_n [qn_bits "$prefix/round_total1" 31 15] \
+    round_sign_mask_n [qn_bits "$prefix/round_sign_mask" 16 0] \
+    round_sum_n [qn_bits "$prefix/round_sum" 17 15] \
+    round_sum_clipped_n [list [qn "$prefix/round_sum_clipped"]] \
+    sum_vector_n [qn_bits "$prefix/sum_vector" 1 0] \
+    sum_row_n [qn_bits "$prefix/sum_row" 1 0] \
+    work_imaginary_top_n $work \
+    saturated_d [list [d_net "$prefix/saturated\$_SDFF_PP0_"]] \
+    round_sum_clipped_d [list [d_net "$prefix/round_sum_clipped\$_DFF_P_"]]]
+  instantiate eco_lane_saturation "eco1_lane$index" $ports $point
+  lappend lane_saturated [qn "$prefix/saturated"]
+  incr index
+}
+
+# Core side of the status transfer. The new reasons for a transfer join the
+# status load through the needs_status level, so its loads move to the new net.
+set needs_status [register u_core_link/u_needs_status_sync/q]
+set needs_status_old [output_net $needs_status]
+set needs_status_new [new_net eco1_core_needs_status_n]
+set point [location [register u_core_link/status_request]]
+set ports [dict create \
+  reset_n [list [nearest_net $core_reset_nets $point]] \
+  status_request_n [list [qn u_core_link/status_request]] \
+  status_ack_seen_n [list [qn u_core_link/u_status_ack_sync/q]] \
+  needs_status_seen_n [list $needs_status_old] \
+  kept_pending_n [list [qn u_core_link/kept_pending]] \
+  framing_pending_n [list [qn u_core_link/framing_pending]] \
+  overflow_pending_n [list [qn u_core_link/overflow_pending]] \
+  core_ready_n [list [qn u_sequencer/core_ready]] \
+  ready_sent_n [list [qn u_core_link/ready_sent]] \
+  config_ack_n [list [qn u_core_link/config_ack]] \
+  config_received_n [list [qn u_core_link/config_received]] \
+  config_request_seen_n [list [qn u_core_link/u_config_request_sync/q]] \
+  pending_valid_n [list [qn u_sequencer/pending_valid]] \
+  phase_n [qn_bits u_sequencer/phase 2 0] \
+  saturated_pending_n [list [qn u_core_link/saturated_pending]] \
+  settled_reported_n [list [qn u_core_link/settled_reported]] \
+  lane_saturated_n $lane_saturated \
+  needs_status_n [list $needs_status_new] \
+  saturated_pending_d [list [d_net {u_core_link/saturated_pending$_SDFF_PP0_}]] \
+  settled_reported_d [list [d_net {u_core_link/settled_reported$_SDFF_PP0_}]] \
+  status_saturated_d [list [d_net {u_core_link/status_data[14]$_DFF_P_}]] \
+  status_settled_d [list [d_net {u_core_link/status_data[13]$_DFF_P_}]]]
+set core_cells [instantiate eco_core_status eco1_core $ports $point]
+set moved 0
+foreach iterm [$needs_status_old getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [lsearch -exact $core_cells $inst] >= 0} {
+    continue
+  }
+  if {[string match "SDF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $needs_status_new
+  incr moved
+}
+puts "eco1: $moved loads of the needs_status level moved to the new status reasons"
+
+# Register port. The read data ports keep their output buffers, whose
+# inputs take the new read data.
+proc port_buffer {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set driver [::sezana_driver $net]
+  if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    error "eco1: $port has no output buffer"
+  }
+  return [$driver getInst]
+}
+
+proc input_net {port} {
+  set net [[$::block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+set read_ports [dict create]
+foreach bit {0 3 10} {
+  set buffer [port_buffer "hrdata\[$bit\]"]
+  set old [[$buffer findITerm A] getNet]
+  set new [new_net "eco1_fabric_hrdata$bit"]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $new
+  dict set read_ports hrdata${bit}_old [list $old]
+  dict set read_ports hrdata$bit [list $new]
+}
+set point [location [register u_ahb_regs/overflow]]
+set ports [dict merge $read_ports [dict create \
+  reset_n [list [nearest_net $fabric_reset_nets $point]] \
+  data_write_n [list [qn u_ahb_regs/data_write]] \
+  data_read_n [list [qn u_ahb_regs/data_read]] \
+  data_index_n [qn_bits u_ahb_regs/data_index 2 0] \
+  hwdata3 [list [input_net "hwdata\[3\]"]] \
+  saturated_n [list [qn u_ahb_regs/saturated]] \
+  config_applied_n [list [qn u_ahb_regs/config_applied]] \
+  status_update_n [list [qn u_ahb_regs/status_update]] \
+  status_word_saturated_n [list [qn {u_ahb_regs/status_word[14]}]] \
+  status_word_settled_n [list [qn {u_ahb_regs/status_word[13]}]] \
+  status_data_saturated_n [list [qn {u_core_link/status_data[14]}]] \
+  status_data_settled_n [list [qn {u_core_link/status_data[13]}]] \
+  config_request_n [list [qn u_ahb_regs/config_request]] \
+  config_ack_seen_n [list [qn u_ahb_regs/u_config_ack_sync/q]] \
+  config_dirty_n [list [qn u_ahb_regs/config_dirty]] \
+  init_pending_n [list [qn u_ahb_regs/init_pending]] \
+  needs_config_seen_n [list [qn u_ahb_regs/u_needs_config_sync/q]] \
+  saturated_d [list [d_net {u_ahb_regs/saturated$_SDFF_PP0_}]] \
+  config_applied_d [list [d_net {u_ahb_regs/config_applied$_SDFFE_PP0P_}]] \
+  status_word_saturated_d [list [d_net {u_ahb_regs/status_word[14]$_DFF_P_}]] \
+  status_word_settled_d [list [d_net {u_ahb_regs/status_word[13]$_DFF_P_}]]]]
+instantiate eco_fabric_status eco1_fabric $ports $point
+
+# Place every new cell at the centre of the pins it connects, ignoring the
+# wide nets (clock, reset, scan enable), five times so that cells between
+# new cells settle
+for {set round 0} {$round < 5} {incr round} {
+  foreach inst $new_cells {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [location [$other getInst]] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    }
+  }
+}
+
+# Clock each new register from a leaf of its bank's clock: the core or
+# fabric register tree, or the gated clock of its bank
+set core_leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
+set fabric_leaves [clock_leaves [[$block findBTerm fabric_clk] getNet]]
+proc bank_leaves {register_name} {
+  return [clock_leaves [bank_clock $register_name]]
+}
+set clock_sources [dict create]
+foreach prefix $lanes {
+  dict set clock_sources "$prefix/saturated\$_SDFF_PP0_" [list core_clk $core_leaves]
+  dict set clock_sources "$prefix/round_sum_clipped\$_DFF_P_" [list core_clk [bank_leaves "$prefix/round_sum\[17\]"]]
+}
+dict set clock_sources {u_core_link/saturated_pending$_SDFF_PP0_} [list core_clk $core_leaves]
+dict set clock_sources {u_core_link/settled_reported$_SDFF_PP0_} [list core_clk $core_leaves]
+foreach bit {13 14} {
+  dict set clock_sources "u_core_link/status_data\[$bit\]\$_DFF_P_" [list core_clk [bank_leaves {u_core_link/status_data[12]}]]
+  dict set clock_sources "u_ahb_regs/status_word\[$bit\]\$_DFF_P_" [list fabric_clk [bank_leaves {u_ahb_regs/status_word[12]}]]
+}
+dict set clock_sources {u_ahb_regs/saturated$_SDFF_PP0_} [list fabric_clk $fabric_leaves]
+dict set clock_sources {u_ahb_regs/config_applied$_SDFFE_PP0P_} [list fabric_clk $fabric_leaves]
+
+# Stitch each new register into the chain of its clock root, ahead of the
+# nearest register of that chain
+# Choose every leaf before connecting any, since each new clock sink makes
+# the timer propagate the clocks again
+set chosen [dict create]
+dict for {name inst} $new_registers {
+  lassign [dict get $clock_sources $name] root leaves
+  dict set chosen $name [choose_leaf $leaves [location $inst]]
+}
+dict for {name inst} $new_registers {
+  lassign [dict get $clock_sources $name] root leaves
+  set point [location $inst]
+  set leaf [dict get $chosen $name]
+  [$inst findITerm CLK] connect $leaf
+  set next [nearest_scan_flop $root $point]
+  set scan_input [[$next findITerm SI] getNet]
+  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+  [$inst findITerm SI] connect $scan_input
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [output_net $inst]
+  puts "eco1: $name on clock leaf [$leaf getName], in the $root chain ahead of [$next getName]"
+}
+
+# Legalise the new cells alone: the start cells are locked, and the fill
+# cells (fillers and decaps) are taken out and put back where no new cell
+# stands
+proc is_fill {inst} {
+  return [expr {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0}]
+}
+
+proc legalise {} {
+  set fillers {}
+  foreach inst [$::block getInsts] {
+    if {[is_fill $inst]} {
+      lappend fillers [list [$inst getName] [$inst getMaster] [location $inst] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::original [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {log_cmd detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "eco1: detailed_placement failed: $message"
+  }
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::original $name] && [lindex [dict get $::original $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach filler $fillers {
+    lassign $filler name master point orient
+    lassign $point x y
+    set width [$master getWidth]
+    set clash 0
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        if {[lindex $span 0] < $x + $width && $x < [lindex $span 1]} {
+          set clash 1
+          break
+        }
+      }
+    }
+    if {$clash} {
+      continue
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    connect_supplies $inst
+    incr restored
+  }
+  puts "eco1: [llength $fillers] filler cells lifted, $restored put back"
+}
+
+# Release the wires of untouched nets that run over a new cell on M1 to M3
+# or in a via from M1 or M2. The router keeps every other net's wires, so in
+# a trial on route-8 such wires left 585 shorts and spacing errors at the new
+# cells' pins that no iteration removed. Each such net is marked for the
+# global router by reconnecting one of its pins.
+proc clear_routes_over_new_cells {reference} {
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    if {[dict exists $reference [$inst getName]] || [is_fill $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set first_row [lindex [$::block getRows] 0]
+  set row_height [[$first_row getSite] getHeight]
+  set row_origin [lindex [$first_row getOrigin] 1]
+  set lower_layers {M1 M2 M3}
+  set cut_layers {M1 M2}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set victims {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[lsearch -exact $cut_layers [[$via getBottomLayer] getName]] < 0} {
+            continue
+          }
+        } elseif {[lsearch -exact $lower_layers [[$shape getTechLayer] getName]] < 0} {
+          continue
+        }
+        set box [$shape getBox]
+        set y_low [expr {$row_origin + (([$box yMin] - $row_origin) / $row_height - 1) * $row_height}]
+        for {set y $y_low} {$y <= [$box yMax]} {incr y $row_height} {
+          if {![dict exists $rows $y]} {
+            continue
+          }
+          foreach span [dict get $rows $y] {
+            lassign $span x_min x_max y_max
+            if {[$box xMin] < $x_max && $x_min < [$box xMax] && [$box yMin] < $y_max && $y < [$box yMax]} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend victims $net
+    }
+  }
+  foreach net $victims {
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "eco1: wires of [llength $victims] untouched nets over new cells released for routing"
+  return [llength $victims]
+}
+
+legalise
+log_cmd check_placement -verbose
+clear_routes_over_new_cells $original
+set placed [::sezana_eco_snapshot]
+set changes [::sezana_eco_compare "functional change" $original $placed]
+if {[llength [dict get $changes moved]] > 0} {
+  error "eco1: start cells moved: [lrange [dict get $changes moved] 0 9]"
+}
+
+# Route the nets of every new, resized or rewired cell. DRT-1231 on a net
+# that the ECO did not touch means a new neighbour took its pin access: that
+# net is ripped up and routing is tried once more.
+proc route_changes {tag old new} {
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_$tag.rpt
+  set changes [::sezana_eco_compare "$tag routing" $old $new]
+  set nets [dict create]
+  foreach kind {added resized moved rewired} {
+    foreach name [dict get $changes $kind] {
+      foreach {pin net_name} [lindex [dict get $new $name] 3] {
+        dict set nets $net_name 1
+      }
+    }
+  }
+  foreach kind {resized moved rewired removed} {
+    foreach name [dict get $changes $kind] {
+      if {[dict exists $old $name]} {
+        foreach {pin net_name} [lindex [dict get $old $name] 3] {
+          dict set nets $net_name 1
+        }
+      }
+    }
+  }
+  foreach net_name [dict keys $nets] {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set reroute [::sezana_eco_unrouted]
+  puts "eco1: $tag: [llength $reroute] nets to route"
+  ::sezana_eco_unguide
+  foreach net_name $reroute {
+    if {[llength [[$::block findNet $net_name] getGuides]] == 0} {
+      error "eco1: $net_name is to be routed but has no guides"
+    }
+  }
+
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco1.log -verbose 1] $arguments]
+
+  set attempt 1
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt > 2 || ![string match *DRT-1231* "$message $route_log"]} {
+      error "eco1: detailed_route failed: $message"
+    }
+    set victims [dict create]
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      set separator [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco1: cannot find the instance of pin $pin named by DRT-1231"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+      dict set victims [$net getName] $net
+    }
+    if {[dict size $victims] == 0} {
+      error "eco1: detailed_route stopped with DRT-1231 on no pin that could be found"
+    }
+    log_cmd global_route -start_incremental
+    dict for {name net} $victims {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      lappend reroute $name
+    }
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_retry.rpt
+    ::sezana_eco_unguide
+    puts "eco1: DRT-1231, [dict size $victims] untouched nets ripped up, routing again"
+    incr attempt
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  set drc [expr {[llength $counts] == 0 ? "unknown" : [lindex $counts end]}]
+  if {$drc ne "0"} {
+    puts "eco1: WARNING detailed_route left $drc violations"
+  }
+  log_cmd global_route -start_incremental
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_final.rpt
+  set unrouted [::sezana_eco_unrouted]
+  if {[llength $unrouted] > 0 || ![design_is_routed -verbose]} {
+    error "eco1: [llength $unrouted] nets are unrouted after $tag, for example [lindex $unrouted 0]"
+  }
+  puts "eco1: $tag: [llength $reroute] nets routed in $attempt attempts, $drc violations left"
+  return [list $reroute $drc]
+}
+
+lassign [route_changes change $original $placed] rerouted_change drc_change
+
+# Time the whole design again and repair every endpoint within 5 ps of setup
+# and every one within the hold margin, wherever it is
+set routed_odb $::env(OBJECTS_DIR)/eco1_routed.odb
+log_cmd write_db $routed_odb
+::sezana_eco_extract changed $routed_odb
+set changed [::sezana_eco_report "after the change, before"]
+
+log_cmd global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+est::set_parasitics_src detailed_routing
+set clock_pins [::sezana_clock_slew_pins]
+if {[llength $clock_pins] > 0} {
+  ::sezana_repair_clock_slew $clock_pins
+}
+log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# Size in place only. A cell that sizing makes wider keeps its place where the
+# row has room beside it; otherwise the sizing is undone.
+log_cmd repair_timing -setup -setup_margin 5 -max_passes 20 -max_iterations 600 \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+if {[catch {
+  set skew_candidates [::sezana_skew_candidates 5 10 100]
+  if {[llength $skew_candidates] > 0} {
+    ::sezana_add_skew_buffers $skew_candidates BUFx2_ASAP7_75t_SL
+  }
+} message]} {
+  puts "eco1: WARNING the clock skew step stopped: $message"
+}
+log_cmd repair_timing -hold -setup_margin 5 -hold_margin $::env(ECO_HOLD_MARGIN) -max_passes 20 -max_iterations 600 -verbose
+set repaired [::sezana_eco_snapshot]
+
+# Cells of each row, to find a wider cell's neighbours
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict lappend row_cells [[$inst getBBox] yMin] $inst
+  }
+}
+
+proc overlaps {inst} {
+  set box [$inst getBBox]
+  if {![dict exists $::row_cells [$box yMin]]} {
+    return 0
+  }
+  foreach other [dict get $::row_cells [$box yMin]] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set undone 0
+set sizes [::sezana_eco_compare "repair" $placed $repaired]
+foreach name [dict get $sizes resized] {
+  set inst [$block findInst $name]
+  if {[overlaps $inst]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $placed $name] 0]]
+    incr undone
+  }
+}
+puts "eco1: $undone sizings undone, since the wider cell would have had to move"
+set repaired [::sezana_eco_snapshot]
+legalise
+log_cmd check_placement -verbose
+clear_routes_over_new_cells $placed
+set final_placement [::sezana_eco_snapshot]
+set repair_changes [::sezana_eco_compare "repair placed" $placed $final_placement]
+foreach name [dict get $repair_changes moved] {
+  if {[dict exists $original $name]} {
+    error "eco1: start cell $name moved in the repair"
+  }
+}
+lassign [route_changes repair $placed $final_placement] rerouted_repair drc_repair
+
+# Fill the gaps that the new cells left
+log_cmd filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+log_cmd check_placement -verbose
+
+# Time the result
+set after_odb $::env(OBJECTS_DIR)/eco1_after.odb
+log_cmd write_db $after_odb
+::sezana_eco_extract after $after_odb
+file delete $after_odb $routed_odb
+set after [::sezana_eco_report after]
+
+set final [::sezana_eco_snapshot]
+set total [::sezana_eco_compare "ECO in total" $original $final]
+foreach kind {added removed} {
+  set cells {}
+  foreach name [dict get $total $kind] {
+    if {![regexp {^(ECO1_)?FILLER_} $name]} {
+      lappend cells $name
+    }
+  }
+  dict set total $kind $cells
+}
+set rerouted [lsort -unique [concat $rerouted_change $rerouted_repair]]
+puts [format "eco1: %-28s %10s %10s %10s" figure before changed after]
+dict for {name value} $before {
+  puts [format "eco1: %-28s %10s %10s %10s" $name $value [dict get $changed $name] [dict get $after $name]]
+}
+puts [format "eco1: %-28s %10s" "cells added" [llength [dict get $total added]]]
+puts [format "eco1: %-28s %10s" "cells resized" [llength [dict get $total resized]]]
+puts [format "eco1: %-28s %10s" "cells moved" [llength [dict get $total moved]]]
+puts [format "eco1: %-28s %10s" "cells removed" [llength [dict get $total removed]]]
+puts [format "eco1: %-28s %10s" "nets rerouted" [llength $rerouted]]
+puts [format "eco1: %-28s %10s" "routing violations" "$drc_change, $drc_repair"]
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
