@@ -63,20 +63,18 @@
     ],
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=downdate",
-      "+test=framing",
-      "+test=reset_backpressure",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets +verilator+rand+reset+2",
-      "+test=burst",
-      "+test=saturate",
-      "+test=registers",
-      "+test=random",
-      "+test=wide",
-      "+test=saturation",
-      "+test=config_applied"
+      "+test=workload +cases=build/eco/source/tests/cases/",
+      "+test=downdate +cases=build/eco/source/tests/cases/",
+      "+test=framing +cases=build/eco/source/tests/cases/",
+      "+test=reset_backpressure +cases=build/eco/source/tests/cases/",
+      "+test=core_reset +cases=build/eco/source/tests/cases/",
+      "+test=fabric_reset +cases=build/eco/source/tests/cases/",
+      "+test=both_resets +verilator+rand+reset+2 +cases=build/eco/source/tests/cases/",
+      "+test=burst +cases=build/eco/source/tests/cases/",
+      "+test=saturate +cases=build/eco/source/tests/cases/",
+      "+test=registers +cases=build/eco/source/tests/cases/",
+      "+test=random +cases=build/eco/source/tests/cases/",
+      "+test=wide +cases=build/eco/source/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 
 ECO_SOURCE  := build/eco/source
 ECO_PATCH   := eco/saturation.patch
-ECO_RUNS    := saturation config_applied
+ECO_RUNS    :=
 ECO_VARIANT := eco1
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sezana_mmse/$(ECO_VARIANT)
 BASE_RESULTS = $(FLOW_WORK)/results/asap7/sezana_mmse/base
@@ -46,7 +46,7 @@ eco-cells:
 eco-layout: eco-cells
 	test -s $(BASE_RESULTS)/6_final.odb || { echo "eco-layout: route-8 ($(BASE_RESULTS)/6_final.odb) is not built"; exit 1; }
 	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/reports/asap7/sezana_mmse/$(ECO_VARIANT)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

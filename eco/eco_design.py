@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the design file of the ECO from a grade's design file: the RTL,
-bench, vectors and model come from the patched copy, and the ECO's own bench
-runs are added. Everything else is copied.
+bench, vectors and model come from the patched copy, every bench run reads
+its vectors there (+cases), and the ECO's own bench runs, if any, are added.
+Everything else is copied.
 
 Usage: eco_design.py GRADE.json SOURCE_DIR RUN... > designs/NAME.json
        eco_design.py --check GRADE.json SOURCE_DIR RUN... designs/NAME.json
@@ -17,7 +18,8 @@ def patched(source, folder, runs):
     bench = design["bench"]
     bench["files"] = [folder + "/" + path for path in bench["files"]]
     bench["data"] = [folder + "/" + path for path in bench["data"]]
-    bench["plusargs"] = bench["plusargs"] + ["+test=" + run for run in runs]
+    runs = bench["plusargs"] + ["+test=" + run for run in runs]
+    bench["plusargs"] = [run + " +cases=" + folder + "/tests/cases/" for run in runs]
     design["model"] = folder + "/" + design["model"]
     return json.dumps(design, indent=2) + "\n"
 

@@ -846,7 +846,7 @@ proc route_changes {tag old new} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco1.log -verbose 1] $arguments]
+    -output_maze $::env(RESULTS_DIR)/maze_eco1.log -drc_report_iter_step 1 -verbose 1] $arguments]
 
   set attempt 1
   while 1 {
