@@ -701,11 +701,12 @@ proc legalise {} {
   puts "eco1: [llength $fillers] filler cells lifted, $restored put back"
 }
 
-# Release the wires of untouched nets that run over a new cell on M1 to M3
-# or in a via from M1 or M2. The router keeps every other net's wires, so in
-# a trial on route-8 such wires left 585 shorts and spacing errors at the new
-# cells' pins that no iteration removed. Each such net is marked for the
-# global router by reconnecting one of its pins.
+# Release the wires of untouched nets, clock nets included, that run over a
+# new cell on M1 to M3 or in a via from M1 or M2. The router keeps every
+# other net's wires, so in trials on route-8 such wires left shorts and
+# spacing errors at the new cells' pins that no iteration removed (580 with
+# no net released, 17 with the clock nets kept). Each such net is marked for
+# the global router by reconnecting one of its pins.
 proc clear_routes_over_new_cells {reference} {
   set rows [dict create]
   foreach inst [$::block getInsts] {
@@ -725,7 +726,7 @@ proc clear_routes_over_new_cells {reference} {
   set path_shape [odb::dbWirePathShape]
   set victims {}
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    if {[$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
@@ -846,7 +847,7 @@ proc route_changes {tag old new} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco1.log -drc_report_iter_step 1 -verbose 1] $arguments]
+    -output_maze $::env(RESULTS_DIR)/maze_eco1.log -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1] $arguments]
 
   set attempt 1
   while 1 {
@@ -886,6 +887,50 @@ proc route_changes {tag old new} {
   }
   set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
   set drc [expr {[llength $counts] == 0 ? "unknown" : [lindex $counts end]}]
+
+  # Release the nets named by the violations left after 20 iterations, fixed
+  # ones included, and route again, at most twice. In a trial on route-8 the
+  # last 9 violations stayed from the 6th iteration on. As for DRT-1231, a
+  # reconnected pin makes the global router drop the net's wires and write
+  # its guides again; with the wires destroyed first it wrote no guides
+  # (DRT-0626).
+  set retry 0
+  while {$drc ne "0" && $drc ne "unknown" && $retry < 2} {
+    set file [open $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt r]
+    set report [read $file]
+    close $file
+    set victims [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set victims $name $net
+      }
+    }
+    if {[dict size $victims] == 0} {
+      break
+    }
+    log_cmd global_route -start_incremental
+    dict for {name net} $victims {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend reroute $name
+    }
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_retry.rpt
+    ::sezana_eco_unguide
+    puts "eco1: $drc violations left, [dict size $victims] nets named by them released, routing again"
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      error "eco1: detailed_route failed: $message"
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+    set drc [expr {[llength $counts] == 0 ? "unknown" : [lindex $counts end]}]
+    incr retry
+  }
   if {$drc ne "0"} {
     puts "eco1: WARNING detailed_route left $drc violations"
   }
