@@ -299,18 +299,22 @@ Timing changes after freeze
 
 The RTL changes for the 900 MHz grade keep every cycle count and latency.
 Each was read against the module it replaces by a reviewer who had no part
-in it, looking for an input sequence after which a port differs in any
-cycle (stalls, aborts, restarts inside a group, resets in the middle of a
-group, back-to-back groups). The equivalence proofs of rows C1 to C9 ran on
-a scratch copy beside the repository, with each clock gate written as an
-enable on the plain clock, and are not part of the repository. Those of rows
-C10, C13 and C14 are (``make equiv-cmac-lane`` and ``make
-equiv-cordic-cells``), and each also runs broken copies that must fail. Rows C1 to
-C5 cover commit cadebe8, the first of these changes, rows C6 to C11
-commits 92f0348 and f36fab8, and rows C13 to C15 commits be2d4a9, d0a255d
-and feaeff9 (the last two withdrawn). Every claim is for mission mode (``scan_en``
-low); in shift mode the state is arbitrary, and a reset of both domains must
-follow, as the integration notes say.
+in it, looking for an input sequence after which a port differs in any cycle
+(stalls, aborts, restarts inside a group, resets in the middle of a group,
+back-to-back groups). The claims of rows C1 to C4, C6 to C10, C13 and C14
+are also proved by the make targets that the rows name, and you can run them
+all with ``make equiv``. Every target also runs broken copies that must
+fail. The proofs of rows C1 to C9 take both versions from the commit
+history, so they fail in a shallow clone, and model each clock gate as an
+enable of the flops it clocks, which matches the latched gate at every
+rising edge. They compare each commit with its parent, not with the current
+RTL, whose later changes have rows of their own. A run among them that ends
+undecided, or is stopped after 15 minutes, fails its target. Rows C1 to C5
+cover commit cadebe8, the first of these changes, rows C6 to C11 commits
+92f0348 and f36fab8, and rows C13 to C15 commits be2d4a9, d0a255d and
+feaeff9 (the last two withdrawn). Every claim is for mission mode
+(``scan_en`` low); in shift mode the state is arbitrary, and a reset of both
+domains must follow, as the integration notes say.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +335,10 @@ follow, as the integration notes say.
        may stay as mutant survivors.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` of the module against 13dd043 with
-       ``scan_en`` low (462 of 462 proven); every bench run
+     - ``make equiv-stream-input``: Yosys ``equiv_induct`` of the module
+       against 13dd043 with ``scan_en`` low (459 of 459 proven); with
+       ``scan_en`` free it fails, and so does a copy whose update gate opens
+       only outside a group; every bench run
      - passed
    * - C2
      - Off-diagonal copies of the shift, steps and correction selects. None
@@ -340,8 +346,10 @@ follow, as the integration notes say.
        copy gates stuck at 1 change no port.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` with the copies related to the old registers
-       (2,507 of 2,507 proven); every bench run
+     - ``make equiv-offdiagonal-copies``: Yosys ``equiv_induct`` with each
+       copy matched to the register it replaces, ``scan_en`` free (2,549 of
+       2,549 proven); a copy whose phase select loads the magnitude select
+       fails; every bench run
      - passed
    * - C3
      - Column 0 source register. No port differs. After a core reset with
@@ -355,8 +363,13 @@ follow, as the integration notes say.
      - None needed. Dropping the term, which the review proved equivalent,
        would remove the survivor at the cost of 19 more source loads a
        group; not done.
-     - k-induction to depth 6 (sby, Yices) of the operands against the old
-       ones whenever column 0 is busy; every bench run
+     - ``make equiv-column0-source``: k-induction to depth 6 (sby, Yices),
+       from any state in which both arrays agree followed by a core reset,
+       with cadebe8's cells in both, of the operands against the old ones
+       whenever column 0 is busy or loads them, and of every off-diagonal
+       cell of column 0 never reading operands that differ;
+       a copy that loads the imaginary operands from the real downdate
+       fails at step 24; every bench run
      - passed
    * - C4
      - Diagonal leading-one registers on a gate. No block port differs. The
@@ -365,8 +378,12 @@ follow, as the integration notes say.
        gate stuck at 1 is the old design, so that mutant survives.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` of ``steps`` in apply steps (1,197 of 1,197
-       proven); every bench run
+     - ``make equiv-diagonal-lead``: Yosys ``equiv_induct`` of the cell with
+       ``steps`` compared in apply steps only and the apply step only in the
+       cycle after a sum step (1,215 of 1,215 proven), and k-induction on
+       cadebe8's array that every column keeps that order; a lead gate that
+       opens for the apply step and an array that issues the apply step one
+       count late both fail; every bench run
      - passed
    * - C5
      - Bench reach. The differential run of the old and new RTL side by
@@ -375,8 +392,10 @@ follow, as the integration notes say.
        takes it.
      - Low
      - A directed core reset on column 0's load step would reach it; not
-       added, since the bench is locked.
-     - both RTL versions in one bench, every port in every cycle
+       added, since the bench is locked. The proof of C3 covers the case.
+     - both RTL versions in one bench, every port in every cycle; the cover
+       task of ``make equiv-column0-source`` reaches the case 45 cycles
+       after a core reset
      - open
    * - C6
      - Diagonal cells' copies of the shift and mode. None found with
@@ -387,23 +406,34 @@ follow, as the integration notes say.
        clears ``hyperbolic`` but not its copy, and ``held`` then loads the
        other gain, which shift mode allows.
      - Low
-     - None for function. The slice proof of the column's control registers
-       with the cell did not finish in 30 minutes and is not claimed.
-     - reasoning only; every bench run
-     - open
+     - None for function.
+     - ``make equiv-diagonal-copies``: k-induction on 92f0348's array that
+       each copy equals its source in every step that reads it, from the
+       second cycle on; Yosys ``equiv_induct`` of the cell with its copies
+       tied to their sources against its parent (1,289 of 1,289 proven),
+       and of a cycle without a rotation step, or without a correction
+       step, not depending on that step's copies (508 and 1,290 proven,
+       ``scan_en`` low; the second fails with ``scan_en`` free); a mode
+       gate that opens for the magnitude correction only and a rotator
+       that reads the corrector's copy both fail; every bench run
+     - passed
    * - C7
      - Off-diagonal cells' mode copies. None found: the copies share the
        follow gate's enable and so equal ``hyperbolic_late`` in every cycle.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` with ``scan_en`` free (2,508 of 2,508 proven)
+     - ``make equiv-offdiagonal-copies``: Yosys ``equiv_induct`` with each
+       mode copy matched to ``hyperbolic_late``, ``scan_en`` free (2,577 of
+       2,577 proven); a copy whose imaginary mode loads ``magnitude_step``
+       fails
      - passed
    * - C8
      - Reciprocal unit's prepared candidates. None found: a combinational
        regrouping, with ``launch_job`` taking only the values 0 to 4.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` (175 of 175 proven)
+     - ``make equiv-reciprocal``: Yosys ``equiv_induct``, ``scan_en`` free
+       (193 of 193 proven); a clamp without the zero test fails
      - passed
    * - C9
      - Overflow event registers on gates. None found. In an off-diagonal
@@ -415,8 +445,12 @@ follow, as the integration notes say.
        only a run whose group overflows in that step can catch.
      - None
      - None needed.
-     - Yosys ``equiv_induct`` (2,513 proven in the off-diagonal cell with
-       ``overflow_seen`` alone unproven, 1,173 of 1,173 in the diagonal)
+     - ``make equiv-event-registers``: Yosys ``equiv_induct`` with
+       ``scan_en`` free of the off-diagonal cell, ``overflow_seen``
+       unmatched and the flag's next value compared instead (2,767 of 2,767
+       proven), and of the diagonal cell (1,198 of 1,198); a diagonal
+       enable without ``| overflow_seen`` and an off-diagonal flag on the
+       follow gate both fail
      - passed; the diagonal's gate is withdrawn (C12)
    * - C10
      - Commit 92f0348 also changed ``rtl/mmse_cmac_lane.sv``, which its
