@@ -308,6 +308,7 @@ signoff-1.2:
 
 include tests/tests.mk
 include tests/unit/unit.mk
+include tests/equiv/equiv.mk
 include eco/eco.mk
 include scripts/views_ports.mk
 

@@ -62,6 +62,9 @@ Make targets
        (``eco/saturation_cells.sv``) and runs ``flow/eco_saturation.tcl``
        on route-8's final database, then the final report and GDS of the
        ``eco1`` variant. ``make eco-designs`` writes the ECO's design files.
+       The stage saves ``5_eco1_routed.odb`` once the change is routed, and
+       ``make eco-layout-resume`` runs the stage again from there (the
+       repair round, fill and views) after a change to that part.
    * - ``make scan-chains-bad``
      - The chain trace on a database in which a fabric and a core register
        trade places, which it must reject for chains with two clock roots.
@@ -102,6 +105,17 @@ Make targets
        (finding C10) and of the CORDIC cells' corrector and sign test (C13,
        C14) against their parent commits, each with broken copies that must
        fail (SymbiYosys and Yosys, 5 and 13 minutes).
+   * - ``make equiv-stream-input``, ``make equiv-offdiagonal-copies``,
+       ``make equiv-column0-source``, ``make equiv-diagonal-lead``,
+       ``make equiv-diagonal-copies``, ``make equiv-reciprocal``,
+       ``make equiv-event-registers``
+     - The equivalence proofs of design review rows C1 to C9
+       (``tests/equiv/equiv.mk``), each against its parent commit and each
+       with broken copies that must fail. The rows of ``doc/design_review.rst``
+       name the target of each.
+   * - ``make equiv``
+     - Every equivalence proof above, with a verdict and time for each in
+       ``build/equiv/verdicts.txt``; it fails if any proof fails.
    * - ``make report-paths``
      - The worst paths and the loops on a placed database.
    * - ``make unit-breakdown``

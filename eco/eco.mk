@@ -12,7 +12,7 @@ ECO_FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
 # hold at FF as sign-off did (+1.5 ps), so that the block keeps 6 ps or more
 ECO_HOLD_MARGIN ?= 10
 
-.PHONY: eco-source eco-designs eco-designs-check eco-synth eco-cells eco-layout eco signoff-ci-eco
+.PHONY: eco-source eco-designs eco-designs-check eco-synth eco-cells eco-layout eco-layout-resume eco signoff-ci-eco
 
 # Copy the sources and apply the patch
 eco-source:
@@ -52,6 +52,14 @@ eco-layout: eco-cells
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_saturation.tcl RUN_LOG_NAME_STEM=5_eco1 \
 	  ECO_CELLS_JSON=$(ECO_CELLS_JSON) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT)
+
+# The ECO stage again from its saved database after the change's routing
+# (5_eco1_routed.odb), for a change in the repair round or later
+eco-layout-resume: eco-cells
+	test -s $(ECO_RESULTS)/5_eco1_routed.odb || { echo "eco-layout-resume: $(ECO_RESULTS)/5_eco1_routed.odb is not built"; exit 1; }
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_saturation.tcl RUN_LOG_NAME_STEM=5_eco1_resume \
+	  ECO_CELLS_JSON=$(ECO_CELLS_JSON) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RESUME=routed
 	$(ORFS) do-6_report do-gds FLOW_VARIANT=$(ECO_VARIANT)
 
 eco: eco-synth eco-layout

@@ -1,7 +1,12 @@
 # Functional ECO on route-8: saturation status, configuration applied, REVISION 1
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_start.odb 5_eco_start.sdc
+# ECO_RESUME=routed starts from the saved database after the change's routing
+set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+if {$resume ni {"" routed}} {
+  error "eco1: ECO_RESUME is '$resume', not empty or routed"
+}
+load_design [expr {$resume eq "routed" ? "5_eco1_routed.odb" : "5_eco_start.odb"}] 5_eco_start.sdc
 package require json
 
 set block [ord::get_db_block]
@@ -102,538 +107,77 @@ proc sta_pin {inst pin_name} {
   return [get_pins -quiet [string map {[ \\[ ] \\]} "[plain [$inst getName]]/$pin_name"]]
 }
 
-# Time at the flow's period, both modes, with the parasitics of the routed database
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE flow
-foreach port {scan_en test_mode} {
-  unset_case_analysis [get_ports $port]
-}
-source $::env(SEZANA_SDC)
-::sezana_eco_extract before $::env(RESULTS_DIR)/5_eco_start.odb
-set before [::sezana_eco_report before]
-set original [::sezana_eco_snapshot]
-
-# Find the reset nets. With test_mode at 0 and the synchroniser's last stage
-# at 0 the reset is asserted, so a net that reads 0 there carries its
-# inverse. Only the reset's buffer tree is searched.
-proc reset_nets {sync} {
-  set stage [register "$sync/stage2"]
-  if {$stage eq ""} {
-    error "eco1: no reset synchroniser $sync"
-  }
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 1 [sta_pin $stage QN]
-  set found {}
-  set queue {}
-  foreach iterm [[output_net $stage] getITerms] {
-    if {![$iterm isOutputSignal] && [$iterm getInst] ne $stage} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver [::sezana_driver $net]
-    set value [sta::pin_sim_logic_value [sta_pin [$driver getInst] [[$driver getMTerm] getName]]]
-    if {$value eq "0"} {
-      lappend found $net
-    }
-    if {$value ni {0 1}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  unset_case_analysis [sta_pin $stage QN]
-  unset_case_analysis [get_ports test_mode]
-  if {[llength $found] == 0} {
-    error "eco1: no inverted reset net behind $sync"
-  }
-  puts "eco1: [llength $found] nets carry the inverse of the reset behind $sync"
-  return $found
-}
-
-proc nearest_net {nets point} {
-  set best ""
-  set best_distance 0
+# Guides. The router routes only nets with guides and keeps every other
+# net's wires fixed; on a copy of the flow's gcd example, three nets released
+# alone left 4 to 44 violations with their fixed neighbours, while the same
+# nets with every net whose guides overlapped theirs released (with its own
+# guides) routed clean in four iterations. So the guides of every net are
+# kept here: route-8's at the start, and each routed net's own once it is
+# routed. A released net loses its wires and gets its kept guides back.
+set guide_store [dict create]
+proc guide_record {nets} {
   foreach net $nets {
-    set driver [::sezana_driver $net]
-    set here [location [$driver getInst]]
-    set gap [distance $here $point]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $net
-      set best_distance $gap
+    set entries {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend entries [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $entries] > 0} {
+      dict set ::guide_store [$net getName] $entries
     }
   }
-  return $best
 }
 
-set core_reset_nets [reset_nets u_core_reset_sync]
-set fabric_reset_nets [reset_nets u_fabric_reset_sync]
+proc release_net {net} {
+  set name [$net getName]
+  if {![dict exists $::guide_store $name]} {
+    error "eco1: $name is to be released but no guides are kept for it"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  set tech [[ord::get_db] getTech]
+  foreach entry [dict get $::guide_store $name] {
+    lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+      [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
 
-# Clock leaves. A leaf qualifies when every register on it has 10 ps of
-# setup and hold slack, at its D and at its output, so that the load of a new
-# sink cannot push a register that is near its limit over it.
-proc leaf_room {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match "SDF*" [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach pin_name {D QN} {
-      set pin [sta_pin $inst $pin_name]
-      if {[llength $pin] == 0} {
-        continue
-      }
-      foreach property {slack_max slack_min} {
-        set slack [get_property $pin $property]
-        if {$slack ne "" && $slack ne "INF" && $slack < 10.0} {
-          return 0
+# Routed nets whose kept guides overlap one of the boxes
+proc nets_near {boxes} {
+  set found {}
+  dict for {name entries} $::guide_store {
+    set hit 0
+    foreach entry $entries {
+      lassign $entry layer via x_min y_min x_max y_max
+      foreach box $boxes {
+        lassign $box b_x_min b_y_min b_x_max b_y_max
+        if {$x_min < $b_x_max && $b_x_min < $x_max && $y_min < $b_y_max && $b_y_min < $y_max} {
+          set hit 1
+          break
         }
       }
-    }
-  }
-  return 1
-}
-
-# Leaves of a clock: the nets with register clock pins below a driver that
-# the given net reaches through buffers alone
-proc clock_leaves {root_net} {
-  set leaves {}
-  set queue [list $root_net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set has_sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set has_sinks 1
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
+      if {$hit} {
+        break
       }
     }
-    if {$has_sinks} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc choose_leaf {leaves point} {
-  set ordered {}
-  foreach net $leaves {
-    set driver [::sezana_driver $net]
-    lappend ordered [list [distance [location [$driver getInst]] $point] $net]
-  }
-  foreach entry [lsort -integer -index 0 $ordered] {
-    set net [lindex $entry 1]
-    if {[leaf_room $net]} {
-      return $net
-    }
-    puts "eco1: clock leaf [$net getName] has a register within 10 ps, passed over"
-  }
-  error "eco1: no clock leaf with room"
-}
-
-# The gated clock of a register bank, taken from a register of the bank
-proc bank_clock {register_name} {
-  set clock_iterm [[register $register_name] findITerm CLK]
-  set net [$clock_iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [::sezana_driver $net]
-    if {$driver eq ""} {
-      error "eco1: the clock of $register_name has no driver"
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match "ICG*" $master]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  error "eco1: no clock gate above $register_name"
-}
-
-# Clock root of a register, through buffers and clock gates
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 24} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [::sezana_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set driver_inst [$driver getInst]
-    set input [expr {[string match "ICG*" [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver_inst findITerm $input] getNet]
-  }
-  return ""
-}
-
-# Chain register of the same clock root nearest to a point
-set scan_flops [dict create core_clk {} fabric_clk {}]
-foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
-    set root [clock_root $inst]
-    if {[dict exists $scan_flops $root]} {
-      dict lappend scan_flops $root $inst
-    }
-  }
-}
-puts "eco1: scan registers by clock root: core_clk [llength [dict get $scan_flops core_clk]], fabric_clk [llength [dict get $scan_flops fabric_clk]]"
-
-proc nearest_scan_flop {root point} {
-  set best ""
-  set best_distance 0
-  foreach inst [dict get $::scan_flops $root] {
-    set gap [distance [location $inst] $point]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
-    }
-  }
-  return $best
-}
-
-# Start the incremental global route before the netlist changes
-log_cmd global_route -start_incremental
-
-# New registers, first at the register they follow in the RTL
-set new_registers [dict create]
-proc add_register {name place_near} {
-  set inst [odb::dbInst_create $::block $::flop_master [escaped $name]]
-  if {$inst eq "NULL"} {
-    error "eco1: cannot create register $name"
-  }
-  connect_supplies $inst
-  $inst setLocation {*}[location [register $place_near]]
-  $inst setPlacementStatus PLACED
-  dict set ::new_registers $name $inst
-  lappend ::new_cells $inst
-  dict set ::registers [regsub {\$_[A-Z0-9_]+_$} $name ""] $inst
-  return $inst
-}
-
-set lanes {}
-foreach unit {u_forward_subst u_back_subst} {
-  foreach lane {0 1} {
-    set prefix "$unit/g_lane\[$lane\].u_lane"
-    lappend lanes $prefix
-    add_register "$prefix/saturated\$_SDFF_PP0_" "$prefix/round_valid"
-    add_register "$prefix/round_sum_clipped\$_DFF_P_" "$prefix/round_sum\[17\]"
-  }
-}
-add_register {u_core_link/saturated_pending$_SDFF_PP0_} u_core_link/overflow_pending
-add_register {u_core_link/settled_reported$_SDFF_PP0_} u_core_link/overflow_pending
-add_register {u_core_link/status_data[13]$_DFF_P_} {u_core_link/status_data[12]}
-add_register {u_core_link/status_data[14]$_DFF_P_} {u_core_link/status_data[12]}
-add_register {u_ahb_regs/saturated$_SDFF_PP0_} u_ahb_regs/overflow
-add_register {u_ahb_regs/config_applied$_SDFFE_PP0P_} u_ahb_regs/overflow
-add_register {u_ahb_regs/status_word[13]$_DFF_P_} {u_ahb_regs/status_word[12]}
-add_register {u_ahb_regs/status_word[14]$_DFF_P_} {u_ahb_regs/status_word[12]}
-
-# ECO cells from the synthesised netlist. Each port maps to a list of
-# nets, least significant bit first; internal nets are made here.
-set netlist [json::json2dict [read [set file [open $eco_json r]]]]
-close $file
-
-proc instantiate {module prefix port_nets point} {
-  set definition [dict get $::netlist modules $module]
-  set bit_nets [dict create]
-  dict for {port info} [dict get $definition ports] {
-    if {![dict exists $port_nets $port]} {
-      error "eco1: $prefix: port $port is not mapped"
-    }
-    set nets [dict get $port_nets $port]
-    set bits [dict get $info bits]
-    if {[llength $nets] != [llength $bits]} {
-      error "eco1: $prefix: port $port has [llength $bits] bits and [llength $nets] nets"
-    }
-    foreach bit $bits net $nets {
-      if {![string is integer $bit]} {
-        error "eco1: $prefix: port $port bit is the constant $bit"
-      }
-      if {[dict exists $bit_nets $bit] && [dict get $bit_nets $bit] ne $net} {
-        error "eco1: $prefix: port $port shares a net with another port"
-      }
-      dict set bit_nets $bit $net
-    }
-  }
-  set cells {}
-  dict for {cell_name cell} [dict get $definition cells] {
-    set master [[ord::get_db] findMaster [dict get $cell type]]
-    if {$master eq "NULL"} {
-      error "eco1: no master [dict get $cell type]"
-    }
-    regsub -all {[^A-Za-z0-9_]} $cell_name "" short
-    set inst [odb::dbInst_create $::block $master "${prefix}_$short"]
-    if {$inst eq "NULL"} {
-      error "eco1: cannot create ${prefix}_$short"
-    }
-    connect_supplies $inst
-    $inst setLocation {*}$point
-    $inst setPlacementStatus PLACED
-    dict for {pin bits} [dict get $cell connections] {
-      set bit [lindex $bits 0]
-      if {![string is integer $bit]} {
-        error "eco1: $prefix: pin $pin of $cell_name is tied to $bit"
-      }
-      if {![dict exists $bit_nets $bit]} {
-        dict set bit_nets $bit [new_net "${prefix}_n$bit"]
-      }
-      [$inst findITerm $pin] connect [dict get $bit_nets $bit]
-    }
-    lappend cells $inst
-    lappend ::new_cells $inst
-  }
-  puts "eco1: $prefix: [llength $cells] cells of $module"
-  return $cells
-}
-
-proc qn_bits {name high low} {
-  set nets {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend nets [qn "$name\[$bit\]"]
-  }
-  return $nets
-}
-
-proc d_net {register_name} {
-  set inst [dict get $::new_registers $register_name]
-  set net [new_net [escaped "[regsub {\$_[A-Z0-9_]+_$} $register_name ""]_next"]]
-  [$inst findITerm D] connect $net
-  return $net
-}
-
-# Lanes
-set lane_saturated {}
-set index 0
-foreach prefix $lanes {
-  set work {}
-  for {set vector 0} {$vector < 4} {incr vector} {
-    for {set element 0} {$element < 4} {incr element} {
-      lappend work {*}[qn_bits "$prefix/g_vector\[$vector\].g_element\[$element\].imaginary_part" 17 15]
-    }
-  }
-  set point [location [register "$prefix/round_valid"]]
-  set ports [dict create \
-    reset_n [list [nearest_net $core_reset_nets $point]] \
-    round_valid_n [list [qn "$prefix/round_valid"]] \
-    round_scale_n [list [qn "$prefix/round_scale"]] \
-    round_total0_n [qn_bits "$prefix/round_total0" 32 15] \
-    round_total1_n [qn_bits "$prefix/round_total1" 31 15] \
-    round_sign_mask_n [qn_bits "$prefix/round_sign_mask" 16 0] \
-    round_sum_n [qn_bits "$prefix/round_sum" 17 15] \
-    round_sum_clipped_n [list [qn "$prefix/round_sum_clipped"]] \
-    sum_vector_n [qn_bits "$prefix/sum_vector" 1 0] \
-    sum_row_n [qn_bits "$prefix/sum_row" 1 0] \
-    work_imaginary_top_n $work \
-    saturated_d [list [d_net "$prefix/saturated\$_SDFF_PP0_"]] \
-    round_sum_clipped_d [list [d_net "$prefix/round_sum_clipped\$_DFF_P_"]]]
-  instantiate eco_lane_saturation "eco1_lane$index" $ports $point
-  lappend lane_saturated [qn "$prefix/saturated"]
-  incr index
-}
-
-# Core side of the status transfer. The new reasons for a transfer join the
-# status load through the needs_status level, so its loads move to the new net.
-set needs_status [register u_core_link/u_needs_status_sync/q]
-set needs_status_old [output_net $needs_status]
-set needs_status_new [new_net eco1_core_needs_status_n]
-set point [location [register u_core_link/status_request]]
-set ports [dict create \
-  reset_n [list [nearest_net $core_reset_nets $point]] \
-  status_request_n [list [qn u_core_link/status_request]] \
-  status_ack_seen_n [list [qn u_core_link/u_status_ack_sync/q]] \
-  needs_status_seen_n [list $needs_status_old] \
-  kept_pending_n [list [qn u_core_link/kept_pending]] \
-  framing_pending_n [list [qn u_core_link/framing_pending]] \
-  overflow_pending_n [list [qn u_core_link/overflow_pending]] \
-  core_ready_n [list [qn u_sequencer/core_ready]] \
-  ready_sent_n [list [qn u_core_link/ready_sent]] \
-  config_ack_n [list [qn u_core_link/config_ack]] \
-  config_received_n [list [qn u_core_link/config_received]] \
-  config_request_seen_n [list [qn u_core_link/u_config_request_sync/q]] \
-  pending_valid_n [list [qn u_sequencer/pending_valid]] \
-  phase_n [qn_bits u_sequencer/phase 2 0] \
-  saturated_pending_n [list [qn u_core_link/saturated_pending]] \
-  settled_reported_n [list [qn u_core_link/settled_reported]] \
-  lane_saturated_n $lane_saturated \
-  needs_status_n [list $needs_status_new] \
-  saturated_pending_d [list [d_net {u_core_link/saturated_pending$_SDFF_PP0_}]] \
-  settled_reported_d [list [d_net {u_core_link/settled_reported$_SDFF_PP0_}]] \
-  status_saturated_d [list [d_net {u_core_link/status_data[14]$_DFF_P_}]] \
-  status_settled_d [list [d_net {u_core_link/status_data[13]$_DFF_P_}]]]
-set core_cells [instantiate eco_core_status eco1_core $ports $point]
-set moved 0
-foreach iterm [$needs_status_old getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || [lsearch -exact $core_cells $inst] >= 0} {
-    continue
-  }
-  if {[string match "SDF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $needs_status_new
-  incr moved
-}
-puts "eco1: $moved loads of the needs_status level moved to the new status reasons"
-
-# Register port. The read data ports keep their output buffers, whose
-# inputs take the new read data.
-proc port_buffer {port} {
-  set net [[$::block findBTerm $port] getNet]
-  set driver [::sezana_driver $net]
-  if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
-    error "eco1: $port has no output buffer"
-  }
-  return [$driver getInst]
-}
-
-proc input_net {port} {
-  set net [[$::block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-set read_ports [dict create]
-foreach bit {0 3 10} {
-  set buffer [port_buffer "hrdata\[$bit\]"]
-  set old [[$buffer findITerm A] getNet]
-  set new [new_net "eco1_fabric_hrdata$bit"]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $new
-  dict set read_ports hrdata${bit}_old [list $old]
-  dict set read_ports hrdata$bit [list $new]
-}
-set point [location [register u_ahb_regs/overflow]]
-set ports [dict merge $read_ports [dict create \
-  reset_n [list [nearest_net $fabric_reset_nets $point]] \
-  data_write_n [list [qn u_ahb_regs/data_write]] \
-  data_read_n [list [qn u_ahb_regs/data_read]] \
-  data_index_n [qn_bits u_ahb_regs/data_index 2 0] \
-  hwdata3 [list [input_net "hwdata\[3\]"]] \
-  saturated_n [list [qn u_ahb_regs/saturated]] \
-  config_applied_n [list [qn u_ahb_regs/config_applied]] \
-  status_update_n [list [qn u_ahb_regs/status_update]] \
-  status_word_saturated_n [list [qn {u_ahb_regs/status_word[14]}]] \
-  status_word_settled_n [list [qn {u_ahb_regs/status_word[13]}]] \
-  status_data_saturated_n [list [qn {u_core_link/status_data[14]}]] \
-  status_data_settled_n [list [qn {u_core_link/status_data[13]}]] \
-  config_request_n [list [qn u_ahb_regs/config_request]] \
-  config_ack_seen_n [list [qn u_ahb_regs/u_config_ack_sync/q]] \
-  config_dirty_n [list [qn u_ahb_regs/config_dirty]] \
-  init_pending_n [list [qn u_ahb_regs/init_pending]] \
-  needs_config_seen_n [list [qn u_ahb_regs/u_needs_config_sync/q]] \
-  saturated_d [list [d_net {u_ahb_regs/saturated$_SDFF_PP0_}]] \
-  config_applied_d [list [d_net {u_ahb_regs/config_applied$_SDFFE_PP0P_}]] \
-  status_word_saturated_d [list [d_net {u_ahb_regs/status_word[14]$_DFF_P_}]] \
-  status_word_settled_d [list [d_net {u_ahb_regs/status_word[13]$_DFF_P_}]]]]
-instantiate eco_fabric_status eco1_fabric $ports $point
-
-# Place every new cell at the centre of the pins it connects, ignoring the
-# wide nets (clock, reset, scan enable), five times so that cells between
-# new cells settle
-for {set round 0} {$round < 5} {incr round} {
-  foreach inst $new_cells {
-    set x_sum 0
-    set y_sum 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 24} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
-          continue
-        }
-        lassign [location [$other getInst]] x y
-        set x_sum [expr {$x_sum + $x}]
-        set y_sum [expr {$y_sum + $y}]
-        incr count
+    if {$hit} {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend found $net
       }
     }
-    if {$count > 0} {
-      $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-    }
   }
-}
-
-# Clock each new register from a leaf of its bank's clock: the core or
-# fabric register tree, or the gated clock of its bank
-set core_leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
-set fabric_leaves [clock_leaves [[$block findBTerm fabric_clk] getNet]]
-proc bank_leaves {register_name} {
-  return [clock_leaves [bank_clock $register_name]]
-}
-set clock_sources [dict create]
-foreach prefix $lanes {
-  dict set clock_sources "$prefix/saturated\$_SDFF_PP0_" [list core_clk $core_leaves]
-  dict set clock_sources "$prefix/round_sum_clipped\$_DFF_P_" [list core_clk [bank_leaves "$prefix/round_sum\[17\]"]]
-}
-dict set clock_sources {u_core_link/saturated_pending$_SDFF_PP0_} [list core_clk $core_leaves]
-dict set clock_sources {u_core_link/settled_reported$_SDFF_PP0_} [list core_clk $core_leaves]
-foreach bit {13 14} {
-  dict set clock_sources "u_core_link/status_data\[$bit\]\$_DFF_P_" [list core_clk [bank_leaves {u_core_link/status_data[12]}]]
-  dict set clock_sources "u_ahb_regs/status_word\[$bit\]\$_DFF_P_" [list fabric_clk [bank_leaves {u_ahb_regs/status_word[12]}]]
-}
-dict set clock_sources {u_ahb_regs/saturated$_SDFF_PP0_} [list fabric_clk $fabric_leaves]
-dict set clock_sources {u_ahb_regs/config_applied$_SDFFE_PP0P_} [list fabric_clk $fabric_leaves]
-
-# Stitch each new register into the chain of its clock root, ahead of the
-# nearest register of that chain
-# Choose every leaf before connecting any, since each new clock sink makes
-# the timer propagate the clocks again
-set chosen [dict create]
-dict for {name inst} $new_registers {
-  lassign [dict get $clock_sources $name] root leaves
-  dict set chosen $name [choose_leaf $leaves [location $inst]]
-}
-dict for {name inst} $new_registers {
-  lassign [dict get $clock_sources $name] root leaves
-  set point [location $inst]
-  set leaf [dict get $chosen $name]
-  [$inst findITerm CLK] connect $leaf
-  set next [nearest_scan_flop $root $point]
-  set scan_input [[$next findITerm SI] getNet]
-  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
-  [$inst findITerm SI] connect $scan_input
-  [$next findITerm SI] disconnect
-  [$next findITerm SI] connect [output_net $inst]
-  puts "eco1: $name on clock leaf [$leaf getName], in the $root chain ahead of [$next getName]"
+  return $found
 }
 
 # Legalise the new cells alone: the start cells are locked, and the fill
@@ -702,15 +246,17 @@ proc legalise {} {
 }
 
 # Release the wires of untouched nets, clock nets included, that run over a
-# new cell on M1 to M3 or in a via from M1 or M2. The router keeps every
-# other net's wires, so in trials on route-8 such wires left shorts and
+# new or resized cell on M1 to M3 or in a via from M1 or M2. The router keeps
+# every other net's wires, so in trials on route-8 such wires left shorts and
 # spacing errors at the new cells' pins that no iteration removed (580 with
-# no net released, 17 with the clock nets kept). Each such net is marked for
-# the global router by reconnecting one of its pins.
+# no net released, 17 with the clock nets kept). Each such net gets its kept
+# guides back.
 proc clear_routes_over_new_cells {reference} {
   set rows [dict create]
   foreach inst [$::block getInsts] {
-    if {[dict exists $reference [$inst getName]] || [is_fill $inst]} {
+    set name [$inst getName]
+    if {[is_fill $inst] || ([dict exists $reference $name]
+        && [lindex [dict get $reference $name] 0] eq [[$inst getMaster] getName])} {
       continue
     }
     set box [$inst getBBox]
@@ -776,25 +322,12 @@ proc clear_routes_over_new_cells {reference} {
     }
   }
   foreach net $victims {
-    odb::dbWire_destroy [$net getWire]
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    release_net $net
   }
-  puts "eco1: wires of [llength $victims] untouched nets over new cells released for routing"
+  puts "eco1: wires of [llength $victims] nets over new or resized cells released for routing"
   return [llength $victims]
 }
 
-legalise
-log_cmd check_placement -verbose
-clear_routes_over_new_cells $original
-set placed [::sezana_eco_snapshot]
-set changes [::sezana_eco_compare "functional change" $original $placed]
-if {[llength [dict get $changes moved]] > 0} {
-  error "eco1: start cells moved: [lrange [dict get $changes moved] 0 9]"
-}
 
 # Route the nets of every new, resized or rewired cell. DRT-1231 on a net
 # that the ECO did not touch means a new neighbour took its pin access: that
@@ -831,12 +364,16 @@ proc route_changes {tag old new} {
   }
   set reroute [::sezana_eco_unrouted]
   puts "eco1: $tag: [llength $reroute] nets to route"
-  ::sezana_eco_unguide
+  set nets_to_route {}
   foreach net_name $reroute {
-    if {[llength [[$::block findNet $net_name] getGuides]] == 0} {
-      error "eco1: $net_name is to be routed but has no guides"
+    set net [$::block findNet $net_name]
+    if {[llength [$net getGuides]] == 0} {
+      release_net $net
     }
+    lappend nets_to_route $net
   }
+  guide_record $nets_to_route
+  ::sezana_eco_unguide
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -849,88 +386,87 @@ proc route_changes {tag old new} {
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco1.log -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1] $arguments]
 
+  # DRT-1231 on a net that the ECO did not touch means a new neighbour took
+  # its pin access: that net is released and routing is tried again.
+  # Violations left after 20 iterations are met by releasing every routed
+  # net whose guides come within 2 um of one, with the nets that it names,
+  # and routing again, at most three times.
+  set margin [expr {2 * [$::block getDbUnitsPerMicron]}]
   set attempt 1
+  set retry 0
   while 1 {
     utl::teeStringBegin
     set failed [catch {log_cmd detailed_route {*}$arguments} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} {
+    if {$failed} {
+      if {$attempt > 2 || ![string match *DRT-1231* "$message $route_log"]} {
+        error "eco1: detailed_route failed: $message"
+      }
+      set victims {}
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+        set separator [string last / $pin]
+        set inst [$::block findInst [string range $pin 0 [expr {$separator - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco1: cannot find the instance of pin $pin named by DRT-1231"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+        if {$net ne "NULL" && [lsearch -exact $victims $net] < 0} {
+          lappend victims $net
+        }
+      }
+      if {[llength $victims] == 0} {
+        error "eco1: detailed_route stopped with DRT-1231 on no pin that could be found"
+      }
+      foreach net $victims {
+        release_net $net
+        lappend reroute [$net getName]
+      }
+      ::sezana_eco_unguide
+      puts "eco1: DRT-1231, [llength $victims] untouched nets released, routing again"
+      incr attempt
+      continue
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+    if {[llength $counts] == 0} {
+      error "eco1: detailed_route printed no violation count"
+    }
+    set drc [lindex $counts end]
+    if {$drc == 0 || $retry >= 3} {
       break
     }
-    if {$attempt > 2 || ![string match *DRT-1231* "$message $route_log"]} {
-      error "eco1: detailed_route failed: $message"
-    }
-    set victims [dict create]
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-      set separator [string last / $pin]
-      set inst [$::block findInst [string range $pin 0 [expr {$separator - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco1: cannot find the instance of pin $pin named by DRT-1231"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-      dict set victims [$net getName] $net
-    }
-    if {[dict size $victims] == 0} {
-      error "eco1: detailed_route stopped with DRT-1231 on no pin that could be found"
-    }
-    log_cmd global_route -start_incremental
-    dict for {name net} $victims {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-      lappend reroute $name
-    }
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_retry.rpt
-    ::sezana_eco_unguide
-    puts "eco1: DRT-1231, [dict size $victims] untouched nets ripped up, routing again"
-    incr attempt
-  }
-  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-  set drc [expr {[llength $counts] == 0 ? "unknown" : [lindex $counts end]}]
-
-  # Release the nets named by the violations left after 20 iterations, fixed
-  # ones included, and route again, at most twice. In a trial on route-8 the
-  # last 9 violations stayed from the 6th iteration on. As for DRT-1231, a
-  # reconnected pin makes the global router drop the net's wires and write
-  # its guides again; with the wires destroyed first it wrote no guides
-  # (DRT-0626).
-  set retry 0
-  while {$drc ne "0" && $drc ne "unknown" && $retry < 2} {
     set file [open $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt r]
     set report [read $file]
     close $file
-    set victims [dict create]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$::block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set victims $name $net
+    set boxes {}
+    set named {}
+    foreach {match sources x_min y_min x_max y_max} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      set dbu [$::block getDbUnitsPerMicron]
+      lappend boxes [list [expr {round($x_min * $dbu) - $margin}] [expr {round($y_min * $dbu) - $margin}] \
+        [expr {round($x_max * $dbu) + $margin}] [expr {round($y_max * $dbu) + $margin}]]
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend named $net
+        }
       }
     }
-    if {[dict size $victims] == 0} {
-      break
+    if {[llength $boxes] == 0} {
+      error "eco1: $drc violations counted but none read from 5_eco1_${tag}_drc.rpt"
     }
-    log_cmd global_route -start_incremental
-    dict for {name net} $victims {
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lappend reroute $name
+    if {[llength $boxes] != $drc} {
+      puts "eco1: WARNING $drc violations counted, [llength $boxes] read from 5_eco1_${tag}_drc.rpt"
     }
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_retry.rpt
+    set victims [lsort -unique [concat $named [nets_near $boxes]]]
+    foreach net $victims {
+      release_net $net
+      lappend reroute [$net getName]
+    }
     ::sezana_eco_unguide
-    puts "eco1: $drc violations left, [dict size $victims] nets named by them released, routing again"
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$arguments} message]
-    set route_log [utl::teeStringEnd]
-    if {$failed} {
-      error "eco1: detailed_route failed: $message"
-    }
-    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-    set drc [expr {[llength $counts] == 0 ? "unknown" : [lindex $counts end]}]
     incr retry
+    puts "eco1: $drc violations left, [llength $victims] nets at them released, routing again ($retry of 3)"
   }
+  set reroute [lsort -unique $reroute]
   if {$drc ne "0"} {
     puts "eco1: WARNING detailed_route left $drc violations"
   }
@@ -944,13 +480,580 @@ proc route_changes {tag old new} {
   return [list $reroute $drc]
 }
 
-lassign [route_changes change $original $placed] rerouted_change drc_change
+# Time at the flow's period, both modes, with the parasitics of the routed database
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE flow
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
+source $::env(SEZANA_SDC)
+
+if {$resume eq ""} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  guide_record $nets
+  puts "eco1: guides kept for [dict size $guide_store] of [llength $nets] nets"
+  if {[dict size $guide_store] < [llength $nets] / 2} {
+    error "eco1: route-8's database has guides on fewer than half of its nets"
+  }
+  ::sezana_eco_extract before $::env(RESULTS_DIR)/5_eco_start.odb
+  set before [::sezana_eco_report before]
+  set original [::sezana_eco_snapshot]
+
+  # Find the reset nets. With test_mode at 0 and the synchroniser's last stage
+  # at 0 the reset is asserted, so a net that reads 0 there carries its
+  # inverse. Only the reset's buffer tree is searched.
+  proc reset_nets {sync} {
+    set stage [register "$sync/stage2"]
+    if {$stage eq ""} {
+      error "eco1: no reset synchroniser $sync"
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 1 [sta_pin $stage QN]
+    set found {}
+    set queue {}
+    foreach iterm [[output_net $stage] getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getInst] ne $stage} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set driver [::sezana_driver $net]
+      set value [sta::pin_sim_logic_value [sta_pin [$driver getInst] [[$driver getMTerm] getName]]]
+      if {$value eq "0"} {
+        lappend found $net
+      }
+      if {$value ni {0 1}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    unset_case_analysis [sta_pin $stage QN]
+    unset_case_analysis [get_ports test_mode]
+    if {[llength $found] == 0} {
+      error "eco1: no inverted reset net behind $sync"
+    }
+    puts "eco1: [llength $found] nets carry the inverse of the reset behind $sync"
+    return $found
+  }
+
+  proc nearest_net {nets point} {
+    set best ""
+    set best_distance 0
+    foreach net $nets {
+      set driver [::sezana_driver $net]
+      set here [location [$driver getInst]]
+      set gap [distance $here $point]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+    return $best
+  }
+
+  set core_reset_nets [reset_nets u_core_reset_sync]
+  set fabric_reset_nets [reset_nets u_fabric_reset_sync]
+
+  # Clock leaves. A leaf qualifies when every register on it has 10 ps of
+  # setup and hold slack, at its D and at its output, so that the load of a new
+  # sink cannot push a register that is near its limit over it.
+  proc leaf_room {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match "SDF*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pin_name {D QN} {
+        set pin [sta_pin $inst $pin_name]
+        if {[llength $pin] == 0} {
+          continue
+        }
+        foreach property {slack_max slack_min} {
+          set slack [get_property $pin $property]
+          if {$slack ne "" && $slack ne "INF" && $slack < 10.0} {
+            return 0
+          }
+        }
+      }
+    }
+    return 1
+  }
+
+  # Leaves of a clock: the nets with register clock pins below a driver that
+  # the given net reaches through buffers alone
+  proc clock_leaves {root_net} {
+    set leaves {}
+    set queue [list $root_net]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set has_sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDF*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set has_sinks 1
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+      if {$has_sinks} {
+        lappend leaves $net
+      }
+    }
+    return $leaves
+  }
+
+  proc choose_leaf {leaves point} {
+    set ordered {}
+    foreach net $leaves {
+      set driver [::sezana_driver $net]
+      lappend ordered [list [distance [location [$driver getInst]] $point] $net]
+    }
+    foreach entry [lsort -integer -index 0 $ordered] {
+      set net [lindex $entry 1]
+      if {[leaf_room $net]} {
+        return $net
+      }
+      puts "eco1: clock leaf [$net getName] has a register within 10 ps, passed over"
+    }
+    error "eco1: no clock leaf with room"
+  }
+
+  # The gated clock of a register bank, taken from a register of the bank
+  proc bank_clock {register_name} {
+    set clock_iterm [[register $register_name] findITerm CLK]
+    set net [$clock_iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [::sezana_driver $net]
+      if {$driver eq ""} {
+        error "eco1: the clock of $register_name has no driver"
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match "ICG*" $master]} {
+        return $net
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    error "eco1: no clock gate above $register_name"
+  }
+
+  # Clock root of a register, through buffers and clock gates
+  proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 24} {incr depth} {
+      if {$net eq "NULL"} {
+        return ""
+      }
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver [::sezana_driver $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set driver_inst [$driver getInst]
+      set input [expr {[string match "ICG*" [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$driver_inst findITerm $input] getNet]
+    }
+    return ""
+  }
+
+  # Chain register of the same clock root nearest to a point
+  set scan_flops [dict create core_clk {} fabric_clk {}]
+  foreach inst [$block getInsts] {
+    if {[string match "SDF*" [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+      set root [clock_root $inst]
+      if {[dict exists $scan_flops $root]} {
+        dict lappend scan_flops $root $inst
+      }
+    }
+  }
+  puts "eco1: scan registers by clock root: core_clk [llength [dict get $scan_flops core_clk]], fabric_clk [llength [dict get $scan_flops fabric_clk]]"
+
+  proc nearest_scan_flop {root point} {
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $::scan_flops $root] {
+      set gap [distance [location $inst] $point]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $inst
+        set best_distance $gap
+      }
+    }
+    return $best
+  }
+
+  # Start the incremental global route before the netlist changes
+  log_cmd global_route -start_incremental
+
+  # New registers, first at the register they follow in the RTL
+  set new_registers [dict create]
+  proc add_register {name place_near} {
+    set inst [odb::dbInst_create $::block $::flop_master [escaped $name]]
+    if {$inst eq "NULL"} {
+      error "eco1: cannot create register $name"
+    }
+    connect_supplies $inst
+    $inst setLocation {*}[location [register $place_near]]
+    $inst setPlacementStatus PLACED
+    dict set ::new_registers $name $inst
+    lappend ::new_cells $inst
+    dict set ::registers [regsub {\$_[A-Z0-9_]+_$} $name ""] $inst
+    return $inst
+  }
+
+  set lanes {}
+  foreach unit {u_forward_subst u_back_subst} {
+    foreach lane {0 1} {
+      set prefix "$unit/g_lane\[$lane\].u_lane"
+      lappend lanes $prefix
+      add_register "$prefix/saturated\$_SDFF_PP0_" "$prefix/round_valid"
+      add_register "$prefix/round_sum_clipped\$_DFF_P_" "$prefix/round_sum\[17\]"
+    }
+  }
+  add_register {u_core_link/saturated_pending$_SDFF_PP0_} u_core_link/overflow_pending
+  add_register {u_core_link/settled_reported$_SDFF_PP0_} u_core_link/overflow_pending
+  add_register {u_core_link/status_data[13]$_DFF_P_} {u_core_link/status_data[12]}
+  add_register {u_core_link/status_data[14]$_DFF_P_} {u_core_link/status_data[12]}
+  add_register {u_ahb_regs/saturated$_SDFF_PP0_} u_ahb_regs/overflow
+  add_register {u_ahb_regs/config_applied$_SDFFE_PP0P_} u_ahb_regs/overflow
+  add_register {u_ahb_regs/status_word[13]$_DFF_P_} {u_ahb_regs/status_word[12]}
+  add_register {u_ahb_regs/status_word[14]$_DFF_P_} {u_ahb_regs/status_word[12]}
+
+  # ECO cells from the synthesised netlist. Each port maps to a list of
+  # nets, least significant bit first; internal nets are made here.
+  set netlist [json::json2dict [read [set file [open $eco_json r]]]]
+  close $file
+
+  proc instantiate {module prefix port_nets point} {
+    set definition [dict get $::netlist modules $module]
+    set bit_nets [dict create]
+    dict for {port info} [dict get $definition ports] {
+      if {![dict exists $port_nets $port]} {
+        error "eco1: $prefix: port $port is not mapped"
+      }
+      set nets [dict get $port_nets $port]
+      set bits [dict get $info bits]
+      if {[llength $nets] != [llength $bits]} {
+        error "eco1: $prefix: port $port has [llength $bits] bits and [llength $nets] nets"
+      }
+      foreach bit $bits net $nets {
+        if {![string is integer $bit]} {
+          error "eco1: $prefix: port $port bit is the constant $bit"
+        }
+        if {[dict exists $bit_nets $bit] && [dict get $bit_nets $bit] ne $net} {
+          error "eco1: $prefix: port $port shares a net with another port"
+        }
+        dict set bit_nets $bit $net
+      }
+    }
+    set cells {}
+    dict for {cell_name cell} [dict get $definition cells] {
+      set master [[ord::get_db] findMaster [dict get $cell type]]
+      if {$master eq "NULL"} {
+        error "eco1: no master [dict get $cell type]"
+      }
+      regsub -all {[^A-Za-z0-9_]} $cell_name "" short
+      set inst [odb::dbInst_create $::block $master "${prefix}_$short"]
+      if {$inst eq "NULL"} {
+        error "eco1: cannot create ${prefix}_$short"
+      }
+      connect_supplies $inst
+      $inst setLocation {*}$point
+      $inst setPlacementStatus PLACED
+      dict for {pin bits} [dict get $cell connections] {
+        set bit [lindex $bits 0]
+        if {![string is integer $bit]} {
+          error "eco1: $prefix: pin $pin of $cell_name is tied to $bit"
+        }
+        if {![dict exists $bit_nets $bit]} {
+          dict set bit_nets $bit [new_net "${prefix}_n$bit"]
+        }
+        [$inst findITerm $pin] connect [dict get $bit_nets $bit]
+      }
+      lappend cells $inst
+      lappend ::new_cells $inst
+    }
+    puts "eco1: $prefix: [llength $cells] cells of $module"
+    return $cells
+  }
+
+  proc qn_bits {name high low} {
+    set nets {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend nets [qn "$name\[$bit\]"]
+    }
+    return $nets
+  }
+
+  proc d_net {register_name} {
+    set inst [dict get $::new_registers $register_name]
+    set net [new_net [escaped "[regsub {\$_[A-Z0-9_]+_$} $register_name ""]_next"]]
+    [$inst findITerm D] connect $net
+    return $net
+  }
+
+  # Lanes
+  set lane_saturated {}
+  set index 0
+  foreach prefix $lanes {
+    set work {}
+    for {set vector 0} {$vector < 4} {incr vector} {
+      for {set element 0} {$element < 4} {incr element} {
+        lappend work {*}[qn_bits "$prefix/g_vector\[$vector\].g_element\[$element\].imaginary_part" 17 15]
+      }
+    }
+    set point [location [register "$prefix/round_valid"]]
+    set ports [dict create \
+      reset_n [list [nearest_net $core_reset_nets $point]] \
+      round_valid_n [list [qn "$prefix/round_valid"]] \
+      round_scale_n [list [qn "$prefix/round_scale"]] \
+      round_total0_n [qn_bits "$prefix/round_total0" 32 15] \
+      round_total1_n [qn_bits "$prefix/round_total1" 31 15] \
+      round_sign_mask_n [qn_bits "$prefix/round_sign_mask" 16 0] \
+      round_sum_n [qn_bits "$prefix/round_sum" 17 15] \
+      round_sum_clipped_n [list [qn "$prefix/round_sum_clipped"]] \
+      sum_vector_n [qn_bits "$prefix/sum_vector" 1 0] \
+      sum_row_n [qn_bits "$prefix/sum_row" 1 0] \
+      work_imaginary_top_n $work \
+      saturated_d [list [d_net "$prefix/saturated\$_SDFF_PP0_"]] \
+      round_sum_clipped_d [list [d_net "$prefix/round_sum_clipped\$_DFF_P_"]]]
+    instantiate eco_lane_saturation "eco1_lane$index" $ports $point
+    lappend lane_saturated [qn "$prefix/saturated"]
+    incr index
+  }
+
+  # Core side of the status transfer. The new reasons for a transfer join the
+  # status load through the needs_status level, so its loads move to the new net.
+  set needs_status [register u_core_link/u_needs_status_sync/q]
+  set needs_status_old [output_net $needs_status]
+  set needs_status_new [new_net eco1_core_needs_status_n]
+  set point [location [register u_core_link/status_request]]
+  set ports [dict create \
+    reset_n [list [nearest_net $core_reset_nets $point]] \
+    status_request_n [list [qn u_core_link/status_request]] \
+    status_ack_seen_n [list [qn u_core_link/u_status_ack_sync/q]] \
+    needs_status_seen_n [list $needs_status_old] \
+    kept_pending_n [list [qn u_core_link/kept_pending]] \
+    framing_pending_n [list [qn u_core_link/framing_pending]] \
+    overflow_pending_n [list [qn u_core_link/overflow_pending]] \
+    core_ready_n [list [qn u_sequencer/core_ready]] \
+    ready_sent_n [list [qn u_core_link/ready_sent]] \
+    config_ack_n [list [qn u_core_link/config_ack]] \
+    config_received_n [list [qn u_core_link/config_received]] \
+    config_request_seen_n [list [qn u_core_link/u_config_request_sync/q]] \
+    pending_valid_n [list [qn u_sequencer/pending_valid]] \
+    phase_n [qn_bits u_sequencer/phase 2 0] \
+    saturated_pending_n [list [qn u_core_link/saturated_pending]] \
+    settled_reported_n [list [qn u_core_link/settled_reported]] \
+    lane_saturated_n $lane_saturated \
+    needs_status_n [list $needs_status_new] \
+    saturated_pending_d [list [d_net {u_core_link/saturated_pending$_SDFF_PP0_}]] \
+    settled_reported_d [list [d_net {u_core_link/settled_reported$_SDFF_PP0_}]] \
+    status_saturated_d [list [d_net {u_core_link/status_data[14]$_DFF_P_}]] \
+    status_settled_d [list [d_net {u_core_link/status_data[13]$_DFF_P_}]]]
+  set core_cells [instantiate eco_core_status eco1_core $ports $point]
+  set moved 0
+  foreach iterm [$needs_status_old getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [lsearch -exact $core_cells $inst] >= 0} {
+      continue
+    }
+    if {[string match "SDF*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $needs_status_new
+    incr moved
+  }
+  puts "eco1: $moved loads of the needs_status level moved to the new status reasons"
+
+  # Register port. The read data ports keep their output buffers, whose
+  # inputs take the new read data.
+  proc port_buffer {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set driver [::sezana_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      error "eco1: $port has no output buffer"
+    }
+    return [$driver getInst]
+  }
+
+  proc input_net {port} {
+    set net [[$::block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+        return [[$inst findITerm Y] getNet]
+      }
+    }
+    return $net
+  }
+
+  set read_ports [dict create]
+  foreach bit {0 3 10} {
+    set buffer [port_buffer "hrdata\[$bit\]"]
+    set old [[$buffer findITerm A] getNet]
+    set new [new_net "eco1_fabric_hrdata$bit"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $new
+    dict set read_ports hrdata${bit}_old [list $old]
+    dict set read_ports hrdata$bit [list $new]
+  }
+  set point [location [register u_ahb_regs/overflow]]
+  set ports [dict merge $read_ports [dict create \
+    reset_n [list [nearest_net $fabric_reset_nets $point]] \
+    data_write_n [list [qn u_ahb_regs/data_write]] \
+    data_read_n [list [qn u_ahb_regs/data_read]] \
+    data_index_n [qn_bits u_ahb_regs/data_index 2 0] \
+    hwdata3 [list [input_net "hwdata\[3\]"]] \
+    saturated_n [list [qn u_ahb_regs/saturated]] \
+    config_applied_n [list [qn u_ahb_regs/config_applied]] \
+    status_update_n [list [qn u_ahb_regs/status_update]] \
+    status_word_saturated_n [list [qn {u_ahb_regs/status_word[14]}]] \
+    status_word_settled_n [list [qn {u_ahb_regs/status_word[13]}]] \
+    status_data_saturated_n [list [qn {u_core_link/status_data[14]}]] \
+    status_data_settled_n [list [qn {u_core_link/status_data[13]}]] \
+    config_request_n [list [qn u_ahb_regs/config_request]] \
+    config_ack_seen_n [list [qn u_ahb_regs/u_config_ack_sync/q]] \
+    config_dirty_n [list [qn u_ahb_regs/config_dirty]] \
+    init_pending_n [list [qn u_ahb_regs/init_pending]] \
+    needs_config_seen_n [list [qn u_ahb_regs/u_needs_config_sync/q]] \
+    saturated_d [list [d_net {u_ahb_regs/saturated$_SDFF_PP0_}]] \
+    config_applied_d [list [d_net {u_ahb_regs/config_applied$_SDFFE_PP0P_}]] \
+    status_word_saturated_d [list [d_net {u_ahb_regs/status_word[14]$_DFF_P_}]] \
+    status_word_settled_d [list [d_net {u_ahb_regs/status_word[13]$_DFF_P_}]]]]
+  instantiate eco_fabric_status eco1_fabric $ports $point
+
+  # Place every new cell at the centre of the pins it connects, ignoring the
+  # wide nets (clock, reset, scan enable), five times so that cells between
+  # new cells settle
+  for {set round 0} {$round < 5} {incr round} {
+    foreach inst $new_cells {
+      set x_sum 0
+      set y_sum 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lassign [location [$other getInst]] x y
+          set x_sum [expr {$x_sum + $x}]
+          set y_sum [expr {$y_sum + $y}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+      }
+    }
+  }
+
+  # Clock each new register from a leaf of its bank's clock: the core or
+  # fabric register tree, or the gated clock of its bank
+  set core_leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
+  set fabric_leaves [clock_leaves [[$block findBTerm fabric_clk] getNet]]
+  proc bank_leaves {register_name} {
+    return [clock_leaves [bank_clock $register_name]]
+  }
+  set clock_sources [dict create]
+  foreach prefix $lanes {
+    dict set clock_sources "$prefix/saturated\$_SDFF_PP0_" [list core_clk $core_leaves]
+    dict set clock_sources "$prefix/round_sum_clipped\$_DFF_P_" [list core_clk [bank_leaves "$prefix/round_sum\[17\]"]]
+  }
+  dict set clock_sources {u_core_link/saturated_pending$_SDFF_PP0_} [list core_clk $core_leaves]
+  dict set clock_sources {u_core_link/settled_reported$_SDFF_PP0_} [list core_clk $core_leaves]
+  foreach bit {13 14} {
+    dict set clock_sources "u_core_link/status_data\[$bit\]\$_DFF_P_" [list core_clk [bank_leaves {u_core_link/status_data[12]}]]
+    dict set clock_sources "u_ahb_regs/status_word\[$bit\]\$_DFF_P_" [list fabric_clk [bank_leaves {u_ahb_regs/status_word[12]}]]
+  }
+  dict set clock_sources {u_ahb_regs/saturated$_SDFF_PP0_} [list fabric_clk $fabric_leaves]
+  dict set clock_sources {u_ahb_regs/config_applied$_SDFFE_PP0P_} [list fabric_clk $fabric_leaves]
+
+  # Stitch each new register into the chain of its clock root, ahead of the
+  # nearest register of that chain
+  # Choose every leaf before connecting any, since each new clock sink makes
+  # the timer propagate the clocks again
+  set chosen [dict create]
+  dict for {name inst} $new_registers {
+    lassign [dict get $clock_sources $name] root leaves
+    dict set chosen $name [choose_leaf $leaves [location $inst]]
+  }
+  dict for {name inst} $new_registers {
+    lassign [dict get $clock_sources $name] root leaves
+    set point [location $inst]
+    set leaf [dict get $chosen $name]
+    [$inst findITerm CLK] connect $leaf
+    set next [nearest_scan_flop $root $point]
+    set scan_input [[$next findITerm SI] getNet]
+    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    [$inst findITerm SI] connect $scan_input
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [output_net $inst]
+    puts "eco1: $name on clock leaf [$leaf getName], in the $root chain ahead of [$next getName]"
+  }
+
+  legalise
+  log_cmd check_placement -verbose
+  clear_routes_over_new_cells $original
+  set placed [::sezana_eco_snapshot]
+  set changes [::sezana_eco_compare "functional change" $original $placed]
+  if {[llength [dict get $changes moved]] > 0} {
+    error "eco1: start cells moved: [lrange [dict get $changes moved] 0 9]"
+  }
+
+  lassign [route_changes change $original $placed] rerouted_change drc_change
+
+  # Save the routed change as a stage of its own: ECO_RESUME=routed starts the
+  # stage again from here, with the figures and snapshots that the rest needs
+  log_cmd write_db $::env(RESULTS_DIR)/5_eco1_routed.odb
+  set file [open $::env(RESULTS_DIR)/5_eco1_routed_state.tcl w]
+  foreach name {before original placed rerouted_change drc_change guide_store} {
+    puts $file [list set $name [set $name]]
+  }
+  close $file
+} else {
+  source $::env(RESULTS_DIR)/5_eco1_routed_state.tcl
+  puts "eco1: resumed from 5_eco1_routed.odb, after the routing of the change"
+}
 
 # Time the whole design again and repair every endpoint within 5 ps of setup
 # and every one within the hold margin, wherever it is
-set routed_odb $::env(OBJECTS_DIR)/eco1_routed.odb
-log_cmd write_db $routed_odb
-::sezana_eco_extract changed $routed_odb
+::sezana_eco_extract changed $::env(RESULTS_DIR)/5_eco1_routed.odb
 set changed [::sezana_eco_report "after the change, before"]
 
 log_cmd global_route -start_incremental
@@ -1033,7 +1136,7 @@ log_cmd check_placement -verbose
 set after_odb $::env(OBJECTS_DIR)/eco1_after.odb
 log_cmd write_db $after_odb
 ::sezana_eco_extract after $after_odb
-file delete $after_odb $routed_odb
+file delete $after_odb
 set after [::sezana_eco_report after]
 
 set final [::sezana_eco_snapshot]
