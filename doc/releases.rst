@@ -154,8 +154,8 @@ Use ``sezana_mmse.sdc`` with ``CORE_PERIOD_PS`` at 1176 or 1111 and
 budgets, the fabric clock and the scan mode are the same at both grades. The
 Liberty models carry the block's arcs and no period, so a top at either
 grade reads the same views. The notes in ``doc/integration.rst`` hold at
-both grades. Their layout, clock-tree and reference-register figures are
-route-4's, as they say, and route-8's clock figures are in the table above.
+both grades. At this release their layout, clock-tree and reference-register
+figures were route-4's, and route-8's clock figures are in the table above.
 ``make views`` on route-8 passed its port-timing and hand-off SDC checks.
 
 Assertions before the first reset

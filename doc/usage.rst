@@ -53,7 +53,9 @@ Make targets
        stand-alone SDC. It then runs ``make views-ports``, which checks the
        models' port timing against the block's own, and ``make
        views-handoff``, which checks the SDC's port slacks against the
-       project SDC's. ``make views-handoff-bad`` must fail.
+       project SDC's. ``make views-handoff-bad`` must fail. ``make
+       views-handoff-both`` reports how far the SDC's registers for both
+       corners move the port slacks of a one-corner session.
    * - ``make check-floorplan``
      - The floorplan and scan rules on the placed database. ``make
        check-floorplan-bad`` must reject the old outline.

@@ -9,7 +9,8 @@ mkdir -p "$work"
 
 # Trace the chains and write the netlist
 echo "scan flush: tracing chains in $odb"
-SCAN_ODB=$odb SCAN_DIR=$work openroad -no_splash -threads 4 -exit scripts/scan_chains.tcl > "$work/trace.log" 2>&1 \
+echo "$odb" > "$work/database.txt"
+SCAN_ODB=$odb SCAN_DIR=$work openroad -no_splash -threads "${NUM_CORES:-4}" -exit scripts/scan_chains.tcl > "$work/trace.log" 2>&1 \
   || { tail -5 "$work/trace.log"; echo "SCAN FLUSH FAIL: chain trace"; exit 1; }
 grep "^Scan chain" "$work/trace.log"
 

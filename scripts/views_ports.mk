@@ -68,6 +68,26 @@ views-handoff:
 	done
 	python3 scripts/views_sdc_compare.py $(VIEWS_SLACKS_DIR) | tee $(VIEWS_SDC_WORK)/compare.txt
 
+# Port slacks of a one-corner session that leaves SEZANA_CORNER unset, so
+# that the hand-off SDC counts from the registers nearest both corners' means,
+# against the project SDC at 850 MHz. Reported, not judged.
+VIEWS_BOTH_DIR = $(VIEWS_SDC_WORK)/both
+
+.PHONY: views-handoff-both
+views-handoff-both: NUM_CORES = 2
+
+views-handoff-both:
+	test -s $(VIEWS_SLACKS_DIR)/project_slow_1176.tsv || { echo "views-handoff-both: run make views-handoff first"; exit 1; }
+	rm -rf $(VIEWS_BOTH_DIR)
+	mkdir -p $(VIEWS_BOTH_DIR) $(VIEWS_SDC_WORK)/logs
+	for corner in slow fast; do \
+	  cp $(VIEWS_SLACKS_DIR)/project_$${corner}_1176.tsv $(VIEWS_BOTH_DIR)/ || exit 1; \
+	  $(VIEWS_SLACKS) RUN_LOG_NAME_STEM=slacks_both_$$corner VIEWS_SLACKS_CORNER=$$corner CORE_PERIOD_PS=1176 \
+	    VIEWS_SLACKS_REFERENCE=both VIEWS_SLACKS_SDC=$(VIEWS_DIR)/sezana_mmse.sdc \
+	    VIEWS_SLACKS_OUT=$(VIEWS_BOTH_DIR)/handoff_$${corner}_1176.tsv || exit 1; \
+	done
+	python3 scripts/views_sdc_compare.py --spread $(VIEWS_BOTH_DIR) | tee $(VIEWS_BOTH_DIR)/compare.txt
+
 # A hand-off SDC that counts the budgets from the latest register of each
 # clock, whose port slacks the comparison must reject by name, and the
 # project SDC itself, which the stand-alone check must reject

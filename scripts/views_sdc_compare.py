@@ -39,11 +39,27 @@ def worst(values):
     return f"{min(finite):.2f}" if finite else "-"
 
 
+def spread(runs):
+    for (period, corner), (project, handoff) in sorted(runs.items()):
+        largest = (0.0, "-", "-")
+        for port, slacks in project.items():
+            for check, project_slack, handoff_slack in zip(("setup", "hold"), slacks, handoff[port]):
+                if math.isinf(project_slack) or math.isinf(handoff_slack):
+                    continue
+                largest = max(largest, (abs(handoff_slack - project_slack), port, check))
+        where = f" ({largest[1]} {largest[2]})" if largest[0] > 0 else ""
+        print(f"Largest difference at {LABELS[corner]}, {period} ps: {largest[0]:.3f} ps{where}")
+
+
 def main():
-    if len(sys.argv) != 2:
-        print("usage: views_sdc_compare.py SLACK_DIR")
+    arguments = sys.argv[1:]
+    report_only = arguments[:1] == ["--spread"]
+    if report_only:
+        arguments = arguments[1:]
+    if len(arguments) != 1:
+        print("usage: views_sdc_compare.py [--spread] SLACK_DIR")
         sys.exit(2)
-    slack_dir = Path(sys.argv[1])
+    slack_dir = Path(arguments[0])
 
     # Pair the slack tables
     runs = {}
@@ -59,6 +75,14 @@ def main():
         f"handoff_{corner}_{period}.tsv" for period, corner in runs}
     if extra:
         fail(f"no project slacks beside {', '.join(sorted(extra))}")
+
+    # Report the differences without a limit
+    if report_only:
+        for (period, corner), (project, handoff) in runs.items():
+            if project.keys() != handoff.keys():
+                fail(f"the ports differ at {LABELS[corner]}, {period} ps")
+        spread(runs)
+        return
 
     # Compare every port
     differences = []

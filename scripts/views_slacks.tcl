@@ -11,9 +11,16 @@ puts "Port slacks at $corner, func mode, core period [setting CORE_PERIOD_PS] ps
 # Load one corner
 load_corner $corner $::env(VIEWS_ODB) $::env(VIEWS_SPEF)
 
-# Read the constraints with the tree built
+# Read the constraints with the tree built. VIEWS_SLACKS_REFERENCE=both
+# leaves SEZANA_CORNER unset, so that the hand-off SDC counts from the
+# register nearest both corners' means.
 set ::SIGNOFF_MODE func
-set ::SEZANA_CORNER $corner
+if {[info exists ::env(VIEWS_SLACKS_REFERENCE)] && $::env(VIEWS_SLACKS_REFERENCE) eq "both"} {
+  unset -nocomplain ::env(SEZANA_CORNER)
+  puts "Reference registers for both corners"
+} else {
+  set ::SEZANA_CORNER $corner
+}
 set ::clock_tree_built 1
 source $sdc
 

@@ -30,6 +30,14 @@ if {$routed == 0} {
   error "$::env(VIEWS_ODB) is not routed"
 }
 
+# Report the outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] \
+  [ord::dbu_to_microns [expr {[$core xMin] - [$die xMin]}]] [ord::dbu_to_microns [expr {[$core yMin] - [$die yMin]}]]]
+
 # Write the abstract
 puts "Writing the abstract"
 write_abstract_lef -bloat_occupied_layers $out_dir/sezana_mmse.lef
