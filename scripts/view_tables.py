@@ -441,7 +441,10 @@ def list_table(header, rows, title=None):
 
 
 def paragraph(text):
-    return textwrap.wrap(text, width=78, break_long_words=False, break_on_hyphens=False)
+    # Keep each number on the line of its unit
+    text = re.sub(r"(\d) (ps|fF|mV|mW|um)\b", "\\1\u00a0\\2", text)
+    lines = textwrap.wrap(text, width=78, break_long_words=False, break_on_hyphens=False)
+    return [line.replace("\u00a0", " ") for line in lines]
 
 
 def note(run, sources):
