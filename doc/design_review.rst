@@ -539,10 +539,10 @@ domains must follow, as the integration notes say.
 Saturation-status ECO (release 1.3)
 -----------------------------------
 
-The functional ECO on route-8 (STATUS.SATURATED, STATUS.CONFIG_APPLIED and
-ID.REVISION) was read by a reviewer who had no part in its plan, with the
-requirements, the plan and release 1.2's RTL and run records. Rows E1 to E5
-are that review. Rows F1 to F5 are findings on release 1.2 itself.
+Rows E1 to E5 are the review findings on the plan of the functional ECO on
+route-8 (STATUS.SATURATED, STATUS.CONFIG_APPLIED and ID.REVISION), read
+against the requirements and release 1.2's RTL and run records. Rows F1 to
+F5 are findings on release 1.2 itself.
 
 .. list-table::
    :header-rows: 1

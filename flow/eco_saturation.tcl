@@ -187,7 +187,7 @@ proc is_fill {inst} {
   return [expr {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0}]
 }
 
-proc legalise {} {
+proc legalise {reference} {
   set fillers {}
   foreach inst [$::block getInsts] {
     if {[is_fill $inst]} {
@@ -197,7 +197,7 @@ proc legalise {} {
   }
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::original [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $reference [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -212,7 +212,7 @@ proc legalise {} {
   set rows [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::original $name] && [lindex [dict get $::original $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $reference $name] && [lindex [dict get $reference $name] 0] eq [[$inst getMaster] getName]} {
       continue
     }
     set box [$inst getBBox]
@@ -1027,7 +1027,7 @@ if {$resume eq ""} {
     puts "eco1: $name on clock leaf [$leaf getName], in the $root chain ahead of [$next getName]"
   }
 
-  legalise
+  legalise $original
   log_cmd check_placement -verbose
   clear_routes_over_new_cells $original
   set placed [::sezana_eco_snapshot]
@@ -1065,10 +1065,32 @@ if {[llength $clock_pins] > 0} {
 }
 log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 
-# Size in place only. A cell that sizing makes wider keeps its place where the
-# row has room beside it; otherwise the sizing is undone.
+# Size in place only, on cells whose nets all have at most 16 pins, as in
+# the route ECO (flow/eco.tcl): a resized cell's nets are routed again, and a
+# wide net rerouted through finished wiring left violations there. A cell that
+# sizing makes wider keeps its place where the row has room beside it;
+# otherwise the sizing is undone.
+set protected [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] <= 16} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      dict set protected [$inst getName] $inst
+    }
+  }
+}
+dict for {name inst} $protected {
+  $inst setDoNotTouch 1
+}
+puts "eco1: [dict size $protected] cells on nets with more than 16 pins set dont_touch for sizing"
 log_cmd repair_timing -setup -setup_margin 5 -max_passes 20 -max_iterations 600 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+dict for {name inst} $protected {
+  $inst setDoNotTouch 0
+}
 if {[catch {
   set skew_candidates [::sezana_skew_candidates 5 10 100]
   if {[llength $skew_candidates] > 0} {
@@ -1083,7 +1105,7 @@ set repaired [::sezana_eco_snapshot]
 # Cells of each row, to find a wider cell's neighbours
 set row_cells [dict create]
 foreach inst [$block getInsts] {
-  if {![is_fill $inst]} {
+  if {![is_fill $inst] && [dict exists $placed [$inst getName]]} {
     dict lappend row_cells [[$inst getBBox] yMin] $inst
   }
 }
@@ -1116,7 +1138,7 @@ foreach name [dict get $sizes resized] {
 }
 puts "eco1: $undone sizings undone, since the wider cell would have had to move"
 set repaired [::sezana_eco_snapshot]
-legalise
+legalise $placed
 log_cmd check_placement -verbose
 clear_routes_over_new_cells $placed
 set final_placement [::sezana_eco_snapshot]
@@ -1130,6 +1152,7 @@ lassign [route_changes repair $placed $final_placement] rerouted_repair drc_repa
 
 # Fill the gaps that the new cells left
 log_cmd filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+log_cmd global_connect
 log_cmd check_placement -verbose
 
 # Time the result
