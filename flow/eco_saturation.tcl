@@ -1150,7 +1150,18 @@ dict for {name inst} $protected {
   $inst setDoNotTouch 0
 }
 if {[catch {
-  set skew_candidates [::sezana_skew_candidates 5 10 100]
+  # A register's insertion delay stays 5 ps inside the 350 ps limit with
+  # 12 ps counted for each buffer: route-8's worst is already 334.7 ps, and
+  # it came from this step.
+  set skew_candidates {}
+  foreach {pin_name count} [::sezana_skew_candidates 5 10 100] {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$arrival + 12.0 * $count > 345.0} {
+      puts [format "eco1: skew: %s left, its clock arrives at %.1f ps" $pin_name $arrival]
+      continue
+    }
+    lappend skew_candidates $pin_name $count
+  }
   if {[llength $skew_candidates] > 0} {
     ::sezana_add_skew_buffers $skew_candidates BUFx2_ASAP7_75t_SL
   }
