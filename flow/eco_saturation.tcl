@@ -210,6 +210,31 @@ proc release_net {net} {
   }
 }
 
+# Give every routed net its kept guides back, wires kept. The router needs
+# the guides cleared, but the incremental global router and the resizer
+# build each net's route from them: with them cleared, repair_design stopped
+# with RSZ-0074 (a net's global route reached one of its two pins).
+proc guides_restore_all {} {
+  set tech [[ord::get_db] getTech]
+  set restored 0
+  dict for {name entries} $::guide_store {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]] > 0} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+        [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+    incr restored
+  }
+  puts "eco1: kept guides given back to $restored nets"
+}
+
 # Routed nets whose kept guides overlap one of the boxes
 proc nets_near {boxes} {
   set found {}
@@ -448,10 +473,11 @@ proc route_changes {tag old new} {
   # its pin access: that net is released and routing is tried again.
   # Violations left after 20 iterations are met by releasing every routed
   # net whose guides come within 2 um of one, with the nets that it names,
-  # and routing again, at most three times.
+  # and routing again, at most three times and only while the count falls.
   set margin [expr {2 * [$::block getDbUnitsPerMicron]}]
   set attempt 1
   set retry 0
+  set last_drc 0
   while 1 {
     utl::teeStringBegin
     set failed [catch {log_cmd detailed_route {*}$arguments} message]
@@ -489,9 +515,10 @@ proc route_changes {tag old new} {
       error "eco1: detailed_route printed no violation count"
     }
     set drc [lindex $counts end]
-    if {$drc == 0 || $retry >= 3} {
+    if {$drc == 0 || $retry >= 3 || ($retry > 0 && $drc >= $last_drc)} {
       break
     }
+    set last_drc $drc
     set file [open $::env(REPORTS_DIR)/5_eco1_${tag}_drc.rpt r]
     set report [read $file]
     close $file
@@ -528,8 +555,8 @@ proc route_changes {tag old new} {
   if {$drc ne "0"} {
     puts "eco1: WARNING detailed_route left $drc violations"
   }
-  log_cmd global_route -start_incremental
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1_${tag}_final.rpt
+  guide_record $nets_to_route
+  guides_restore_all
   set unrouted [::sezana_eco_unrouted]
   if {[llength $unrouted] > 0 || ![design_is_routed -verbose]} {
     error "eco1: [llength $unrouted] nets are unrouted after $tag, for example [lindex $unrouted 0]"
@@ -1106,6 +1133,7 @@ if {$resume eq ""} {
   close $file
 } else {
   source $::env(RESULTS_DIR)/5_eco1_routed_state.tcl
+  guides_restore_all
   puts "eco1: resumed from 5_eco1_routed.odb, after the routing of the change"
 }
 
