@@ -235,6 +235,32 @@ proc guides_restore_all {} {
   puts "eco1: kept guides given back to $restored nets"
 }
 
+# Guides made from the wires that the router laid, for the nets it routed.
+# The incremental global router writes guides for new nets only, so a
+# rewired net kept the guides of its old pins, and repair_design stopped
+# with RSZ-0074 on such a net (a scan input that now reaches a new register).
+proc guides_from_routes {names} {
+  set tech [[ord::get_db] getTech]
+  set made 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set entries [guides_from_wire $net]
+    $net clearGuides
+    foreach entry $entries {
+      lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+      $guide setIsConnectedToTerm $to_term
+    }
+    dict set ::guide_store $name $entries
+    incr made
+  }
+  puts "eco1: guides of $made routed nets made from their new wires"
+}
+
 # Routed nets whose kept guides overlap one of the boxes
 proc nets_near {boxes} {
   set found {}
@@ -555,7 +581,7 @@ proc route_changes {tag old new} {
   if {$drc ne "0"} {
     puts "eco1: WARNING detailed_route left $drc violations"
   }
-  guide_record $nets_to_route
+  guides_from_routes $reroute
   guides_restore_all
   set unrouted [::sezana_eco_unrouted]
   if {[llength $unrouted] > 0 || ![design_is_routed -verbose]} {
@@ -1133,6 +1159,7 @@ if {$resume eq ""} {
   close $file
 } else {
   source $::env(RESULTS_DIR)/5_eco1_routed_state.tcl
+  guides_from_routes $rerouted_change
   guides_restore_all
   puts "eco1: resumed from 5_eco1_routed.odb, after the routing of the change"
 }
