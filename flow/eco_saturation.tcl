@@ -600,16 +600,19 @@ foreach port {scan_en test_mode} {
 source $::env(SEZANA_SDC)
 
 if {$resume eq ""} {
-  set nets {}
+  # Guides of every routed net from its wires. Route-8's database keeps
+  # guides on every net, but those of the nets that its own ECO moved or
+  # resized a cell on are from before the move, and repair_design stopped
+  # with RSZ-0074 on one (a global route that reaches one pin of two).
+  set names {}
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend nets $net
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
     }
   }
-  set made [guide_record $nets]
-  puts "eco1: guides kept for [dict size $guide_store] of [llength $nets] nets, $made of them made from the wires"
-  if {[dict size $guide_store] < [llength $nets] / 2} {
-    error "eco1: route-8's database has guides on fewer than half of its nets"
+  guides_from_routes $names
+  if {[dict size $guide_store] != [llength $names]} {
+    error "eco1: guides made for [dict size $guide_store] of [llength $names] routed nets"
   }
   ::sezana_eco_extract before $::env(RESULTS_DIR)/5_eco_start.odb
   set before [::sezana_eco_report before]
@@ -1159,8 +1162,13 @@ if {$resume eq ""} {
   close $file
 } else {
   source $::env(RESULTS_DIR)/5_eco1_routed_state.tcl
-  guides_from_routes $rerouted_change
-  guides_restore_all
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  guides_from_routes $names
   puts "eco1: resumed from 5_eco1_routed.odb, after the routing of the change"
 }
 
