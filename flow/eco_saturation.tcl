@@ -1184,7 +1184,14 @@ set clock_pins [::sezana_clock_slew_pins]
 if {[llength $clock_pins] > 0} {
   ::sezana_repair_clock_slew $clock_pins
 }
-log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+# On eco-1 repair_design stopped with RSZ-0074 on a start net downstream of
+# the new loads (a global route that reaches one of its two load gcells),
+# with every net's guides made from its wires. The error is reported and
+# the repair goes on without the step; the after table and sign-off judge
+# the slew and capacitance it leaves.
+if {[catch {log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose} message]} {
+  puts "eco1: WARNING repair_design stopped: $message"
+}
 
 # Size in place only, on cells whose nets all have at most 16 pins, as in
 # the route ECO (flow/eco.tcl): a resized cell's nets are routed again, and a
