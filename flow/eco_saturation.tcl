@@ -237,8 +237,7 @@ proc guides_restore_all {} {
 
 # Guides made from the wires that the router laid, for the nets it routed.
 # The incremental global router writes guides for new nets only, so a
-# rewired net kept the guides of its old pins, and repair_design stopped
-# with RSZ-0074 on such a net (a scan input that now reaches a new register).
+# rewired net would keep the guides of its old pins.
 proc guides_from_routes {names} {
   set tech [[ord::get_db] getTech]
   set made 0
@@ -600,10 +599,11 @@ foreach port {scan_en test_mode} {
 source $::env(SEZANA_SDC)
 
 if {$resume eq ""} {
-  # Guides of every routed net from its wires. Route-8's database keeps
-  # guides on every net, but those of the nets that its own ECO moved or
-  # resized a cell on are from before the move, and repair_design stopped
-  # with RSZ-0074 on one (a global route that reaches one pin of two).
+  # Guides of every routed net from its wires, so that each net released
+  # later gets back guides that match the routing it had. Route-8's own
+  # guides were read for one net that repair_design stopped on (RSZ-0074)
+  # and did cover its pins, and with guides from the wires it stopped there
+  # too (runs/eco-1.rst), so this is not that error's cure.
   set names {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
