@@ -46,6 +46,7 @@ Release 1.2, at both grades. Figures are from the sign-off runs of signoff-8 on 
 
 | Release | Tag | Layout | Verdict | Record |
 |---|---|---|---|---|
+| 1.3 | not tagged | eco1, the saturation-status ECO on route-8 | not signed off: the ECO stage's trial ended in its repair round | [runs/eco-1.rst](runs/eco-1.rst) |
 | 1.2 | `release-1.2` | route-8 (signoff-8 at 1f7492f) | SIGNOFF PASS at 850 and 900 MHz, `signoff run --release` passed | [runs/signoff-8.rst](runs/signoff-8.rst) |
 | 1.1 | `release-1.1` (e3634ab) | route-4 (signoff-4 at 3ea5d04) | SIGNOFF PASS at 850 MHz | [runs/signoff-4.rst](runs/signoff-4.rst) |
 
@@ -59,13 +60,24 @@ Closed at release 1.2:
 Open at release 1.2, each described in [doc/releases.rst](doc/releases.rst):
 
 - The 900 MHz setup margin rests on the ECO stage's clock skew step. Without it the same layout missed by 8.6 ps (signoff-7 at be2d4a9), because synthesis gave back the gain corrector's depth.
-- Findings C1 to C9 were proved on a scratch copy, with the diagonal cells' copies argued only. C10, C13 and C14 are proved by `make equiv-cmac-lane` and `make equiv-cordic-cells` (d0c48ea).
 - Four mutants survive, traced as reaching no port (signoff-8 at 1f7492f).
-- The unit benches other than the corrector's are not run by make, and the array bench's lint stops on four Verilator warnings (at 1f7492f's RTL). `make bench` builds without `--assert`.
 - The project's own OpenSTA scripts time little of shift mode, which sign-off times itself.
 - The ECO stage only warns when its detailed routing leaves violations (none in signoff-5 to signoff-8).
 - The forward and back substitution modules share about 250 lines, and a lane restructuring proved on a scratch copy was not landed.
-- The integration notes carry route-4's layout and clock figures (release 1.1).
+
+Release 1.3 adds STATUS.SATURATED, STATUS.CONFIG_APPLIED and ID.REVISION = 1 as a functional ECO on route-8 (`eco/saturation.patch`, `flow/eco_saturation.tcl`, `make eco`, configurations `signoff/sezana_mmse_eco1.toml` and `signoff/sezana_mmse_eco1_900.toml`). Done so far:
+
+- The patched RTL, model, bench and vectors pass sign-off's lock, design and bench checks at both grades (`make signoff-ci-eco`, in CI), and coverage and mutants through the 850 MHz ECO configuration.
+- Route-8 rebuilds from a clean clone with the same database (MD5 equal to signoff-8's).
+- The ECO stage adds the 16 registers and the new logic, clocks and chains them, legalises and routes the change ([runs/eco-1.rst](runs/eco-1.rst)).
+
+Open for release 1.3, each in [runs/eco-1.rst](runs/eco-1.rst): the new loads cost 13 ps of setup at 900 MHz and break the capacitance limit on the substitution lanes' `sum_row[0]`; the change's routing leaves 15 markers beside the register port; `repair_design` stops with RSZ-0074 and hold repair leaves -2.9 ps on one shift hop. No ECO'd layout is signed off.
+
+Closed since release 1.2:
+
+- The equivalence proofs of findings C1 to C9 are make targets with broken copies that must fail, and `make equiv` passed all nine and the two older ones (78836fd).
+- `make bench` builds with `--assert`, `make unit` runs the unit benches, and the array bench's lint waives its four warnings with reasons.
+- The integration notes' figures are written by `scripts/view_tables.py` from route-8's views and checks, and name their run.
 
 ## Using the repository
 
@@ -76,7 +88,8 @@ The test command is `make ci`, and `.ci/run` runs it. It takes 20 to 35 minutes 
 | Command | What it does |
 |---|---|
 | `make ci` | sign-off's source checks at both grades, the reset runs, the gain corrector check, the flow through global placement with its checks, then `signoff run --early` of both configurations |
-| `make signoff` | the flow to GDS, the hand-off views, the project's own checks and `signoff run` at both grades on one layout (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | release 1.3's sign-off: route-8 rebuilt to GDS, the ECO on it, then the hand-off views, the project's own checks and `signoff run` of both ECO configurations (`SIGNOFF_ARGS=--record` records the figures); it does not pass yet, since the ECO stage stops in its repair round |
+| `make signoff-1.2` | release 1.2's sign-off on route-8 under its own two configurations |
 | `make bench`, `make bench-reset` | every bench run on the RTL, and the reset runs |
 | `make synth` to `make finish` | the flow stages, results under `build/flow` |
 | `make views` | GDS, LEF, Liberty, scan netlist, SPEF and SDC under `build/views`, with their checks |
