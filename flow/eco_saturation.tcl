@@ -812,10 +812,25 @@ if {$resume eq ""} {
   }
   puts "eco1: scan registers by clock root: core_clk [llength [dict get $scan_flops core_clk]], fabric_clk [llength [dict get $scan_flops fabric_clk]]"
 
-  proc nearest_scan_flop {root point} {
+  # The chain register of the same clock root nearest to a point, on the
+  # given clock leaf where that leaf has one: in eco-1's trial a new register
+  # on a gated leaf ahead of a register on the register tree missed shift
+  # hold by 2.9 ps after hold repair.
+  proc nearest_scan_flop {root point {leaf ""}} {
+    set candidates {}
+    if {$leaf ne ""} {
+      foreach inst [dict get $::scan_flops $root] {
+        if {[[$inst findITerm CLK] getNet] eq $leaf} {
+          lappend candidates $inst
+        }
+      }
+    }
+    if {[llength $candidates] == 0} {
+      set candidates [dict get $::scan_flops $root]
+    }
     set best ""
     set best_distance 0
-    foreach inst [dict get $::scan_flops $root] {
+    foreach inst $candidates {
       set gap [distance [location $inst] $point]
       if {$best eq "" || $gap < $best_distance} {
         set best $inst
@@ -935,28 +950,65 @@ if {$resume eq ""} {
     return $net
   }
 
+  # Taps. Each start register that a lane's new logic reads drives it
+  # through a buffer of its own placed beside the register, so that the
+  # register's net gains one small input and a short wire. Taken directly, in
+  # eco-1's trial, the new loads cost 13 ps of setup at 1.111 ns on the work
+  # registers' top bits and broke the capacitance limit on sum_row[0]. The
+  # row-sum fetch's selects (sum_vector, sum_row) drive about 24 mux inputs
+  # each, so their taps are BUFx4.
+  set tap_cells {}
+  set tap_index 0
+  proc tap {name master_name} {
+    set source [register $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "eco1: no master $master_name"
+    }
+    set inst [odb::dbInst_create $::block $master "eco1_tap_$::tap_index"]
+    connect_supplies $inst
+    set out [new_net "eco1_tap_${::tap_index}_y"]
+    [$inst findITerm A] connect [output_net $source]
+    [$inst findITerm Y] connect $out
+    $inst setLocation {*}[location $source]
+    $inst setPlacementStatus PLACED
+    lappend ::tap_cells $inst
+    incr ::tap_index
+    return $out
+  }
+
+  proc tap_bits {name high low master_name} {
+    set nets {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend nets [tap "$name\[$bit\]" $master_name]
+    }
+    return $nets
+  }
+
   # Lanes
   set lane_saturated {}
   set index 0
+  set data_tap BUFx2_ASAP7_75t_L
+  set select_tap BUFx4_ASAP7_75t_L
   foreach prefix $lanes {
     set work {}
     for {set vector 0} {$vector < 4} {incr vector} {
       for {set element 0} {$element < 4} {incr element} {
-        lappend work {*}[qn_bits "$prefix/g_vector\[$vector\].g_element\[$element\].imaginary_part" 17 15]
+        lappend work {*}[tap_bits "$prefix/g_vector\[$vector\].g_element\[$element\].imaginary_part" 17 15 $data_tap]
       }
     }
     set point [location [register "$prefix/round_valid"]]
     set ports [dict create \
       reset_n [list [nearest_net $core_reset_nets $point]] \
-      round_valid_n [list [qn "$prefix/round_valid"]] \
-      round_scale_n [list [qn "$prefix/round_scale"]] \
-      round_total0_n [qn_bits "$prefix/round_total0" 32 15] \
-      round_total1_n [qn_bits "$prefix/round_total1" 31 15] \
-      round_sign_mask_n [qn_bits "$prefix/round_sign_mask" 16 0] \
-      round_sum_n [qn_bits "$prefix/round_sum" 17 15] \
+      round_valid_n [list [tap "$prefix/round_valid" $data_tap]] \
+      round_scale_n [list [tap "$prefix/round_scale" $data_tap]] \
+      round_total0_n [tap_bits "$prefix/round_total0" 32 15 $data_tap] \
+      round_total1_n [tap_bits "$prefix/round_total1" 31 15 $data_tap] \
+      round_sign_mask_n [tap_bits "$prefix/round_sign_mask" 16 0 $data_tap] \
+      round_sum_n [tap_bits "$prefix/round_sum" 17 15 $data_tap] \
       round_sum_clipped_n [list [qn "$prefix/round_sum_clipped"]] \
-      sum_vector_n [qn_bits "$prefix/sum_vector" 1 0] \
-      sum_row_n [qn_bits "$prefix/sum_row" 1 0] \
+      sum_vector_n [tap_bits "$prefix/sum_vector" 1 0 $select_tap] \
+      sum_row_n [tap_bits "$prefix/sum_row" 1 0 $select_tap] \
       work_imaginary_top_n $work \
       saturated_d [list [d_net "$prefix/saturated\$_SDFF_PP0_"]] \
       round_sum_clipped_d [list [d_net "$prefix/round_sum_clipped\$_DFF_P_"]]]
@@ -964,6 +1016,7 @@ if {$resume eq ""} {
     lappend lane_saturated [qn "$prefix/saturated"]
     incr index
   }
+  puts "eco1: [llength $tap_cells] tap buffers beside the start registers that the lanes' new logic reads"
 
   # Core side of the status transfer. The new reasons for a transfer join the
   # status load through the needs_status level, so its loads move to the new net.
@@ -1131,7 +1184,7 @@ if {$resume eq ""} {
     set point [location $inst]
     set leaf [dict get $chosen $name]
     [$inst findITerm CLK] connect $leaf
-    set next [nearest_scan_flop $root $point]
+    set next [nearest_scan_flop $root $point $leaf]
     set scan_input [[$next findITerm SI] getNet]
     [$inst findITerm SE] connect [[$next findITerm SE] getNet]
     [$inst findITerm SI] connect $scan_input
