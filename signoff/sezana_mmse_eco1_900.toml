@@ -26,8 +26,9 @@ start = "build/flow/results/asap7/sezana_mmse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 
-# ECO size: 725 cells of new logic and registers, with room for the repair
-# buffers of one round, and no start cell moved
+# ECO size: 725 cells of new logic and registers and 436 tap buffers
+# (flow/eco_saturation.tcl), with room for the repair buffers of one round,
+# and no start cell moved
 [[goal]]
 figure = "cells_added"
 max = 1500
