@@ -165,6 +165,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - 0
      - 0 router, 0 in the deck
      - 14,278 without macros (103,421 cells at synthesis, 109,960 placed, 58.0%)
+   * - eco-1
+     - a0ab6ba (route-8 rebuilt at 3d19821)
+     - trial of the saturation-status ECO stage on route-8: the change routed, the repair round stopped (resumed to 7f41418)
+     - -13.0 at 1.111 ns after the change, -3.0 after sizing (ECO extraction)
+     - -410.6 at 1.111 ns after the change
+     - -13.5 (FF) after the change, -2.9 after hold repair
+     - not measured
+     - 15 router markers after the change
+     - not measured
 
 Records:
 
@@ -195,3 +204,6 @@ Records:
   with the corrector's hierarchy kept.
 - signoff-8.rst: the fourth layout, the ECO clock skew step, SIGNOFF PASS
   at both grades, and the release runs of release 1.2.
+- eco-1.rst: the saturation-status ECO: the patch and its bench, the ECO
+  stage, route-8 rebuilt, and the stage's trial on it with the causes of
+  its stops.
