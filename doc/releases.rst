@@ -12,9 +12,10 @@ with its commit).
 Release 1.3, the saturation-status ECO on route-8 (STATUS.SATURATED,
 STATUS.CONFIG_APPLIED and ID.REVISION = 1, ``doc/interface.rst``), is in
 preparation and not signed off. Its patch, bench, ECO stage and the stage's
-trial on route-8 are in ``runs/eco-1.rst``. Until it is released,
-``make signoff-1.2`` rebuilds release 1.2's sign-off on route-8, and
-``make signoff`` builds the ECO'd layout, which does not pass yet.
+trial on route-8 are in ``runs/eco-1.rst``. ``make signoff`` now builds
+and signs off the ECO'd layout, which does not pass yet, and ``make
+signoff-1.2`` is release 1.2's sign-off on route-8 under its own two
+configurations.
 
 
 Release 1.2
