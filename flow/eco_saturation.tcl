@@ -189,6 +189,19 @@ proc guide_record {nets} {
   return $made
 }
 
+# Create a net's guides from kept entries
+proc guides_create {net entries} {
+  set tech [[ord::get_db] getTech]
+  foreach entry $entries {
+    lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+      [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
+
 proc release_net {net} {
   set name [$net getName]
   if {![dict exists $::guide_store $name]} {
@@ -199,15 +212,7 @@ proc release_net {net} {
     odb::dbWire_destroy $wire
   }
   $net clearGuides
-  set tech [[ord::get_db] getTech]
-  foreach entry [dict get $::guide_store $name] {
-    lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-      [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
-      [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
+  guides_create $net [dict get $::guide_store $name]
 }
 
 # Give every routed net its kept guides back, wires kept. The router needs
@@ -215,21 +220,13 @@ proc release_net {net} {
 # build each net's route from them: with them cleared, repair_design stopped
 # with RSZ-0074 (a net's global route reached one of its two pins).
 proc guides_restore_all {} {
-  set tech [[ord::get_db] getTech]
   set restored 0
   dict for {name entries} $::guide_store {
     set net [$::block findNet $name]
     if {$net eq "NULL" || [llength [$net getGuides]] > 0} {
       continue
     }
-    foreach entry $entries {
-      lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-        [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
-        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-      $guide setIsConnectedToTerm $to_term
-      $guide setIsJumper $jumper
-    }
+    guides_create $net $entries
     incr restored
   }
   puts "eco1: kept guides given back to $restored nets"
@@ -239,7 +236,6 @@ proc guides_restore_all {} {
 # The incremental global router writes guides for new nets only, so a
 # rewired net would keep the guides of its old pins.
 proc guides_from_routes {names} {
-  set tech [[ord::get_db] getTech]
   set made 0
   foreach name $names {
     set net [$::block findNet $name]
@@ -248,12 +244,7 @@ proc guides_from_routes {names} {
     }
     set entries [guides_from_wire $net]
     $net clearGuides
-    foreach entry $entries {
-      lassign $entry layer via x_min y_min x_max y_max congested to_term jumper
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
-        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
-      $guide setIsConnectedToTerm $to_term
-    }
+    guides_create $net $entries
     dict set ::guide_store $name $entries
     incr made
   }
