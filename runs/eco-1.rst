@@ -186,3 +186,74 @@ bank's gated leaf while ``needs_config`` is on the register tree. Three
 sizings were undone because the wider cell would have had to move. The
 round's incremental global route then stopped with GRT-0116 (congestion),
 with guides made from the wires of every net at that trial.
+
+With route-8's guides kept and the incremental global route allowing
+congestion (428aebf, resumed from the same ``5_eco1_routed.odb``), the
+stage ran to its end, and ``make eco-layout-resume`` wrote the final
+report, ``6_final.odb`` and the GDS. This trial layout is not a release
+candidate: it keeps the change's 15 markers and the repair's misses. The
+stage's own table, at 1.111 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (route-8)
+     - After the change
+     - After the repair round
+   * - Setup WNS, SS (ps)
+     - +2.2
+     - -13.0
+     - +2.8
+   * - Setup WNS, FF (ps)
+     - +217.3
+     - +217.3
+     - +218.1
+   * - Hold WNS, SS (ps)
+     - +14.2
+     - -12.0
+     - +14.6
+   * - Hold WNS, FF (ps)
+     - +1.5
+     - -17.5
+     - -4.2 (2 endpoints)
+   * - Setup TNS (ps)
+     - 0.0
+     - -410.6
+     - 0.0
+   * - Max slew, max capacitance violations
+     - 0, 0
+     - 222, 4
+     - 4, 4
+   * - Routing violations
+     - 0
+     - 15
+     - 15 (the repair's own routing: 0)
+
+Cells added 762 (fill not counted), resized 12, moved 0, removed 0; nets
+rerouted 3,638. The hold at FF read -17.5 ps after the change in the resumed
+runs and -13.5 ps in the first run of the stage on the same database; the
+difference was not traced. The repair round's 420 nets routed with no
+violation in one pass.
+
+Next
+----
+
+The fixes below follow from the trial and are committed; none has been run
+on route-8 yet unless a later section says so.
+
+- Tap buffers (70491dc): each start register that a lane's new logic reads
+  drives it through a buffer beside the register (BUFx4 for the row-sum
+  fetch's selects, BUFx2 for the rest, 109 a lane), against the 13 ps lost
+  to the direct loads and the capacitance misses on ``sum_row[0]``.
+- Chain position (70491dc): a new register goes ahead of a register on its
+  own clock leaf where the leaf has one, against the 2.9 ps shift-hold miss.
+- Open, not yet addressed: the 15 markers beside the register port (the
+  new cells' density there is the likely cause; spreading those cells is
+  the next step to try), RSZ-0074 in ``repair_design`` (cause not found),
+  hold at FF of at least +6 ps (the trial ended at -4.2 ps), and the
+  ``nets_rerouted`` goal of the ECO configurations (3,000), which the
+  trial's 3,638 exceeds; the goal is to be set from a run that passes.
+- No attempt at 900 MHz on an ECO'd layout has been judged by sign-off yet,
+  so none of the three attempts that the issue allows before a miss is
+  listed has been used.
