@@ -255,5 +255,5 @@ on route-8 yet unless a later section says so.
   ``nets_rerouted`` goal of the ECO configurations (3,000), which the
   trial's 3,638 exceeds; the goal is to be set from a run that passes.
 - No attempt at 900 MHz on an ECO'd layout has been judged by sign-off yet,
-  so none of the three attempts that the issue allows before a miss is
+  so none of the three attempts allowed before a 900 MHz miss is
   listed has been used.
