@@ -25,6 +25,7 @@ gds = "build/flow/results/asap7/sezana_mmse/$variant/6_final.gds"
 start = "build/flow/results/asap7/sezana_mmse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
+reason = "fill and decap cells (FILLER_*) where new cells stand are taken out; they carry no signal, and every other one goes back in its place"
 
 # ECO size: 725 cells of new logic and registers and 436 tap buffers
 # (flow/eco_saturation.tcl), with room for the repair buffers of one round,
