@@ -19,13 +19,13 @@ gds = "build/flow/results/asap7/sezana_mmse/$variant/6_final.gds"
 
 # Route-8 is the start. The netlist, its logic and the clock tree change by
 # design (new registers, their logic, their clock sinks and repair buffers),
-# and so do the cells on the base layers, so those are not kept. Filler cells
-# under the new cells are removed; they have no function.
+# and so do the cells on the base layers, so those are not kept. The fill
+# and decap cells that the ECO takes out where new cells stand are not
+# counted by the check (the trial layout of runs/eco-1.rst read no change
+# on them), so no exception is listed.
 [frozen]
 start = "build/flow/results/asap7/sezana_mmse/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells (FILLER_*) where new cells stand are taken out; they carry no signal, and every other one goes back in its place"
 
 # ECO size: 725 cells of new logic and registers and 436 tap buffers
 # (flow/eco_saturation.tcl), with room for the repair buffers of one round,
