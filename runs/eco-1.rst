@@ -236,6 +236,15 @@ runs and -13.5 ps in the first run of the stage on the same database; the
 difference was not traced. The repair round's 420 nets routed with no
 violation in one pass.
 
+Sign-off's frozen check on the trial layout (``signoff run
+signoff/sezana_mmse_eco1.toml --only frozen``, the layout copied to variant
+``eco1_trial``) passed its five kept items (ports, pins, pin order,
+outline, placement) with the figures cells added 762, removed 0, resized
+12, moved 0 and nets rerouted 3,561. Its first run failed the
+configuration's exception for the fill cells, which matched no change, so
+that exception was taken out (81baf31). ``make signoff-ci-eco``
+passed again after it.
+
 Next
 ----
 
