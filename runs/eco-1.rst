@@ -248,8 +248,8 @@ passed again after it.
 Next
 ----
 
-The fixes below follow from the trial and are committed; none has been run
-on route-8 yet unless a later section says so.
+The fixes below follow from the trial and are committed; the section after
+this one gives the run that tried the first two.
 
 - Tap buffers (70491dc): each start register that a lane's new logic reads
   drives it through a buffer beside the register (BUFx4 for the row-sum
@@ -266,3 +266,51 @@ on route-8 yet unless a later section says so.
 - No attempt at 900 MHz on an ECO'd layout has been judged by sign-off yet,
   so none of the three attempts allowed before a 900 MHz miss is
   listed has been used.
+
+Second run of the stage, with the tap buffers and chain positions
+-----------------------------------------------------------------
+
+``make eco-layout NUM_CORES=10`` at commit e7dfdf2, in the same clone. The
+436 tap buffers went in, and the new status registers joined their chains
+ahead of registers on their own leaves (``status_data[13]`` and ``[14]``
+ahead of ``status_data[4]`` and ``[0]`` on the status bank's gated leaf).
+2,782 nets over the new cells were released, for 4,141 nets to route. The
+router ended at 10 markers, and one retry with the 423 nets within 2 um
+released ended at the same 10, so the retries stopped there (4,458 nets
+routed in all). The markers sit at two of the first run's places (x = 104.9
+and 105.7 um, y = 102.0 and 101.4 um) and at one new one (108.6, 98.2),
+beside start cells of the register port. That the same two places fail
+with a different set of new cells points at the new cells' pin access
+next to those start cells; one site of padding for new cells in the
+legalisation is the next step to try.
+
+The stage's timing after the change, at 1.111 ns, against the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run, after the change
+     - Second run, after the change
+   * - Setup WNS, SS (ps)
+     - -13.0
+     - -13.8
+   * - Setup TNS (ps)
+     - -410.6
+     - -38.8
+   * - Failing setup endpoints
+     - 61
+     - 5
+   * - Hold WNS, FF (ps)
+     - -13.5
+     - +1.7 (none failing)
+   * - Max slew, max capacitance violations
+     - 222, 4
+     - 0, 0
+
+The work registers' top bits no longer fail, and the slew and capacitance
+misses are gone. The five failing endpoints are the forward lanes'
+``multiply_operand0`` registers (-13.8 ps at worst), the operand select
+that carries the 900 MHz worst path, whose selects now also drive the tap
+buffers. The run was still in its repair round when this record was
+written; its end is not recorded here.
