@@ -71,7 +71,7 @@ Release 1.3 adds STATUS.SATURATED, STATUS.CONFIG_APPLIED and ID.REVISION = 1 as 
 - Route-8 rebuilds from a clean clone with the same database (MD5 equal to signoff-8's).
 - The ECO stage adds the 16 registers and the new logic, clocks and chains them, legalises and routes the change ([runs/eco-1.rst](runs/eco-1.rst)).
 
-Open for release 1.3, each in [runs/eco-1.rst](runs/eco-1.rst): the new loads cost 13 ps of setup at 900 MHz and break the capacitance limit on the substitution lanes' `sum_row[0]`; the change's routing leaves 15 markers beside the register port; `repair_design` stops with RSZ-0074 and hold repair leaves -2.9 ps on one shift hop. No ECO'd layout is signed off.
+Open for release 1.3, each in [runs/eco-1.rst](runs/eco-1.rst): the change's routing leaves 10 to 15 router markers beside the register port; with tap buffers on the new logic's inputs the change costs 13.8 ps of setup at 900 MHz on five operand-select endpoints before repair (61 endpoints, -410.6 ps TNS without them); `repair_design` stopped with RSZ-0074 in the first trial; hold at FF is not yet back to +6 ps. No ECO'd layout is signed off.
 
 Closed since release 1.2:
 
