@@ -228,42 +228,61 @@ def initial_factor(init_diag):
     return {'diag': [init_diag] * 4, 'lower': lower}
 
 
-def complex_product(a, b, conjugate_a, shift):
+def clip(value, saturations, where):
+    # note the value when saturate() changes it
+    result = saturate(value)
+    if saturations is not None and result != value:
+        saturations.append(where)
+    return result
+
+
+def complex_product(a, b, conjugate_a, shift, saturations=None, where=()):
     are, aim = a
     bre, bim = b
     if conjugate_a:
         aim = -aim
     real = are * bre - aim * bim
     imaginary = are * bim + aim * bre
-    return saturate(round_shift(real, shift)), saturate(round_shift(imaginary, shift))
+    return (clip(round_shift(real, shift), saturations, where + ('product', 'real')),
+            clip(round_shift(imaginary, shift), saturations, where + ('product', 'imaginary')))
 
 
-def scale_by_reciprocal(value, diagonal, shift):
+def scale_by_reciprocal(value, diagonal, shift, saturations=None, where=()):
     mantissa = reciprocal(diagonal)
     total = leading_one(diagonal) + 15 - shift
-    return (saturate(round_shift(value[0] * mantissa, total)),
-            saturate(round_shift(value[1] * mantissa, total)))
+    return (clip(round_shift(value[0] * mantissa, total), saturations, where + ('result', 'real')),
+            clip(round_shift(value[1] * mantissa, total), saturations, where + ('result', 'imaginary')))
 
 
-def forward_substitution(factor, y, shift):
+def row_sum(real, imaginary, saturations, where):
+    return (clip(real, saturations, where + ('row', 'real')),
+            clip(imaginary, saturations, where + ('row', 'imaginary')))
+
+
+def forward_substitution(factor, y, shift, saturations=None):
+    """z of one vector. saturations, a list, gets (pass, row, column, kind, part) for every clipped value."""
     z = []
     for row in range(4):
         real, imaginary = y[row]
         for column in range(row):
-            product = complex_product(factor['lower'][(row, column)], z[column], False, shift)
+            product = complex_product(factor['lower'][(row, column)], z[column], False, shift, saturations,
+                                      ('forward', row, column))
             real -= product[0]
             imaginary -= product[1]
-        z.append(scale_by_reciprocal((saturate(real), saturate(imaginary)), factor['diag'][row], shift))
+        total = row_sum(real, imaginary, saturations, ('forward', row, None))
+        z.append(scale_by_reciprocal(total, factor['diag'][row], shift, saturations, ('forward', row, None)))
     return z
 
 
-def back_substitution(factor, z, shift):
+def back_substitution(factor, z, shift, saturations=None):
     x = [None] * 4
     for row in range(3, -1, -1):
         real, imaginary = z[row]
         for column in range(row + 1, 4):
-            product = complex_product(factor['lower'][(column, row)], x[column], True, shift)
+            product = complex_product(factor['lower'][(column, row)], x[column], True, shift, saturations,
+                                      ('back', row, column))
             real -= product[0]
             imaginary -= product[1]
-        x[row] = scale_by_reciprocal((saturate(real), saturate(imaginary)), factor['diag'][row], shift)
+        total = row_sum(real, imaginary, saturations, ('back', row, None))
+        x[row] = scale_by_reciprocal(total, factor['diag'][row], shift, saturations, ('back', row, None))
     return x

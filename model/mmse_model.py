@@ -44,6 +44,7 @@ class SezanaModel:
 
     def __init__(self, configuration=None):
         self.configuration = configuration or Configuration()
+        self.saturations = []
         self.initialise()
 
     def initialise(self):
@@ -51,7 +52,10 @@ class SezanaModel:
         self.factors = [initial_factor(diagonal) for _ in range(GROUPS)]
 
     def group(self, number, beats):
-        """beats: 26 words (u, v, then 24 y). Returns (24 output words, kept flag)."""
+        """beats: 26 words (u, v, then 24 y). Returns (24 output words, kept flag, reason, saturated flag).
+
+        saturations keeps the group's clipped values as (vector, pass, row, column, kind, part).
+        """
         assert len(beats) == BEATS
         configuration = self.configuration
         update = unpack(beats[0])
@@ -62,8 +66,11 @@ class SezanaModel:
             self.factors[number] = new
         factor = self.factors[number]
         outputs = []
-        for word in beats[2:]:
-            z = forward_substitution(factor, unpack(word), configuration.z_shift)
-            x = back_substitution(factor, z, configuration.x_shift)
+        self.saturations = []
+        for vector, word in enumerate(beats[2:]):
+            clipped = []
+            z = forward_substitution(factor, unpack(word), configuration.z_shift, clipped)
+            x = back_substitution(factor, z, configuration.x_shift, clipped)
             outputs.append(pack(x))
-        return outputs, kept, reason
+            self.saturations += [(vector,) + where for where in clipped]
+        return outputs, kept, reason, bool(self.saturations)

@@ -42,7 +42,8 @@ module mmse_ahb_regs
   localparam logic [2:0] LAST_KEPT_INDEX = 3'd6;
 
   localparam logic [3:0] LANES_FIELD = 4'(LANES);
-  localparam logic [31:0] ID_VALUE = {16'h53A7, 8'h00, LANES_FIELD, 4'h0};
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [31:0] ID_VALUE = {16'h53A7, 8'h00, LANES_FIELD, REVISION};
 
   // Hold the bus with wait states until the synchronised reset has ended, so that
   // an access in the first cycles after fabric_rst_n rises is taken, not lost.
@@ -254,10 +255,14 @@ module mmse_ahb_regs
   logic clear_kept;
   logic clear_framing;
   logic clear_overflow;
+  logic saturated;
+  logic clear_saturated;
+  logic config_applied;
 
   assign clear_kept = write_status & hwdata[0];
   assign clear_framing = write_status & hwdata[1];
   assign clear_overflow = write_status & hwdata[2];
+  assign clear_saturated = write_status & hwdata[3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -270,6 +275,27 @@ module mmse_ahb_regs
       kept <= (kept & ~clear_kept) | (status_update & status_word.kept_event);
       framing <= (framing & ~clear_framing) | (status_update & status_word.framing_event);
       overflow <= (overflow & ~clear_overflow) | (status_update & status_word.overflow_event);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= (saturated & ~clear_saturated) | (status_update & status_word.saturated_event);
+    end
+  end
+
+  // Take the core's report that its configuration is in effect only once the
+  // handshake of the last word has ended on this side too. Every status word
+  // that arrives after that was loaded after the core took the word.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_applied <= 1'b0;
+    end else if (config_load) begin
+      config_applied <= 1'b0;
+    end else if (status_update & ~config_request & ~config_ack_seen) begin
+      config_applied <= status_word.config_settled;
     end
   end
 
@@ -301,10 +327,12 @@ module mmse_ahb_regs
   // read data
   logic init_busy;
   logic config_pending;
+  logic config_in_effect;
   logic [31:0] read_word;
 
   assign init_busy = init_pending | (config_request & config_data.init);
   assign config_pending = config_dirty | init_pending | config_request;
+  assign config_in_effect = config_applied & ~config_pending & ~needs_config_seen;
 
   always_comb begin
     case (data_index)
@@ -313,7 +341,7 @@ module mmse_ahb_regs
       GROUP_COUNT_INDEX: read_word = {24'd0, group_count};
       SCALE_INDEX: read_word = {22'd0, uv_shift, x_shift, z_shift};
       INIT_DIAG_INDEX: read_word = {17'd0, init_diag};
-      STATUS_INDEX: read_word = {22'd0, config_pending, core_ready & ~needs_config_seen, 5'd0, overflow, framing, kept};
+      STATUS_INDEX: read_word = {21'd0, config_in_effect, config_pending, core_ready & ~needs_config_seen, 4'd0, saturated, overflow, framing, kept};
       LAST_KEPT_INDEX: read_word = {23'd0, last_kept_valid, last_kept_group};
       default: read_word = 32'd0;
     endcase

@@ -15,7 +15,8 @@ module mmse_cmac_lane (
   input  logic [16:0]  slot_coefficient1,
   input  logic [4:0]   slot_shift,
   input  logic [127:0] source_data,
-  output logic [127:0] result_data
+  output logic [127:0] result_data,
+  output logic         saturated
 );
 
   // Work registers per vector and element: y, then the running sum, then the solution
@@ -27,6 +28,11 @@ module mmse_cmac_lane (
       return value[15:0];
     end
     return value[17] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // Top bits of an 18-bit sum that does not fit 16 bits
+  function automatic logic clipped(input logic [2:0] top);
+    return top != 3'b000 && top != 3'b111;
   endfunction
 
   function automatic logic [15:0] saturate_product(input logic [32:0] value);
@@ -221,6 +227,7 @@ module mmse_cmac_lane (
   logic signed [32:0] round_total0;
   logic signed [31:0] round_total1;
   logic [17:0]        round_sum;
+  logic               round_sum_clipped;
 
   mmse_clock_gate u_round_gate (
     .clk         (clk),
@@ -248,6 +255,7 @@ module mmse_cmac_lane (
     round_total0 <= total0;
     round_total1 <= total1;
     round_sum <= sum_imaginary ? work_imaginary[sum_vector][sum_row] : work_real[sum_vector][sum_row];
+    round_sum_clipped <= clipped(work_imaginary[sum_vector][sum_row][17:15]);
   end
 
   // Round and saturate
@@ -268,6 +276,22 @@ module mmse_cmac_lane (
   assign limit1 = round_total1[31] ? 16'h8000 : 16'h7fff;
   assign result0 = overflow0 ? limit0 : window0;
   assign result1 = overflow1 ? limit1 : window1;
+
+  // Saturation event of the slot. A scaling clips its row sum (the real part
+  // is in round_sum, since a scaling slot is never imaginary) or its result;
+  // a product counts only its full sum, because overflow1 of a product slot
+  // tests one partial product that is never used.
+  logic saturation;
+
+  assign saturation = round_scale ? (overflow0 | overflow1 | clipped(round_sum[17:15]) | round_sum_clipped) : overflow0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= round_valid & saturation;
+    end
+  end
 
   // Accumulate, with the saturated differences formed beside the adder so
   // that the overflow check stays off its carry chain

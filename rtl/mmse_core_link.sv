@@ -14,8 +14,10 @@ module mmse_core_link
   output logic       config_received,
   output config_t    config_word,
 
+  input  logic       config_waiting,
   input  logic       core_ready,
   input  logic       kept_event,
+  input  logic       saturated_event,
   input  logic       overflow_event,
   input  logic       framing_event,
   input  logic [7:0] kept_group,
@@ -68,6 +70,9 @@ module mmse_core_link
   logic framing_pending;
   logic overflow_pending;
   logic ready_sent;
+  logic saturated_pending;
+  logic config_settled;
+  logic settled_reported;
   logic status_load;
 
   mmse_sync u_status_ack_sync (
@@ -82,7 +87,14 @@ module mmse_core_link
     .q   (needs_status_seen)
   );
 
-  assign status_load = ~reset & ~status_request & ~status_ack_seen & (kept_pending | framing_pending | overflow_pending | (core_ready != ready_sent) | needs_status_seen);
+  // The word counts as applied only once the configuration handshake is idle
+  // again, so that every status word that reports it was loaded after the
+  // core took the word.
+  assign config_settled = ~config_waiting & ~config_received & ~config_ack & ~config_request_seen;
+
+  assign status_load = ~reset & ~status_request & ~status_ack_seen
+                     & (kept_pending | framing_pending | overflow_pending | saturated_pending
+                        | (core_ready != ready_sent) | (config_settled & ~settled_reported) | needs_status_seen);
 
   // The sent ready level resets to 1, so that the first transfer after a core reset tells the fabric that the core went down.
   always_ff @(posedge clk) begin
@@ -92,12 +104,16 @@ module mmse_core_link
       framing_pending <= 1'b0;
       overflow_pending <= 1'b0;
       ready_sent <= 1'b1;
+      saturated_pending <= 1'b0;
+      settled_reported <= 1'b0;
     end else begin
       status_request <= status_load | (status_request & ~status_ack_seen);
       kept_pending <= (kept_pending & ~status_load) | kept_event;
       framing_pending <= (framing_pending & ~status_load) | framing_event;
       overflow_pending <= (overflow_pending & ~status_load) | overflow_event;
       ready_sent <= status_load ? core_ready : ready_sent;
+      saturated_pending <= (saturated_pending & ~status_load) | saturated_event;
+      settled_reported <= config_settled & (settled_reported | status_load);
     end
   end
 
@@ -127,7 +143,7 @@ module mmse_core_link
   );
 
   always_ff @(posedge status_clk) begin
-    status_data <= {core_ready, kept_pending, framing_pending, overflow_pending, kept_pending, last_kept_group};
+    status_data <= {saturated_pending, config_settled, core_ready, kept_pending, framing_pending, overflow_pending, kept_pending, last_kept_group};
   end
 
 endmodule

@@ -27,7 +27,8 @@ module mmse_forward_subst
   output logic [5:0]   result_write_address,
   output logic [127:0] result_write_data,
   output logic         done,
-  output logic [7:0]   done_group
+  output logic [7:0]   done_group,
+  output logic         saturated
 );
 
   localparam int LANE_VECTORS = VECTORS / LANES;
@@ -382,6 +383,7 @@ module mmse_forward_subst
 
   // Lanes
   logic [LANES-1:0][127:0] lane_result;
+  logic [LANES-1:0]        lane_saturated;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mmse_cmac_lane u_lane (
@@ -399,9 +401,12 @@ module mmse_forward_subst
       .slot_coefficient1 (lane_slot[lane].coefficient1),
       .slot_shift        (lane_slot[lane].shift),
       .source_data       (source_data),
-      .result_data       (lane_result[lane])
+      .result_data       (lane_result[lane]),
+      .saturated         (lane_saturated[lane])
     );
   end
+
+  assign saturated = |lane_saturated;
 
   // Pick the lane whose batch ended in the previous slot
   logic         finish;

@@ -37,6 +37,8 @@ package mmse_pkg;
 
   // status word carried from the core to the fabric domain
   typedef struct packed {
+    logic       saturated_event;
+    logic       config_settled;
     logic       core_ready;
     logic       kept_event;
     logic       framing_event;

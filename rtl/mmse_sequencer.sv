@@ -9,6 +9,7 @@ module mmse_sequencer
 
   input  logic        config_received,
   input  config_t     config_word,
+  output logic        config_waiting,
   output logic        core_ready,
   output logic        kept_event,
   output logic        overflow_event,
@@ -122,6 +123,7 @@ module mmse_sequencer
                  | (pending_diag != init_diag);
 
   assign running = (phase == RUN) & ~pending_valid;
+  assign config_waiting = pending_valid | (phase == WAIT_CONFIG);
   assign accept_enable = running;
 
   always_comb begin

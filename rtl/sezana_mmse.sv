@@ -272,6 +272,7 @@ module sezana_mmse
   // Passes finish in the order they start, so the done group numbers are left unread.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] forward_done_group;
+  logic forward_saturated;
   /* verilator lint_on UNUSEDSIGNAL */
   logic forward_write;
   logic [5:0] forward_write_address;
@@ -302,7 +303,8 @@ module sezana_mmse
     .result_write_address (forward_write_address),
     .result_write_data    (forward_write_data),
     .done                 (forward_done),
-    .done_group           (forward_done_group)
+    .done_group           (forward_done_group),
+    .saturated            (forward_saturated)
   );
 
   // forward results ping-pong
@@ -331,6 +333,7 @@ module sezana_mmse
   logic back_done;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] back_done_group;
+  logic back_saturated;
   /* verilator lint_on UNUSEDSIGNAL */
   logic back_write;
   logic [5:0] back_write_address;
@@ -361,7 +364,8 @@ module sezana_mmse
     .result_write_address (back_write_address),
     .result_write_data    (back_write_data),
     .done                 (back_done),
-    .done_group           (back_done_group)
+    .done_group           (back_done_group),
+    .saturated            (back_saturated)
   );
 
   // output ping-pong
@@ -415,6 +419,7 @@ module sezana_mmse
   logic core_ready;
   logic kept_event;
   logic overflow_event;
+  logic config_waiting;
   logic [7:0] kept_group;
 
   mmse_sequencer u_sequencer (
@@ -423,6 +428,7 @@ module sezana_mmse
     .scan_en                   (scan_en),
     .config_received           (config_received),
     .config_word               (config_word),
+    .config_waiting            (config_waiting),
     .core_ready                (core_ready),
     .kept_event                (kept_event),
     .overflow_event            (overflow_event),
@@ -501,8 +507,10 @@ module sezana_mmse
     .needs_config         (needs_config),
     .config_received      (config_received),
     .config_word          (config_word),
+    .config_waiting       (config_waiting),
     .core_ready           (core_ready),
     .kept_event           (kept_event),
+    .saturated_event      (forward_saturated | back_saturated),
     .overflow_event       (overflow_event),
     .framing_event        (framing_event),
     .kept_group           (kept_group),

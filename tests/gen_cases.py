@@ -54,6 +54,13 @@ READS_THROUGH_RESET = 0x19
 PROBE_AFTER_RESET = 0x1A
 INPUT_OPENS = 0x1B
 END = 0x1F
+POLL_CHECK = 0x21
+SET_LATENCY = 0x22
+CLEAR_RACE = 0x23
+RACE_VERDICT = 0x24
+OUTPUT_LATENCY = 0x25
+CORE_RESET_AT = 0x26
+SHOW = 0x27
 
 # m_axis_tready modes
 ALWAYS = 0
@@ -78,9 +85,11 @@ LAST_KEPT = 0x018
 KEPT = 1 << 0
 FRAMING = 1 << 1
 OVERFLOW = 1 << 2
+SATURATED = 1 << 3
 CORE_READY = 1 << 8
 CONFIG_PENDING = 1 << 9
-EVENTS = KEPT | FRAMING | OVERFLOW
+CONFIG_APPLIED = 1 << 10
+EVENTS = KEPT | FRAMING | OVERFLOW | SATURATED
 
 DEFAULT_SCALE = 0x088
 STATUS_RESET = CONFIG_PENDING
@@ -159,6 +168,8 @@ class Case:
         self.budget = 0
         self.released = 0
         self.awaited = 0
+        self.unsettled = False
+        self.saturated_groups = 0
 
     # script
 
@@ -231,10 +242,15 @@ class Case:
         assert number < self.model.configuration.group_count
         factor = self.model.factors[number]
         uv_shift = self.model.configuration.uv_shift
-        outputs, kept, reason = self.model.group(number, [beat[0] for beat in beats])
+        outputs, kept, reason, saturated = self.model.group(number, [beat[0] for beat in beats])
         user = number | (kept << 8)
         for index, word in enumerate(outputs):
             self.expected.append((int(index == VECTORS - 1), user, word))
+        if saturated:
+            self.flags |= SATURATED
+            self.loose &= ~SATURATED
+            self.unsettled = True
+        self.saturated_groups += int(saturated)
         if kept:
             self.flags |= KEPT
             self.last_kept = 0x100 | number
@@ -291,6 +307,11 @@ class Case:
         self.op(POLL, address, value, mask, reads)
         self.budget += 5 * reads
 
+    def poll_check(self, address, value, mask, check_value, check_mask, reads=3000):
+        """Poll until the register matches, then check other bits of the read that matched."""
+        self.op(POLL_CHECK, address | (reads << 12), value | (mask << 16), check_value | (check_mask << 16))
+        self.budget += 5 * reads
+
     def read_back(self):
         for address in (GROUP_COUNT, SCALE, INIT_DIAG):
             self.read(address, self.registers.value(address))
@@ -337,6 +358,8 @@ class Case:
             self.poll(STATUS, self.flags & events, events)
         self.read(STATUS, (self.flags & events) | CORE_READY, events | CORE_READY | CONFIG_PENDING)
         self.read(LAST_KEPT, self.last_kept)
+        if self.awaited == len(self.expected):
+            self.unsettled = False
 
     def clear_status(self):
         self.write(STATUS, EVENTS)
@@ -356,10 +379,29 @@ class Case:
         self.model = SezanaModel(self.registers.configuration())
         self.poll(STATUS, CORE_READY, CORE_READY | CONFIG_PENDING)
 
+    def restart(self, core_cycles=8, fabric_cycles=8):
+        """Reset both domains in the middle of a case, once every output has left."""
+        self.drain()
+        self.idle(3)
+        self.note('reset')
+        self.op(BOTH_RESETS, core_cycles, fabric_cycles)
+        self.op(READY, ALWAYS)
+        self.registers.reset()
+        self.model = SezanaModel(self.registers.configuration())
+        self.flags = 0
+        self.loose = 0
+        self.last_kept = 0
+        self.unsettled = False
+        self.poll(STATUS, CORE_READY, CORE_READY | CONFIG_PENDING)
+
     def lose_outputs(self):
         """Drop the expected beats that a reset has cut off."""
         self.op(SKIP, len(self.expected))
         self.awaited = len(self.expected)
+
+        # A saturation not yet reported may be lost with its group
+        if self.unsettled:
+            self.loose |= SATURATED
 
     def core_reset(self, cycles=2, flush=None):
         if flush is None:
@@ -373,7 +415,9 @@ class Case:
         self.registers.reset()
         self.last_kept = 0
         self.flags = 0
-        self.loose = 0
+
+        # A saturation reported around the reset may or may not show afterwards
+        self.loose = SATURATED if self.unsettled else 0
 
     def fabric_reset(self, cycles=2):
         # transfers sampled at the first two edges after the release are ignored
@@ -1271,6 +1315,7 @@ def saturate():
         case.group(number, single, zero, full_vectors())
     case.drain()
     case.check_status()
+    saturation(case)
     case.finish()
     return case
 
@@ -1285,7 +1330,7 @@ def registers():
     case.read(GROUP_COUNT, GROUPS)
     case.read(SCALE, DEFAULT_SCALE)
     case.read(INIT_DIAG, 256)
-    case.read(STATUS, CORE_READY)
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
     case.read(LAST_KEPT, 0)
 
     case.note('read write')
@@ -1423,6 +1468,7 @@ def registers():
         case.budget += OPEN_PORT_CYCLES
         case.wait_output()
     case.check_status()
+    config_applied(case)
     case.finish()
     return case
 
@@ -1480,6 +1526,554 @@ def wide():
     case.check_status()
     case.finish()
     return case
+
+
+# Saturation status
+
+def clipped(factor, vector, z_shift, x_shift):
+    """Values that the two passes clip for one vector, each as (pass, row, column, kind, part)."""
+    saturations = []
+    z = arith.forward_substitution(factor, vector, z_shift, saturations)
+    arith.back_substitution(factor, z, x_shift, saturations)
+    return saturations
+
+
+def lone_partials(factor, vector, z_shift, x_shift):
+    """Products whose parts fit 16 bits after the shift while one partial product alone would not."""
+    found = []
+    plain = arith.complex_product
+
+    def product(a, b, conjugate_a, shift, saturations=None, where=()):
+        result = plain(a, b, conjugate_a, shift, saturations, where)
+        are, aim = a
+        bre, bim = b
+        if conjugate_a:
+            aim = -aim
+        whole = (are * bre - aim * bim, are * bim + aim * bre)
+        partials = (are * bre, -aim * bim, are * bim, aim * bre)
+        if (all(arith.fits(arith.round_shift(part, shift), 16) for part in whole)
+                and any(not arith.fits(arith.round_shift(part, shift), 16) for part in partials)):
+            found.append(where)
+        return result
+
+    arith.complex_product = product
+    try:
+        z = arith.forward_substitution(factor, vector, z_shift)
+        arith.back_substitution(factor, z, x_shift)
+    finally:
+        arith.complex_product = plain
+    return found
+
+
+def updated_factor_with(case, number, update, downdate):
+    uv_shift = case.model.configuration.uv_shift
+    return arith.update_factor(case.model.factors[number], update, downdate, uv_shift)[0]
+
+
+def updated_factor(case, number, update):
+    return updated_factor_with(case, number, update, [(0, 0)] * 4)
+
+
+def clean_vectors(case, factor, count, amplitude=3000):
+    configuration = case.model.configuration
+    vectors = []
+    while len(vectors) < count:
+        vector = case.vector(amplitude)
+        if not clipped(factor, vector, configuration.z_shift, configuration.x_shift):
+            vectors.append(vector)
+    return vectors
+
+
+def clipping_group(case, number, accept, hits=3, single=False, last=False, update=None, factor=None):
+    """An update and 24 vectors for group number, found with the model.
+
+    hits vectors clip only values that accept passes, one value each when single, and the others clip
+    nothing. The factor is the one the update gives, or factor for a kept group. last puts a clipping
+    vector at 23, the last vector that the back pass solves.
+    """
+    configuration = case.model.configuration
+    for _ in range(3000):
+        trial = update if update is not None else case.wide_vector()
+        solved = factor if factor is not None else updated_factor(case, number, trial)
+        if solved is None:
+            continue
+        found = []
+        for _ in range(300):
+            vector = case.wide_vector()
+            events = clipped(solved, vector, configuration.z_shift, configuration.x_shift)
+            if events and all(accept(event) for event in events) and (len(events) == 1 or not single):
+                found.append(vector)
+                if len(found) == hits:
+                    break
+        if len(found) < hits:
+            continue
+        vectors = clean_vectors(case, solved, VECTORS - hits)
+        if last:
+            places = case.random.sample(range(VECTORS - 1), hits - 1) + [VECTORS - 1]
+        else:
+            places = case.random.sample(range(VECTORS), hits)
+        for place, vector in sorted(zip(places, found)):
+            vectors.insert(place, vector)
+        return trial, vectors
+    raise AssertionError(f'no clipping group for group {number}')
+
+
+def clipped_kinds(case):
+    return {(event[1], event[4]) for event in case.model.saturations}
+
+
+def kind_of(side, kind):
+    return lambda event: (event[0], event[3]) == (side, kind)
+
+
+def last_slot(kind):
+    # the back pass ends with row 0 of vector 23
+    return lambda event: event[:4] == ('back', 0, None, kind)
+
+
+def set_latency(case, reads=4000):
+    case.op(SET_LATENCY, len(case.stimulus), SATURATED, reads)
+    case.budget += 3 * reads
+
+
+def clear_race(case, delta, settle=200):
+    case.op(CLEAR_RACE, len(case.stimulus), delta, SATURATED, settle)
+    case.budget += 3 * (1000 + settle)
+
+
+def lone_group(case, number, accept):
+    """A group with one clipped value, in vector 23, sent to an idle block."""
+    update, vectors = clipping_group(case, number, accept, hits=1, single=True, last=True, update=[(0, 0)] * 4)
+    case.group(number, update, [(0, 0)] * 4, vectors)
+    assert len(case.model.saturations) == 1 and case.model.saturations[0][0] == VECTORS - 1
+    case.release()
+
+
+# Core resets timed from the first output beat of a group whose only clipped value is in the last slot of
+# its back pass, counted from the beat of a clean group sent right before it. The clipped value is in the
+# lanes' event register five cycles before that beat and in the core's pending bit four cycles before it, so
+# the resets of PENDING_DELTAS meet it there or before it, and the group must never report it. From three
+# cycles before the beat its status word is loaded, and may or may not arrive.
+PENDING_DELTAS = (-120, -100, -40, -24, -12, -8, -6, -5, -4)
+RESET_DELTAS = PENDING_DELTAS + (-3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 12, 24, 40, 80)
+
+
+def await_core(case):
+    """Wait until CORE_READY has fallen after a core reset, and for the sweep after it.
+
+    CORE_READY can read 1 for a few cycles after it first falls, when the configuration word is taken
+    before the status word that reports the reset arrives, so the poll for 1 waits until the sweep is over.
+    """
+    case.poll(STATUS, 0, CORE_READY)
+    case.idle(400)
+    case.poll(STATUS, CORE_READY, CORE_READY)
+
+
+def reset_pair(case, number):
+    """A clean group and a group with one clipped value, in the last slot, back to back from an idle block."""
+    case.group(number)
+    assert not case.model.saturations
+    lone_group(case, number + 1, last_slot('result'))
+
+
+def saturation(case):
+    case.restart()
+    case.note('id')
+    case.op(READ_ID)
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
+    zero = [(0, 0)] * 4
+
+    # each kind of clipped value alone, in each pass
+    number = 0
+    for side, scale in (('forward', scale_word(9, 7, 0)), ('back', scale_word(8, 9, 0))):
+        case.configure(scale=scale)
+        for kind in ('product', 'row', 'result'):
+            case.note(f'{side} {kind}')
+            update, vectors = clipping_group(case, number, kind_of(side, kind))
+            _, (kept, _) = case.group(number, update, zero, vectors)
+            assert not kept and clipped_kinds(case) == {(side, kind)}, clipped_kinds(case)
+            case.drain()
+            case.check_status(settle=200)
+            case.clear_status()
+            number += 1
+
+    # a product whose second partial product alone would not fit, then a back substitution row sum of 35000,
+    # each built from the initial factor with an update and a downdate
+    case.note('lone partial')
+    case.configure(init_diag=1000, scale=DEFAULT_SCALE)
+    case.initialise()
+    update = [(997, 0), (511, 1232), (0, 0), (0, 0)]
+    downdate = [(997, 0), (0, 0), (0, 0), (0, 0)]
+    factor = updated_factor_with(case, number, update, downdate)
+    assert factor['diag'][0] == 1000 and factor['lower'][(1, 0)] == (509, 1229), factor
+    product = [(11480, 27716), (0, 0), (0, 0), (0, 0)]
+    z = arith.forward_substitution(factor, product, 8)
+    assert z[0] == (2939, 7095) and arith.complex_product((509, 1229), z[0], False, 8) == (-28218, 28216), z
+    assert lone_partials(factor, product, 8, 8) and not clipped(factor, product, 8, 8)
+    vectors = clean_vectors(case, factor, VECTORS)
+    for place in range(0, VECTORS, 5):
+        vectors[place] = product
+    _, (kept, _) = case.group(number, update, downdate, vectors)
+    assert not kept and not case.model.saturations
+    case.drain()
+    case.check_status()
+    number += 1
+
+    case.note('row sum 35000')
+    case.configure(init_diag=256, scale=scale_word(14, 8, 0))
+    case.initialise()
+    update = [(0, 0), (0, 0), (16382, 0), (-1000, 0)]
+    downdate = [(0, 0), (0, 0), (0, 0), (-8, 0)]
+    factor = updated_factor_with(case, number, update, downdate)
+    assert factor['diag'][2:] == [16384, 256] and factor['lower'][(3, 2)] == (-1000, 0), factor
+    row_sum = [(0, 0), (0, 0), (30001, 0), (-1811, 0)]
+    z = arith.forward_substitution(factor, row_sum, 14)
+    assert z[2:] == [(30000, 0), (1280, 0)], z
+    assert arith.back_substitution(factor, z, 8)[2] == (512, 0)
+    vectors = clean_vectors(case, factor, VECTORS, amplitude=100)
+    vectors[17] = row_sum
+    _, (kept, _) = case.group(number, update, downdate, vectors)
+    assert not kept and case.model.saturations == [(17, 'back', 2, None, 'row', 'real')], case.model.saturations
+    case.drain()
+    case.check_status()
+    case.clear_status()
+    number += 1
+
+    # groups that clip nothing, some with a partial product that alone would not fit
+    for scale in (scale_word(9, 7, 0), scale_word(8, 9, 0), DEFAULT_SCALE):
+        case.note(f'clean {scale:03x}')
+        case.configure(scale=scale)
+        configuration = case.model.configuration
+        partials = 0
+        for _ in range(4):
+            for _ in range(5000):
+                update = case.wide_vector()
+                factor = updated_factor(case, number, update)
+                if factor is None:
+                    continue
+                vectors = clean_vectors(case, factor, VECTORS)
+                partials = sum(len(lone_partials(factor, vector, configuration.z_shift, configuration.x_shift))
+                               for vector in vectors)
+                if partials:
+                    break
+            assert partials
+            _, (kept, _) = case.group(number, update, zero, vectors)
+            assert not kept and not case.model.saturations
+            number += 1
+        for _ in range(4):
+            case.group(number)
+            assert not case.model.saturations
+            number += 1
+        case.drain()
+        case.check_status()
+
+    # a kept group is solved with its previous factor and clips by the same rule
+    case.note('kept groups')
+    case.configure(scale=scale_word(9, 7, 0))
+    for clips in (True, False):
+        update, downdate = failing_vector(case, number, 1)
+        if clips:
+            _, vectors = clipping_group(case, number, kind_of('forward', 'result'), update=update,
+                                        factor=case.model.factors[number])
+        else:
+            vectors = clean_vectors(case, case.model.factors[number], VECTORS)
+        _, (kept, _) = case.group(number, update, downdate, vectors)
+        assert kept and bool(case.model.saturations) == clips
+        case.drain()
+        case.check_status(settle=200)
+        case.clear_status()
+        number += 1
+
+    # an aborted group is never solved
+    case.note('aborted group')
+    _, vectors = clipping_group(case, number, kind_of('forward', 'result'), hits=VECTORS // 2, update=zero)
+    beats = case.beats(number, zero, zero, vectors)
+    beats[24][2] = 1
+    case.push(beats[:25])
+    case.flags |= FRAMING
+    case.release()
+    case.wait_input(len(case.stimulus))
+    case.idle(1500)
+    case.check_status(settle=200)
+    case.clear_status()
+    case.group(number)
+    case.drain()
+    case.check_status()
+
+    # write 1 clears, write 0 and the other bits leave it
+    case.note('clear rules')
+    update, vectors = clipping_group(case, number + 1, kind_of('forward', 'product'))
+    case.group(number + 1, update, zero, vectors)
+    case.drain()
+    case.check_status()
+    number += 2
+    for value in (0, KEPT | FRAMING | OVERFLOW, CORE_READY | CONFIG_PENDING | CONFIG_APPLIED | 0xFFFFF800):
+        case.write(STATUS, value)
+        case.read(STATUS, SATURATED | CORE_READY | CONFIG_APPLIED)
+    case.write(STATUS, SATURATED)
+    case.flags &= ~SATURATED
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
+
+    # last slot of the back pass, then idle
+    case.configure(scale=scale_word(8, 9, 0))
+    for kind in ('result', 'row'):
+        case.note(f'last slot {kind}')
+        update, vectors = clipping_group(case, number, last_slot(kind), hits=1, single=True, last=True)
+        case.group(number, update, zero, vectors)
+        assert case.model.saturations == [(VECTORS - 1, 'back', 0, None, kind, case.model.saturations[0][5])]
+        case.drain()
+        case.check_status(settle=100)
+        case.clear_status()
+        for settle in (20, 100, 400, 2000):
+            case.idle(settle)
+            case.read(STATUS, CORE_READY, EVENTS | CORE_READY)
+        number += 1
+
+    # a clear on the edge of the status update
+    case.note('clear race')
+    lone_group(case, number, last_slot('result'))
+    set_latency(case)
+    case.wait_output()
+    case.clear_status()
+    number += 1
+    for delta in list(range(-4, 5)) + [0] * 12:
+        lone_group(case, number, last_slot('result'))
+        clear_race(case, delta)
+        case.wait_output()
+        case.flags &= ~SATURATED
+        case.unsettled = False
+        case.read(STATUS, CORE_READY, EVENTS | CORE_READY)
+        case.idle(60)
+        number += 1
+    case.op(RACE_VERDICT, 1)
+
+    # core reset alone keeps the bit, fabric reset alone clears it
+    case.note('core reset')
+    update, vectors = clipping_group(case, number, kind_of('back', 'product'))
+    case.group(number, update, zero, vectors)
+    case.drain()
+    case.check_status()
+    case.core_reset()
+    await_core(case)
+    case.read(STATUS, SATURATED | CORE_READY, EVENTS | CORE_READY)
+    case.clear_status()
+    case.core_reset()
+    await_core(case)
+    case.read(STATUS, CORE_READY, EVENTS | CORE_READY)
+    case.settle()
+
+    case.note('fabric reset')
+    update, vectors = clipping_group(case, 3, kind_of('back', 'result'))
+    case.group(3, update, zero, vectors)
+    case.drain()
+    case.check_status()
+    case.fabric_reset()
+    case.read(STATUS, CONFIG_PENDING, EVENTS | CONFIG_PENDING | CONFIG_APPLIED)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, EVENTS | CONFIG_PENDING)
+    case.settle()
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
+
+    # a group in flight through a fabric reset clips after it, and reports
+    case.configure(scale=scale_word(8, 9, 0))
+    lone_group(case, 4, last_slot('result'))
+    case.wait_input(len(case.stimulus))
+    case.idle(150)
+    case.fabric_reset()
+    case.wait_output()
+    case.poll(STATUS, SATURATED, SATURATED)
+    case.settle()
+    case.clear_status()
+
+    # core reset while a clipping group is in the back pass or just out of it
+    case.note('reset sweep')
+    case.configure(scale=scale_word(8, 9, 0))
+    number = 10
+    reset_pair(case, number)
+    case.op(OUTPUT_LATENCY, len(case.stimulus), 3000)
+    case.budget += 3000
+    case.wait_output()
+    case.check_status()
+    case.clear_status()
+    for delta in RESET_DELTAS:
+        number += 2
+        reset_pair(case, number)
+        case.op(CORE_RESET_AT, len(case.stimulus), delta, 2, 3000)
+        case.budget += 3000
+        case.lose_outputs()
+        case.model = SezanaModel(case.registers.configuration())
+        await_core(case)
+        if delta <= PENDING_DELTAS[-1]:
+            case.read(STATUS, CORE_READY, SATURATED | CORE_READY)
+        elif delta >= 40:
+            # reported before the reset, and kept across it
+            case.read(STATUS, SATURATED | CORE_READY, SATURATED | CORE_READY)
+        else:
+            # a status word in flight at the reset may or may not arrive
+            case.op(SHOW, STATUS)
+            case.budget += 6
+        case.clear_status()
+
+
+def held_group(case, number, vectors=None, at=10):
+    """A group released only up to beat at, so that a configuration change waits for it."""
+    start, _ = case.group(number, vectors=vectors)
+    case.release(start + at)
+    case.wait_input(start + at)
+    return start
+
+
+def scale_change(case, value):
+    """SCALE written while a group is held in mid-reception, taken by the model after that group."""
+    case.op(WRITE, SCALE, value, 2)
+    case.registers.write(SCALE, value)
+    case.budget += 6
+    case.take_configuration()
+
+
+def config_applied(case):
+    case.restart()
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
+
+    # a write to an idle block
+    case.note('idle write')
+    case.op(WRITE, SCALE, scale_word(9, 8, 0), 2)
+    case.registers.write(SCALE, scale_word(9, 8, 0))
+    case.read(STATUS, CONFIG_PENDING | CORE_READY)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, CORE_READY, CORE_READY | CONFIG_PENDING)
+    case.take_configuration()
+
+    # a change waits for the group held in mid-reception
+    case.note('held change')
+    for number in range(4):
+        case.group(number)
+    held_group(case, 4)
+    scale_change(case, scale_word(8, 8, 0))
+    case.read(STATUS, CONFIG_PENDING, CONFIG_PENDING | CONFIG_APPLIED)
+    case.poll_check(STATUS, 0, CONFIG_PENDING, 0, CONFIG_APPLIED)
+    case.wait_output(4 * VECTORS)
+    case.idle(600)
+    case.read(STATUS, CORE_READY, CORE_READY | CONFIG_PENDING | CONFIG_APPLIED)
+    for number in range(5, 8):
+        case.group(number)
+    case.release()
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, CONFIG_PENDING)
+    case.drain()
+    case.check_status()
+
+    # an equal word needs no drain, so it is applied with a group still held
+    case.note('equal word')
+    for number in (8, 9):
+        case.group(number)
+    held_group(case, 10)
+    case.op(WRITE, SCALE, case.registers.scale, 2)
+    case.read(STATUS, CONFIG_PENDING, CONFIG_PENDING | CONFIG_APPLIED)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, CONFIG_PENDING, reads=100)
+    case.drain()
+    case.check_status()
+
+    # clipping groups in flight over a change to a setting that does not clip
+    zero = [(0, 0)] * 4
+    for old, new, clips in ((scale_word(8, 9, 0), DEFAULT_SCALE, False),
+                            (scale_word(8, 9, 0), scale_word(9, 8, 0), True)):
+        case.note(f'old {old:03x} new {new:03x}')
+        case.configure(scale=old)
+        case.clear_status()
+        for number in range(20, 24):
+            _, vectors = clipping_group(case, number, kind_of('back', 'result'), hits=8, update=zero)
+            case.group(number, zero, zero, vectors)
+        _, vectors = clipping_group(case, 24, kind_of('back', 'result'), hits=8, update=zero)
+        held_group(case, 24, vectors)
+        scale_change(case, new)
+        # full-scale entries, which would clip under the old setting
+        for number in range(25, 29):
+            case.group(number, zero, zero, [case.vector(32767) for _ in range(VECTORS)])
+            assert bool(case.model.saturations) == clips
+        case.release()
+
+        # every old group has reported by the time the change shows as applied
+        case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, SATURATED, SATURATED | CONFIG_PENDING)
+        case.write(STATUS, SATURATED)
+        case.flags = SATURATED if clips else 0
+        case.unsettled = clips
+        case.drain()
+        case.check_status()
+        for _ in range(3):
+            case.idle(300)
+            case.read(STATUS, case.flags | CORE_READY, EVENTS | CORE_READY)
+        case.clear_status()
+
+    # a clear between the acknowledge and the change is followed by a set from the held old group
+    case.note('early clear')
+    case.configure(scale=scale_word(8, 9, 0))
+    for number in (30, 31):
+        case.group(number)
+    _, vectors = clipping_group(case, 32, kind_of('back', 'result'), hits=4, update=zero)
+    case.group(32, zero, zero, vectors)
+    _, vectors = clipping_group(case, 33, kind_of('back', 'result'), hits=4, update=zero)
+    held_group(case, 33, vectors)
+    case.wait_output(len(case.expected) - VECTORS)
+    case.read(STATUS, SATURATED | CONFIG_APPLIED, SATURATED | CONFIG_APPLIED)
+    scale_change(case, DEFAULT_SCALE)
+    case.poll_check(STATUS, 0, CONFIG_PENDING, 0, CONFIG_APPLIED)
+    case.op(WRITE_READ, STATUS, SATURATED, CORE_READY)
+    case.read(STATUS, CORE_READY, SATURATED | CORE_READY | CONFIG_APPLIED)
+    case.group(34, zero, zero, [case.vector(30000) for _ in range(VECTORS)])
+    assert not case.model.saturations
+    case.release()
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, SATURATED, SATURATED | CONFIG_PENDING)
+    case.flags = SATURATED
+    case.drain()
+    case.check_status()
+    case.clear_status()
+
+    # the initialisation command
+    case.note('init command')
+    case.op(WRITE_READ, CONTROL, 1, 1)
+    case.read(STATUS, CONFIG_PENDING, CONFIG_PENDING | CONFIG_APPLIED)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, CORE_READY, CORE_READY | CONFIG_PENDING)
+    case.take_configuration()
+    case.model.initialise()
+    case.read(CONTROL, 0)
+    for number in (0, 1):
+        case.group(number)
+    case.drain()
+    case.check_status()
+
+    # the core asks for its configuration after a reset, and a write made in the reset
+    case.note('core reset')
+    case.op(CORE_RESET, 0)
+    case.lose_outputs()
+    case.poll_check(STATUS, 0, CORE_READY, 0, CONFIG_APPLIED)
+    case.write(SCALE, scale_word(7, 9, 0))
+    case.read(STATUS, CONFIG_PENDING, CORE_READY | CONFIG_PENDING | CONFIG_APPLIED)
+    case.idle_fabric(40)
+    case.read(STATUS, CONFIG_PENDING, CORE_READY | CONFIG_PENDING | CONFIG_APPLIED)
+    case.op(CORE_RELEASE)
+    case.model = SezanaModel(case.registers.configuration())
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, CONFIG_PENDING)
+    case.poll(STATUS, CORE_READY, CORE_READY)
+    for number in (2, 3):
+        case.group(number)
+    case.drain()
+    case.check_status()
+
+    # a core reset with the block idle
+    case.core_reset(cycles=4)
+    case.poll_check(STATUS, 0, CORE_READY, 0, CONFIG_APPLIED)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, CONFIG_PENDING | EVENTS)
+    await_core(case)
+
+    # the fabric reset sends the reset values
+    case.note('fabric reset')
+    case.fabric_reset()
+    case.read(STATUS, CONFIG_PENDING, CONFIG_PENDING | CONFIG_APPLIED | SATURATED)
+    case.poll_check(STATUS, CONFIG_APPLIED, CONFIG_APPLIED, 0, CONFIG_PENDING)
+    case.settle()
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
+    for number in (4, 5):
+        case.group(number)
+    case.drain()
+    case.check_status()
 
 
 def main():

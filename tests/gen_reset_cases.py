@@ -9,9 +9,10 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
-from gen_cases import (ALWAYS, BEATS, BOTH_RESETS, CORE_READY, CORE_RELEASE, CORE_RESET, DEFAULT_SCALE,  # noqa: E402
-                       FABRIC_RELEASE, FABRIC_RESET, GROUP_COUNT, INPUT_LIMIT, LAST_KEPT, READ_ID, READY, SCALE,
-                       STATUS, VECTORS, WATCHDOG, Case, SezanaModel, failing_vector, scale_word)
+from gen_cases import (ALWAYS, BEATS, BOTH_RESETS, CONFIG_APPLIED, CORE_READY, CORE_RELEASE,  # noqa: E402
+                       CORE_RESET, DEFAULT_SCALE, FABRIC_RELEASE, FABRIC_RESET, GROUP_COUNT, INPUT_LIMIT,
+                       LAST_KEPT, READ_ID, READY, SCALE, STATUS, VECTORS, WATCHDOG, Case, SezanaModel,
+                       failing_vector, scale_word)
 
 KEPT_WHOLE = 0x1C
 FIRST_BEAT = 0x1D
@@ -291,7 +292,8 @@ def cold(name, seed, order):
     case.op(READ_ID)
     case.read_back()
     case.read(LAST_KEPT, 0)
-    case.read(STATUS, CORE_READY)
+    case.poll(STATUS, CONFIG_APPLIED, CONFIG_APPLIED)
+    case.read(STATUS, CORE_READY | CONFIG_APPLIED)
     for number in (0, 1, 50, 99):
         case.group(number)
     case.drain()

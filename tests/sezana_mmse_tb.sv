@@ -13,7 +13,9 @@ module sezana_mmse_tb;
 `else
   localparam int LANES = 2;
 `endif
-  localparam logic [31:0] ID_VALUE = 32'h53A7_0000 | (LANES << 4);
+  localparam int REVISION = 1;
+  localparam logic [31:0] ID_VALUE = 32'h53A7_0000 | (LANES << 4) | REVISION;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h014;
 
   // script operations
   localparam logic [7:0] OP_HEAD = 8'h00;
@@ -49,6 +51,13 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_ACCESS_AFTER = 8'h1E;
   localparam logic [7:0] OP_END = 8'h1F;
   localparam logic [7:0] OP_IDLE_TIME = 8'h20;
+  localparam logic [7:0] OP_POLL_CHECK = 8'h21;
+  localparam logic [7:0] OP_SET_LATENCY = 8'h22;
+  localparam logic [7:0] OP_CLEAR_RACE = 8'h23;
+  localparam logic [7:0] OP_RACE_VERDICT = 8'h24;
+  localparam logic [7:0] OP_OUTPUT_LATENCY = 8'h25;
+  localparam logic [7:0] OP_CORE_RESET_AT = 8'h26;
+  localparam logic [7:0] OP_SHOW = 8'h27;
 
   // m_axis_tready modes
   localparam int READY_ALWAYS = 0;
@@ -107,6 +116,7 @@ module sezana_mmse_tb;
   logic [159:0] stimulus [0:INPUT_DEPTH-1];
   logic [143:0] expected [0:OUTPUT_DEPTH-1];
   string test_name;
+  string case_folder;
   int input_count;
   int output_count;
   int step_count;
@@ -139,6 +149,15 @@ module sezana_mmse_tb;
   logic held_last;
   longint unsigned group_end [0:GROUP_DEPTH-1];
   realtime group_end_time [0:GROUP_DEPTH-1];
+
+  // status set timing, measured by the script
+  int set_latency;
+  int output_latency;
+  int race_hits;
+  int race_early;
+  int race_edge;
+  int race_late;
+  int race_offset;
 
   // internal resets as the pins define them, counted in rising edges since release
   int core_edges_released;
@@ -813,6 +832,185 @@ module sezana_mmse_tb;
     end
   endtask
 
+  // Poll a register until it matches, then check other bits of the same read.
+  task automatic poll_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input int reads, input logic [31:0] check_value, input logic [31:0] check_mask);
+    logic [31:0] data;
+    int count;
+    count = 0;
+    do begin
+      ahb_read(address, data);
+      count = count + 1;
+      if ((data & mask) != value && count >= reads) begin
+        fail($sformatf("register %03h still reads %08h after %0d reads, waiting for %08h under mask %08h",
+                       address, data, reads, value, mask));
+      end
+    end while ((data & mask) != value);
+    if ((data & check_mask) != check_value) begin
+      fail($sformatf("register %03h reads %08h when it first matches %08h under mask %08h, expected %08h under mask %08h",
+                     address, data, value, mask, check_value, check_mask));
+    end
+  endtask
+
+  // Read STATUS in every fabric cycle from the moment the input has taken beat count, until a bit of mask
+  // is set. The latency is counted in fabric cycles up to the data phase that shows it.
+  task automatic measure_set(input int count, input logic [31:0] mask, input int reads);
+    logic ready;
+    logic [31:0] data;
+    longint unsigned start;
+    int taken;
+    wait (input_index >= count);
+    @(negedge fabric_clk);
+    start = fabric_cycle;
+    bus_sample(ready, data);
+    address_phase(STATUS_ADDRESS, 1'b0, WORD);
+    bus_hold(ready, data);
+    taken = 0;
+    do begin
+      bus_next(ready, data);
+      bus_hold(ready, data);
+      taken = taken + 1;
+      if (taken > reads) begin
+        fail($sformatf("STATUS bits %08h still clear after %0d reads", mask, reads));
+      end
+    end while ((data & mask) == 0);
+    bus_idle();
+    set_latency = int'(fabric_cycle - start);
+    $display("[%0d] STATUS bits %08h set %0d fabric cycles after input beat %0d", cycle, mask, set_latency, count);
+  endtask
+
+  // Clear a STATUS bit in a read, write, read burst timed against its measured set latency, so that delta 0
+  // puts the status update on the edge that ends the write's data phase. A set on that edge must survive
+  // the clear. The crossing moves the update by a cycle or two from group to group, so each burst also
+  // steps a running offset one cycle towards the update it saw.
+  task automatic clear_race(input int count, input int delta, input logic [31:0] mask, input int settle);
+    logic ready;
+    logic [31:0] data;
+    logic [31:0] prior;
+    logic [31:0] cleared;
+    logic [31:0] later;
+    longint unsigned start;
+    longint unsigned target;
+    string outcome;
+    wait (input_index >= count);
+    @(negedge fabric_clk);
+    start = fabric_cycle;
+    if (set_latency - 3 + race_offset + delta < 1) begin
+      fail($sformatf("clear race at delta %0d starts before its reference", delta));
+    end
+    target = start + 64'(set_latency - 3 + race_offset + delta);
+    while (fabric_cycle < target) begin
+      @(negedge fabric_clk);
+    end
+
+    // read, write 1, read, back to back
+    bus_sample(ready, data);
+    address_phase(STATUS_ADDRESS, 1'b0, WORD);
+    bus_hold(ready, data);
+    bus_next(ready, prior);
+    address_phase(STATUS_ADDRESS, 1'b1, WORD);
+    bus_hold(ready, data);
+    bus_next(ready, data);
+    address_phase(STATUS_ADDRESS, 1'b0, WORD);
+    hwdata = mask;
+    bus_hold(ready, data);
+    bus_next(ready, cleared);
+    bus_idle();
+    bus_hold(ready, data);
+    repeat (settle) @(negedge fabric_clk);
+    ahb_read(STATUS_ADDRESS, later);
+
+    // judge the burst by when the bit was set
+    if ((prior & mask) != 0) begin
+      outcome = "set before the clear";
+      race_early++;
+      race_offset--;
+      if ((cleared & mask) != 0 || (later & mask) != 0) begin
+        fail($sformatf("STATUS bits %08h survive a clear after they were set (%08h, %08h, %08h)", mask, prior,
+                       cleared, later));
+      end
+    end else if ((cleared & mask) != 0) begin
+      outcome = "set on the clearing edge, kept";
+      race_hits++;
+      if ((later & mask) == 0) begin
+        fail($sformatf("STATUS bits %08h lost after the clear race (%08h, %08h, %08h)", mask, prior, cleared, later));
+      end
+    end else if ((later & mask) != 0) begin
+      outcome = "set after the clear";
+      race_late++;
+      race_offset++;
+    end else begin
+      outcome = "set one edge before the clear";
+      race_edge++;
+      race_offset--;
+    end
+    $display("[%0d] clear race at delta %0d, offset %0d: %s (%08h, %08h, %08h)", cycle, delta, race_offset, outcome,
+             prior, cleared, later);
+    if ((later & mask) != 0) begin
+      ahb_write(STATUS_ADDRESS, mask, WORD);
+      check_read(STATUS_ADDRESS, 32'd0, mask);
+    end
+  endtask
+
+  task automatic race_verdict(input int hits);
+    $display("[%0d] clear races: %0d kept on the clearing edge, %0d set before, %0d one edge before, %0d after",
+             cycle, race_hits, race_early, race_edge, race_late);
+    if (race_hits < hits) begin
+      fail($sformatf("%0d of the clear races met the set on the clearing edge, expected at least %0d", race_hits,
+                     hits));
+    end
+  endtask
+
+  // Wait for the input to take beat count, then for the next output beat offered
+  task automatic next_valid(input int count, input int timeout, output longint unsigned offered);
+    longint unsigned start;
+    wait (input_index >= count);
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      if (cycle - start > 64'(timeout)) begin
+        fail($sformatf("no output beat within %0d core cycles of input beat %0d", timeout, count));
+      end
+    end while (!m_axis_tvalid);
+    offered = cycle;
+  endtask
+
+  // Core cycles from the first output beat of one group to that of the next, which follows it back to back
+  task automatic measure_output(input int count, input int timeout);
+    longint unsigned first;
+    next_valid(count, timeout, first);
+    wait (m_axis_tvalid && m_axis_tready && m_axis_tlast);
+    @(negedge core_clk);
+    do begin
+      @(negedge core_clk);
+      if (cycle - first > 64'(timeout)) begin
+        fail($sformatf("no second group within %0d core cycles of the first", timeout));
+      end
+    end while (!m_axis_tvalid);
+    output_latency = int'(cycle - first);
+    $display("[%0d] first output beats %0d core cycles apart", cycle, output_latency);
+  endtask
+
+  // Pull core_rst_n low delta core cycles from the second group's first output beat, as measured, counted
+  // from the first group's
+  task automatic core_reset_at(input int count, input int delta, input int low_cycles, input int timeout);
+    longint unsigned first;
+    next_valid(count, timeout, first);
+    if (output_latency + delta < 1) begin
+      fail($sformatf("core reset at delta %0d starts before its reference", delta));
+    end
+    wait (cycle >= first + 64'(output_latency + delta));
+    $display("[%0d] core reset %0d cycles from the output latency", cycle, delta);
+    assert_core_reset();
+    release_core_reset(low_cycles);
+  endtask
+
+  task automatic show(input logic [11:0] address);
+    logic [31:0] data;
+    ahb_read(address, data);
+    $display("[%0d] register %03h reads %08h", cycle, address, data);
+  endtask
+
   task automatic figure(input int first, input int last);
     real mean;
     mean = real'(group_end[last] - group_end[first]) / real'(last - first);
@@ -921,6 +1119,14 @@ module sezana_mmse_tb;
       OP_FIRST_BEAT: first_beat(int'(first), int'(second), int'(third));
       OP_ACCESS_AFTER: access_after(first[8], int'(first[7:0]), second[11:0], third, fourth);
       OP_IDLE_TIME: #(first * 1ps);
+      OP_POLL_CHECK: poll_check(first[11:0], {16'd0, second[15:0]}, {16'd0, second[31:16]}, int'(first[31:12]),
+                                {16'd0, third[15:0]}, {16'd0, third[31:16]});
+      OP_SET_LATENCY: measure_set(int'(first), second, int'(third));
+      OP_CLEAR_RACE: clear_race(int'(first), int'(signed'(second)), third, int'(fourth));
+      OP_RACE_VERDICT: race_verdict(int'(first));
+      OP_OUTPUT_LATENCY: measure_output(int'(first), int'(second));
+      OP_CORE_RESET_AT: core_reset_at(int'(first), int'(signed'(second)), int'(third), int'(fourth));
+      OP_SHOW: show(first[11:0]);
       OP_END: finish(int'(first));
       default: fail($sformatf("unknown script step %02h", code));
     endcase
@@ -982,6 +1188,13 @@ module sezana_mmse_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    set_latency = 0;
+    output_latency = 0;
+    race_hits = 0;
+    race_early = 0;
+    race_edge = 0;
+    race_late = 0;
+    race_offset = 0;
     for (int index = 0; index < GROUP_DEPTH; index++) begin
       group_end[index] = 0;
       group_end_time[index] = 0.0;
@@ -992,6 +1205,12 @@ module sezana_mmse_tb;
     end
     random_state = 32'h9E37_79B9 ^ seed;
 
+    // Read the vectors from the folder that +cases names, since the ECO's
+    // patched copy runs from the repository's root beside the release's
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases/";
+    end
+
     // load the case
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
@@ -1000,16 +1219,16 @@ module sezana_mmse_tb;
     for (int index = 0; index < SCRIPT_DEPTH; index++) begin
       script[index] = '0;
     end
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
+    $readmemh({case_folder, test_name, "_script.hex"}, script);
     head = script[0];
     if (head[135:128] != OP_HEAD || head[127:96] != MAGIC) begin
-      fail($sformatf("tests/cases/%s_script.hex is missing or not a script", test_name));
+      fail($sformatf("%s%s_script.hex is missing or not a script", case_folder, test_name));
     end
     input_count = int'(head[95:64]);
     output_count = int'(head[63:32]);
     step_count = int'(head[31:0]);
-    $readmemh({"tests/cases/", test_name, "_input.hex"}, stimulus);
-    $readmemh({"tests/cases/", test_name, "_output.hex"}, expected);
+    $readmemh({case_folder, test_name, "_input.hex"}, stimulus);
+    $readmemh({case_folder, test_name, "_output.hex"}, expected);
     if (stimulus[input_count][159:140] != 20'hF_FFFF || expected[output_count][143:140] != 4'hF) begin
       fail($sformatf("the input or output vectors of test %s do not match its script", test_name));
     end

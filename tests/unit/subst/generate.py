@@ -8,12 +8,17 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
 
-from mmse_arith import back_substitution, forward_substitution, reciprocal  # noqa: E402
+from mmse_arith import back_substitution, complex_product, forward_substitution, reciprocal, round_shift  # noqa: E402
 from mmse_model import pack  # noqa: E402
 
 VECTORS = 24
 LOWER = [(1, 0), (2, 0), (3, 0), (2, 1), (3, 1), (3, 2)]
 EXTREMES = [-32768, -32767, -1, 0, 1, 32767]
+
+# run modes: passes back to back, one group at a time, or reset in mid-pass
+PIPELINED = 0
+ISOLATED = 1
+RESET = 2
 
 
 def header(name):
@@ -71,10 +76,143 @@ def make_vector(rng, kind):
     return [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(4)]
 
 
+def flags(factor, vectors, z_shift, x_shift):
+    """Saturation flags of a group: bit 0 from forward, bit 1 from back substitution."""
+    forward = []
+    back = []
+    for y in vectors:
+        z = forward_substitution(factor, y, z_shift, forward)
+        back_substitution(factor, z, x_shift, back)
+    return int(bool(forward)) | int(bool(back)) << 1
+
+
+def clipped(factor, y, z_shift, x_shift):
+    saturations = []
+    z = forward_substitution(factor, y, z_shift, saturations)
+    back_substitution(factor, z, x_shift, saturations)
+    return saturations
+
+
+def sparse_factor(diag, entries):
+    lower = {position: (0, 0) for position in LOWER}
+    lower.update(entries)
+    return {'diag': diag, 'lower': lower}
+
+
+def worked_groups(rng):
+    """A product whose second partial product alone would not fit and a row sum that clips, each with the
+    figures the model must give."""
+
+    # a product whose real part's second partial product alone would not fit, with nothing clipped
+    factor = sparse_factor([1000, 16384, 256, 256], {(1, 0): (509, 1229)})
+    y = [(11480, 27716), (0, 0), (0, 0), (0, 0)]
+    z = forward_substitution(factor, y, 8)
+    assert z[0] == (2939, 7095), z
+    assert complex_product(factor['lower'][(1, 0)], z[0], False, 8) == (-28218, 28216)
+    assert round_shift(-1229 * 7095, 8) == -34062
+    assert not clipped(factor, y, 8, 8)
+    product = (factor, [y if n % 5 == 0 else make_vector(rng, 'small') for n in range(VECTORS)])
+
+    # a back substitution row sum of 35000, clipped to 32767, so that x2 is 512 and not 547
+    factor = sparse_factor([256, 256, 16384, 256], {(3, 2): (-1000, 0)})
+    y = [(0, 0), (0, 0), (30001, 0), (-1811, 0)]
+    saturations = []
+    z = forward_substitution(factor, y, 14, saturations)
+    assert z == [(0, 0), (0, 0), (30000, 0), (1280, 0)] and not saturations, z
+    x = back_substitution(factor, z, 8, saturations)
+    assert x[2] == (512, 0) and saturations == [('back', 2, None, 'row', 'real')], (x, saturations)
+    assert round_shift(35000 * reciprocal(16384), 14 + 15 - 8) == 547
+    row_sum = (factor, [y if n == 17 else make_vector(rng, 'small') for n in range(VECTORS)])
+    return product, row_sum
+
+
+def moderate_factor(rng):
+    """Diagonals from 256 up, off-diagonal entries from 1/16 to 4 times their column's diagonal."""
+    diag = [int(2 ** rng.uniform(8, 15)) for _ in range(4)]
+    lower = {}
+    for row, column in LOWER:
+        bound = min(32767, int(diag[column] * 2 ** rng.uniform(-4, 2)))
+        lower[(row, column)] = (rng.randint(-bound, bound), rng.randint(-bound, bound))
+    return {'diag': diag, 'lower': lower}
+
+
+def wide_vector(rng):
+    """Entries spread evenly over their bit lengths."""
+    entries = []
+    for _ in range(4):
+        bounds = [(1 << rng.randint(0, 15)) - 1 for _ in range(2)]
+        entries.append(tuple(max(-32768, rng.randint(-bound - 1, bound)) for bound in bounds))
+    return entries
+
+
+def kind_group(rng, kind, window):
+    """Shifts, a factor and 24 vectors, of which three in the range window clip only values of kind
+    (pass, kind, part). A window inside one lane's vectors tests that lane alone."""
+    for _ in range(2000):
+        z_shift = rng.randint(4, 15)
+        x_shift = rng.randint(4, 15)
+        factor = moderate_factor(rng)
+        found = []
+        for _ in range(300):
+            y = wide_vector(rng)
+            events = clipped(factor, y, z_shift, x_shift)
+            if events and all((event[0], event[3], event[4]) == kind for event in events):
+                found.append(y)
+                if len(found) == 3:
+                    break
+        if len(found) < 3:
+            continue
+        vectors = []
+        while len(vectors) < VECTORS - 3:
+            y = make_vector(rng, 'small')
+            if not clipped(factor, y, z_shift, x_shift):
+                vectors.append(y)
+        for place, y in zip(sorted(rng.sample(range(*window), 3)), found):
+            vectors.insert(place, y)
+        return z_shift, x_shift, factor, vectors
+    raise AssertionError(f'no group clips {kind} alone')
+
+
+def saturation_runs(rng):
+    """Runs of one group at a time, whose saturated outputs are checked group by group, then a reset run."""
+    runs = []
+    product, row_sum = worked_groups(rng)
+    runs.append((ISOLATED, 8, 8, [product]))
+    runs.append((ISOLATED, 14, 8, [row_sum]))
+    # vectors 0 to 7, 8 to 15 and 16 to 23 each lie in one lane at LANES = 3, the last two ranges at LANES = 2
+    windows = [(0, 8), (8, 16), (16, 24), (12, 24)]
+    index = 0
+    for side in ('forward', 'back'):
+        for kind in ('product', 'row', 'result'):
+            for part in ('real', 'imaginary'):
+                window = windows[index % len(windows)]
+                z_shift, x_shift, factor, vectors = kind_group(rng, (side, kind, part), window)
+                runs.append((ISOLATED, z_shift, x_shift, [(factor, vectors)]))
+                index += 1
+    for z_shift, x_shift in ((8, 8), (12, 4), (3, 13)):
+        groups = []
+        for index in range(6):
+            factor = moderate_factor(rng)
+            if index % 2:
+                vectors = [wide_vector(rng) for _ in range(VECTORS)]
+            else:
+                vectors = [make_vector(rng, 'small') for _ in range(VECTORS)]
+            groups.append((factor, vectors))
+        runs.append((ISOLATED, z_shift, x_shift, groups))
+
+    # every vector clips in both passes
+    groups = []
+    for _ in range(4):
+        factor = make_factor(rng, 'identity')
+        groups.append((factor, [make_vector(rng, 'extreme') for _ in range(VECTORS)]))
+    runs.append((RESET, 15, 15, groups))
+    return runs
+
+
 def main():
     rng = random.Random(20240611)
-    runs = [(shift, 15 - shift, 3) for shift in range(16)]
-    runs += [(0, 0, 2), (15, 15, 2)]
+    runs = [(PIPELINED, shift, 15 - shift, 3) for shift in range(16)]
+    runs += [(PIPELINED, 0, 0, 2), (PIPELINED, 15, 15, 2)]
     factor_kinds = ['typical', 'typical', 'small', 'extreme', 'identity']
     vector_kinds = ['random'] * 5 + ['extreme', 'small', 'zero']
 
@@ -83,30 +221,44 @@ def main():
     vector_lines = []
     forward_lines = []
     back_lines = []
+    flag_lines = []
     saturated = 0
-    for z_shift, x_shift, groups in runs:
-        run_lines.append(f'{groups:02x}{x_shift:02x}{z_shift:02x}')
+
+    def add_group(factor, vectors, z_shift, x_shift):
+        nonlocal saturated
+        factor_lines.append(f'{store_words(factor):080x}')
+        flag_lines.append(f'{flags(factor, vectors, z_shift, x_shift):01x}')
+        for y in vectors:
+            z = forward_substitution(factor, y, z_shift)
+            x = back_substitution(factor, z, x_shift)
+            saturated += sum(part in (-32768, 32767) for element in z + x for part in element)
+            vector_lines.append(f'{pack(y):032x}')
+            forward_lines.append(f'{pack(z):032x}')
+            back_lines.append(f'{pack(x):032x}')
+
+    for mode, z_shift, x_shift, groups in runs:
+        run_lines.append(f'{mode:02x}{groups:02x}{x_shift:02x}{z_shift:02x}')
         for _ in range(groups):
             factor = make_factor(rng, rng.choice(factor_kinds))
-            factor_lines.append(f'{store_words(factor):080x}')
-            for _ in range(VECTORS):
-                y = make_vector(rng, rng.choice(vector_kinds))
-                z = forward_substitution(factor, y, z_shift)
-                x = back_substitution(factor, z, x_shift)
-                saturated += sum(part in (-32768, 32767) for element in z + x for part in element)
-                vector_lines.append(f'{pack(y):032x}')
-                forward_lines.append(f'{pack(z):032x}')
-                back_lines.append(f'{pack(x):032x}')
-    run_lines.append('000000')
+            add_group(factor, [make_vector(rng, rng.choice(vector_kinds)) for _ in range(VECTORS)], z_shift, x_shift)
+
+    # the saturation runs draw from their own generator, so the runs above keep their data
+    for mode, z_shift, x_shift, groups in saturation_runs(random.Random(20250301)):
+        run_lines.append(f'{mode:02x}{len(groups):02x}{x_shift:02x}{z_shift:02x}')
+        for factor, vectors in groups:
+            add_group(factor, vectors, z_shift, x_shift)
+    run_lines.append('00000000')
 
     files = [('runs.hex', run_lines), ('factors.hex', factor_lines), ('vectors.hex', vector_lines),
-             ('forward.hex', forward_lines), ('back.hex', back_lines)]
+             ('forward.hex', forward_lines), ('back.hex', back_lines), ('saturated.hex', flag_lines)]
     for name, lines in files:
         with open(os.path.join(HERE, name), 'w') as handle:
             handle.write(header(name))
             handle.write('\n'.join(lines) + '\n')
         print(f'wrote {name}: {len(lines)} lines')
+    counts = [sum(int(line, 16) >> unit & 1 for line in flag_lines) for unit in (0, 1)]
     print(f'{len(factor_lines)} groups, {len(vector_lines)} vectors, {saturated} saturated result parts')
+    print(f'{counts[0]} groups saturate in forward and {counts[1]} in back substitution')
 
 
 if __name__ == '__main__':

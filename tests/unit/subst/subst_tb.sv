@@ -7,6 +7,12 @@ module subst_tb;
   localparam int MAX_GROUPS = 137;
   localparam int PASS_CYCLES = 384 / LANES;
   localparam int RUN_TIMEOUT = 40000;
+  localparam int PIPELINED = 0;
+  localparam int ISOLATED = 1;
+  localparam int RESET_RUN = 2;
+  localparam int GAP_CYCLES = 16;
+  localparam int PULSE_MARGIN = 4;
+  localparam int QUIET_CYCLES = 40;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -14,11 +20,12 @@ module subst_tb;
   always #5 clk = ~clk;
 
   // Test data from generate.py
-  logic [23:0]  runs [MAX_RUNS];
+  logic [31:0]  runs [MAX_RUNS];
   logic [319:0] factors [MAX_GROUPS];
   logic [127:0] vectors [MAX_GROUPS * VECTORS];
   logic [127:0] expected_forward [MAX_GROUPS * VECTORS];
   logic [127:0] expected_back [MAX_GROUPS * VECTORS];
+  logic [3:0]   expected_saturated [MAX_GROUPS];
 
   // Unit connections
   logic [3:0]   z_shift;
@@ -54,6 +61,8 @@ module subst_tb;
   logic [127:0] back_write_data;
   logic         back_done;
   logic [7:0]   back_done_group;
+  logic         forward_saturated;
+  logic         back_saturated;
   logic [319:0] factor_word;
 
   mmse_forward_subst u_forward (
@@ -81,7 +90,8 @@ module subst_tb;
     .result_write_address (forward_write_address),
     .result_write_data    (forward_write_data),
     .done                 (forward_done),
-    .done_group           (forward_done_group)
+    .done_group           (forward_done_group),
+    .saturated            (forward_saturated)
   );
 
   mmse_pingpong u_forward_results (
@@ -121,7 +131,8 @@ module subst_tb;
     .result_write_address (back_write_address),
     .result_write_data    (back_write_data),
     .done                 (back_done),
-    .done_group           (back_done_group)
+    .done_group           (back_done_group),
+    .saturated            (back_saturated)
   );
 
   // Input ring: data the cycle after a read, noise otherwise
@@ -170,10 +181,15 @@ module subst_tb;
   logic forward_hold;
   logic back_hold;
   logic running;
+  logic isolated_run;
+  logic results_off;
+  int since_back_done;
 
+  // In isolated runs a group starts only when the one before it has left back substitution some cycles ago
   assign back_taken = back_issued - (back_start_ready ? 0 : 1);
   assign forward_start = running && !forward_hold && forward_issued < run_end && forward_start_ready &&
-                         (forward_issued - run_first < 2 || back_taken > forward_issued - 2);
+                         (forward_issued - run_first < 2 || back_taken > forward_issued - 2) &&
+                         (!isolated_run || (back_finished == forward_issued && since_back_done >= GAP_CYCLES));
   assign forward_start_group = 8'(forward_issued);
   assign forward_start_base = 6'((forward_issued * VECTORS) % 64);
   assign back_start = running && !back_hold && back_issued < forward_finished && back_start_ready;
@@ -191,6 +207,7 @@ module subst_tb;
     if (back_start) begin
       back_issued <= back_issued + 1;
     end
+    since_back_done <= back_done ? 0 : since_back_done + 1;
   end
 
   // Result checks: each bank serves its passes in order, 24 writes each
@@ -230,7 +247,7 @@ module subst_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     // Skip outputs in reset, the units clear them at its first edge
-    if (forward_write && !reset) begin
+    if (forward_write && !reset && !results_off) begin
       int bank;
       int group;
       int code;
@@ -257,18 +274,18 @@ module subst_tb;
       end
     end
     if (forward_done && !reset) begin
-      if (forward_finished > run_first && !stall_run && cycle - forward_last_done != PASS_CYCLES) begin
+      if (forward_finished > run_first && !stall_run && !isolated_run && cycle - forward_last_done != PASS_CYCLES) begin
         $display("ERROR forward: group %0d done %0d cycles after the previous one", forward_done_group,
                  cycle - forward_last_done);
         forward_interval_errors++;
       end
-      if (forward_finished > run_first && !stall_run) begin
+      if (forward_finished > run_first && !stall_run && !isolated_run) begin
         intervals++;
       end
       forward_last_done <= cycle;
       forward_finished <= forward_finished + 1;
     end
-    if (back_write && !reset) begin
+    if (back_write && !reset && !results_off) begin
       int bank;
       int group;
       int code;
@@ -295,12 +312,12 @@ module subst_tb;
       end
     end
     if (back_done && !reset) begin
-      if (back_finished > run_first && !stall_run && cycle - back_last_done != PASS_CYCLES) begin
+      if (back_finished > run_first && !stall_run && !isolated_run && cycle - back_last_done != PASS_CYCLES) begin
         $display("ERROR back: group %0d done %0d cycles after the previous one", back_done_group,
                  cycle - back_last_done);
         back_interval_errors++;
       end
-      if (back_finished > run_first && !stall_run) begin
+      if (back_finished > run_first && !stall_run && !isolated_run) begin
         intervals++;
       end
       back_last_done <= cycle;
@@ -308,18 +325,201 @@ module subst_tb;
     end
   end
 
+  // Saturation pulses: each pulse must fall in the window of a pass whose group clips in that unit, from the
+  // pass's start to a few cycles after its done, and every such group must pulse in its window. In isolated
+  // runs one window is open at a time, so the flag is checked group by group.
+  int forward_open [MAX_GROUPS];
+  int forward_close [MAX_GROUPS];
+  int back_open [MAX_GROUPS];
+  int back_close [MAX_GROUPS];
+  bit forward_pulsed [MAX_GROUPS];
+  bit back_pulsed [MAX_GROUPS];
+  int saturation_errors;
+  int pulses;
+  int flagged_groups;
+  bit watching;
+
+  function automatic string unit_name(input int unit);
+    if (unit == 0) begin
+      return "forward";
+    end
+    return "back";
+  endfunction
+
+  function automatic bit in_window(input int group, input int open [MAX_GROUPS], input int close [MAX_GROUPS],
+                                   input int now);
+    return open[group] >= 0 && now >= open[group] && (close[group] < 0 || now <= close[group]);
+  endfunction
+
+  always @(posedge clk) begin
+    if (watching && !reset) begin
+      if (forward_start) begin
+        forward_open[forward_issued] = cycle;
+      end
+      if (back_start) begin
+        back_open[back_issued] = cycle;
+      end
+      if (forward_done) begin
+        forward_close[int'(forward_done_group)] = cycle + PULSE_MARGIN;
+      end
+      if (back_done) begin
+        back_close[int'(back_done_group)] = cycle + PULSE_MARGIN;
+      end
+      for (int unit = 0; unit < 2; unit++) begin
+        logic pulse;
+        bit supported;
+        bit any;
+        pulse = unit == 0 ? forward_saturated : back_saturated;
+        supported = 1'b0;
+        any = 1'b0;
+        if (pulse) begin
+          pulses++;
+          for (int group = run_first; group < run_end; group++) begin
+            if (unit == 0 ? in_window(group, forward_open, forward_close, cycle)
+                          : in_window(group, back_open, back_close, cycle)) begin
+              any = 1'b1;
+              supported = supported | expected_saturated[group][unit];
+              if (unit == 0) begin
+                forward_pulsed[group] = 1'b1;
+              end else begin
+                back_pulsed[group] = 1'b1;
+              end
+            end
+          end
+          if (!supported) begin
+            if (saturation_errors < 10) begin
+              $display("ERROR %s: saturated pulse in cycle %0d, %s", unit_name(unit), cycle,
+                       any ? "no group in its window clips" : "outside every pass");
+            end
+            saturation_errors++;
+          end
+        end
+      end
+      for (int group = run_first; group < run_end; group++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          int close;
+          bit pulsed;
+          close = unit == 0 ? forward_close[group] : back_close[group];
+          pulsed = unit == 0 ? forward_pulsed[group] : back_pulsed[group];
+          if (close == cycle) begin
+            flagged_groups = flagged_groups + int'(expected_saturated[group][unit]);
+            if (expected_saturated[group][unit] && !pulsed) begin
+              if (saturation_errors < 10) begin
+                $display("ERROR %s: group %0d clips but saturated stayed low in its pass", unit_name(unit), group);
+              end
+              saturation_errors++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Reset: saturated must be low from the first edge that samples reset, and stay low while nothing runs
+  logic reset_sampled;
+  int quiet_left;
+
+  always @(posedge clk) begin
+    reset_sampled <= reset;
+  end
+
+  always @(negedge clk) begin
+    if (reset_sampled && (forward_saturated || back_saturated)) begin
+      $display("ERROR saturated high in reset in cycle %0d (forward %0d, back %0d)", cycle, forward_saturated,
+               back_saturated);
+      saturation_errors++;
+    end else if (quiet_left > 0 && (forward_saturated || back_saturated)) begin
+      $display("ERROR saturated high after reset in cycle %0d (forward %0d, back %0d)", cycle, forward_saturated,
+               back_saturated);
+      saturation_errors++;
+    end
+    if (quiet_left > 0 && !reset_sampled) begin
+      quiet_left--;
+    end
+  end
+
+  // Reset in mid-pass: one group at a time, reset a few cycles after a saturated pulse of the forward unit
+  // (first two groups) or of the back unit (the others), then a quiet spell with nothing running. It leaves
+  // the result bookkeeping behind, so the reset run comes last.
+
+  task automatic reset_run(input int first, input int groups);
+    int started;
+    for (int index = 0; index < groups; index++) begin
+      bit forward_unit;
+      int delay;
+      forward_unit = index < 2;
+      delay = 5 * (index % 2);
+      @(negedge clk);
+      watching = 1'b0;
+      results_off = 1'b1;
+      isolated_run = 1'b1;
+      stall_run = 1'b0;
+      forward_issued = first + index;
+      back_issued = first + index;
+      forward_finished = first + index;
+      back_finished = first + index;
+      run_first = first + index;
+      run_end = first + index + 1;
+      running = 1'b1;
+      started = cycle;
+      do begin
+        @(negedge clk);
+        if (cycle - started > RUN_TIMEOUT) begin
+          $fatal(1, "reset run: no saturated pulse from the %s unit in group %0d", unit_name(index < 2 ? 0 : 1),
+                 first + index);
+        end
+      end while (!(forward_unit ? forward_saturated : back_saturated));
+      repeat (delay) @(negedge clk);
+      reset = 1'b1;
+      running = 1'b0;
+      repeat (3) @(negedge clk);
+      reset = 1'b0;
+      quiet_left = QUIET_CYCLES;
+      $display("reset run: reset %0d cycles after a pulse of the %s unit in group %0d", delay,
+               unit_name(index < 2 ? 0 : 1), first + index);
+      repeat (QUIET_CYCLES + 4) @(negedge clk);
+      for (int bank = 0; bank < 2; bank++) begin
+        forward_count[bank] = 0;
+        back_count[bank] = 0;
+        forward_seen[bank] = '0;
+        back_seen[bank] = '0;
+      end
+    end
+    @(negedge clk);
+    isolated_run = 1'b0;
+    results_off = 1'b0;
+  endtask
+
   // Runs: every shift value of both units, with back-to-back passes
   initial begin
     int run;
     int started;
+    string mode;
     $readmemh("runs.hex", runs);
     $readmemh("factors.hex", factors);
     $readmemh("vectors.hex", vectors);
     $readmemh("forward.hex", expected_forward);
     $readmemh("back.hex", expected_back);
+    $readmemh("saturated.hex", expected_saturated);
     $display("subst_tb: LANES = %0d, pass of %0d cycles", LANES, PASS_CYCLES);
     running = 1'b0;
     stall_run = 1'b0;
+    isolated_run = 1'b0;
+    results_off = 1'b0;
+    watching = 1'b0;
+    saturation_errors = 0;
+    pulses = 0;
+    flagged_groups = 0;
+    quiet_left = 0;
+    since_back_done = GAP_CYCLES;
+    for (int group = 0; group < MAX_GROUPS; group++) begin
+      forward_open[group] = -1;
+      forward_close[group] = -1;
+      back_open[group] = -1;
+      back_close[group] = -1;
+      forward_pulsed[group] = 1'b0;
+      back_pulsed[group] = 1'b0;
+    end
     cycle = 0;
     errors = 0;
     checked = 0;
@@ -350,7 +550,15 @@ module subst_tb;
       @(negedge clk);
       z_shift = runs[run][3:0];
       x_shift = runs[run][11:8];
-      stall_run = run % 3 == 2;
+      if (int'(runs[run][31:24]) == RESET_RUN) begin
+        reset_run(run_end, int'(runs[run][23:16]));
+        run_end = run_end + int'(runs[run][23:16]);
+        run++;
+        continue;
+      end
+      isolated_run = int'(runs[run][31:24]) == ISOLATED;
+      stall_run = !isolated_run && run % 3 == 2;
+      watching = 1'b1;
       repeat (2) @(posedge clk);
       run_first = run_end;
       run_end = run_end + int'(runs[run][23:16]);
@@ -366,17 +574,26 @@ module subst_tb;
       end
       @(negedge clk);
       running = 1'b0;
+      mode = "";
+      if (stall_run) begin
+        mode = " with stalls";
+      end else if (isolated_run) begin
+        mode = " one at a time";
+      end
       $display("run %0d: z_shift %0d, x_shift %0d, %0d groups%s, %0d cycles, %0d errors so far", run,
-               runs[run][3:0], runs[run][11:8], runs[run][23:16], stall_run ? " with stalls" : "",
-               cycle - started, errors);
+               runs[run][3:0], runs[run][11:8], runs[run][23:16], mode, cycle - started, errors + saturation_errors);
       repeat (8) @(posedge clk);
       run++;
     end
 
     $display("checked %0d result vectors, %0d back-to-back intervals", checked, intervals);
+    $display("checked %0d saturated pulses and %0d clipping passes", pulses, flagged_groups);
     if (errors != 0 || forward_interval_errors != 0 || back_interval_errors != 0 || intervals == 0) begin
       $fatal(1, "FAIL: %0d data errors, %0d forward and %0d back interval errors", errors, forward_interval_errors,
              back_interval_errors);
+    end
+    if (saturation_errors != 0 || pulses == 0 || flagged_groups == 0) begin
+      $fatal(1, "FAIL: %0d saturation errors, %0d pulses seen", saturation_errors, pulses);
     end
     $display("PASS");
     $finish;
