@@ -231,7 +231,11 @@ state, never combinationally on the stream's inputs. It is 0 in these cases:
 * The port expects beat 0 or 1, or waits for a marked beat, and the holding
   register still holds the previous group's ``u`` and ``v`` (not yet
   admitted).
-* The port expects one of beats 2 to 25 and the input ring has no free slot.
+* The port expects one of beats 2 to 25 and the input ring has fewer than
+  three free slots ahead of its write pointer.
+
+It is 1 in every other case, apart from one cycle between groups in which the
+core takes a configuration word that changes nothing.
 
 
 Output stream
@@ -482,7 +486,8 @@ STATUS (0x014)
        write to GROUP_COUNT, SCALE or INIT_DIAG and by a write of 1 to
        CONTROL.INIT, and clears when the core has acknowledged a word loaded
        after the last such write. A fabric reset sets it, because the reset
-       values are then sent to the core.
+       values are then sent to the core. A core reset sets it too, until the
+       core has taken its first word after the reset.
    * - 8
      - CORE_READY
      - RO
@@ -521,10 +526,10 @@ STATUS (0x014)
      - 0
      - A group kept its previous factor.
 
-The W1C bits are set by status transfers from the core, a few cycles of each
-clock after the event. Writing 1 clears a bit, and writing 0 leaves it. If a
-status transfer sets a bit in the same cycle as a write clears it, the bit
-stays set.
+The W1C bits are set by status transfers from the core, within 10 cycles of
+each clock after the event. Writing 1 clears a bit, and writing 0 leaves it.
+If a status transfer sets a bit in the same cycle as a write clears it, the
+bit stays set.
 
 SATURATED is set when the forward substitution (with Z_SHIFT) or the back
 substitution (with X_SHIFT), in any lane and for any vector of a group,
@@ -645,8 +650,9 @@ Group numbers are checked against the GROUP_COUNT that the core holds when
 the beat arrives.
 
 FRAMING is set once for each run of discarded beats, at its first beat, and
-again at every abort. Clearing FRAMING in the middle of a run of discarded
-beats leaves it clear until the next run or abort.
+again at every abort. A run ends only when a marked beat starts a group, or at
+a core reset. Idle cycles do not end it. Clearing FRAMING in the middle of a
+run of discarded beats leaves it clear until the next run or abort.
 
 
 Resets at the ports
@@ -683,7 +689,8 @@ domain's own clock (2.35 ns for ``core_rst_n``, 5 ns for ``fabric_rst_n``).
      - Transfers sampled while the internal reset is asserted are ignored.
        A transfer on the shared bus that is not to this port passes, and
        one to this port is held by ``hreadyout`` = 0 until the reset ends.
-       ``hresp`` stays 0.
+       A transfer whose data phase the reset cuts completes after the reset
+       and does nothing, and a read returns 0. ``hresp`` stays 0.
 
 Groups that were inside the core at a core reset are lost, including a group
 partly received. Every group accepted after the reset starts from the initial

@@ -207,8 +207,8 @@ not exceed 208 cycles. The nominal design leaves 3 cycles.
 The interlock exists because the array reads a group's factor when it starts,
 and back substitution of the earlier instance reads it when its own pass
 starts. It costs throughput only when the same group comes back sooner than
-``W + P + d`` cycles, where ``P`` is the group period and ``d`` (a few cycles)
-is the gap between the forward and back passes of one group. With
+``W + P + d`` cycles, where ``P`` is the group period and ``d`` (about 30
+cycles) is the gap between the forward and back passes of one group. With
 ``GROUP_COUNT * P`` below that figure, the period becomes
 ``(W + P + d) / GROUP_COUNT``. This happens for GROUP_COUNT of 1 and 2 at
 LANES = 2 and 3, and for GROUP_COUNT = 1 at LANES = 1.
@@ -232,7 +232,8 @@ next pass's factor ahead, so passes run back to back.
 A pass of 24 vectors takes ``384/LANES`` cycles. Forward substitution works on
 one group while back substitution works on the previous one, so the group
 period is ``P = 384/LANES``. A group's first output beat leaves about
-``W + 2P + d`` cycles after its admission (about 620 cycles at LANES = 2).
+``W + 2P + d`` cycles after its admission, 658 cycles after its ``v`` beat at
+LANES = 2 and 1034 at LANES = 1.
 
 Throughput
 ~~~~~~~~~~
@@ -490,9 +491,9 @@ that is, while ``|v_k| / L_kk`` stays below 0.807. Every hyperbolic magnitude
 step therefore starts with an exact rotation by ``n ln 2``.
 
 On the diagonal pair form ``S = x + y`` and ``D = x - y``. When ``S > 0`` and
-``D > 0``, ``n = (lead(S) - lead(D)) >>> 1``, where ``lead`` is the index of
-the leading one, and otherwise ``n = 0``. Every pair of the column then uses
-the same ``n``:
+``D > 0``, ``n = max(0, (lead(S) - lead(D)) >>> 1)``, where ``lead`` is the
+index of the leading one, and otherwise ``n = 0``. Every pair of the column
+then uses the same ``n``:
 
 * ``S = x + y`` and ``D = x - y``, 21 bits.
 * ``S' = S >>> n`` and ``D' = D << n``, where ``D'`` must fit 21 bits.
@@ -667,7 +668,7 @@ The initial factor is INIT_DIAG times the identity, with 0 taken as 1. It is
 the factor of the regularisation term alone, so INIT_DIAG is normally set to
 the regularisation's square root in factor units. With the reset values
 (INIT_DIAG = 256, both shifts 8) and zero ``u`` and ``v``, an initialised
-group returns ``x = y`` for entries up to 16384 in magnitude, which makes a
+group returns ``x = y`` for entries from -16383 to 16384, which makes a
 convenient first check.
 
 
@@ -985,12 +986,12 @@ Power grid
 
 M1 and M2 carry the standard-cell rails. M5 and M6 carry the lower straps,
 which also cross the macros' M4 pins through a macro grid. M8 and M9 carry a
-mesh that ends in the block's supply pins on M9. M7 carries signals and only
-the via stacks of the grid. Signals use M1 to M7. Static IR drop must stay
-within 3% of the supply on each rail. Sign-off adds the stated macro power
-(1.4 mW for a 256x128, 0.9 mW for the 256x64, 0.6 mW for the 256x32 and
-0.5 mW for a 64x64) to what the macros' Liberty gives for the workload
-activity.
+mesh that ends in the block's supply pins on M9. M7 carries signals and
+vertical straps (0.288 um, a pair every 10.8 um) that join M6 to M8. Signals
+use M1 to M7. Static IR drop must stay within 3% of the supply on each rail.
+Sign-off adds the stated macro power (1.4 mW for a 256x128, 0.9 mW for the
+256x64, 0.6 mW for the 256x32 and 0.5 mW for a 64x64) to what the macros'
+Liberty gives for the workload activity.
 
 
 Clock tree
