@@ -88,8 +88,8 @@ if {$mode eq "func"} {
   set_false_path -setup -from [get_ports {scan_en test_mode scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
   # Leave out the reset pins' way to the outputs through test_mode's reset
-  # bypass. It has no clock at either end, sign-off does not time it, and
-  # here it would hold a 51 ps budget that repair cannot meet.
+  # bypass, a test path with no clock at either end. Sign-off does not time
+  # it, and here it would hold a 51 ps budget that repair cannot meet.
   set_false_path -setup -from [get_ports {core_rst_n fabric_rst_n}] -to [all_outputs]
 }
 
@@ -154,10 +154,9 @@ set_output_delay {*}$fabric_ref -min 0 [get_ports {scan_out[8]}]
 set resets [get_ports {core_rst_n fabric_rst_n}]
 
 # Bound the asynchronous reset pins to one core period into the flops they
-# reach: the synchronisers in func, and every reset flop in shift, where
-# test_mode takes the resets past the synchronisers. Their assertion has no
-# clock, so only the arrival matters. A reset's way to the outputs that it
-# forces low has no clock at either end and is not timed.
+# reach: the synchronisers' first stages in func, and every reset flop in
+# shift, where test_mode takes the resets past the synchronisers. In func a
+# reset reaches the outputs only through its synchroniser.
 set_max_delay $core_period_ps -ignore_clock_latency -from $resets -to [all_registers]
 # Leave out hold on the reset pins, which the system holds for many cycles
 set_false_path -hold -from $resets

@@ -211,7 +211,9 @@ module mmse_ahb_regs
 
   // status transfer
   logic status_request_seen;
+  logic status_take;
   logic status_capture;
+  logic stale_status;
   logic status_update;
   logic status_clk;
   status_t status_word;
@@ -222,7 +224,19 @@ module mmse_ahb_regs
     .q   (status_request_seen)
   );
 
-  assign status_capture = status_request_seen & ~status_ack;
+  // Acknowledge a status request that was up during a fabric reset without
+  // taking its word, which reports events from before the reset. needs_status
+  // asks the core for a fresh word.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_status <= 1'b1;
+    end else begin
+      stale_status <= stale_status & status_request_seen;
+    end
+  end
+
+  assign status_take = status_request_seen & ~status_ack & ~reset;
+  assign status_capture = status_take & ~stale_status;
 
   mmse_clock_gate u_status_gate (
     .clk         (clk),
@@ -235,13 +249,17 @@ module mmse_ahb_regs
     status_word <= status_data_async;
   end
 
+  // Keep the acknowledge through a fabric reset until the request falls, so
+  // that the core never loads a word while this side may still take one
+  always_ff @(posedge clk) begin
+    status_ack <= status_request_seen & (status_ack | status_take);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      status_ack <= 1'b0;
       needs_status <= 1'b1;
       status_update <= 1'b0;
     end else begin
-      status_ack <= status_request_seen;
       needs_status <= needs_status & ~status_capture;
       status_update <= status_capture;
     end
@@ -271,7 +289,7 @@ module mmse_ahb_regs
       framing <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      core_ready <= status_update ? status_word.core_ready : core_ready;
+      core_ready <= ~needs_config_seen & (status_update ? status_word.core_ready : core_ready);
       kept <= (kept & ~clear_kept) | (status_update & status_word.kept_event);
       framing <= (framing & ~clear_framing) | (status_update & status_word.framing_event);
       overflow <= (overflow & ~clear_overflow) | (status_update & status_word.overflow_event);
@@ -331,7 +349,7 @@ module mmse_ahb_regs
   logic [31:0] read_word;
 
   assign init_busy = init_pending | (config_request & config_data.init);
-  assign config_pending = config_dirty | init_pending | config_request;
+  assign config_pending = config_dirty | init_pending | config_request | needs_config_seen;
   assign config_in_effect = config_applied & ~config_pending & ~needs_config_seen;
 
   always_comb begin

@@ -15,6 +15,7 @@ module mmse_core_link
   output config_t    config_word,
 
   input  logic       config_waiting,
+  input  logic       word_pending,
   input  logic       core_ready,
   input  logic       kept_event,
   input  logic       saturated_event,
@@ -29,7 +30,9 @@ module mmse_core_link
 
   // configuration transfer
   logic config_request_seen;
+  logic config_take;
   logic config_capture;
+  logic stale_request;
   logic config_clk;
 
   mmse_sync u_config_request_sync (
@@ -38,7 +41,19 @@ module mmse_core_link
     .q   (config_request_seen)
   );
 
-  assign config_capture = config_request_seen & ~config_ack;
+  // Acknowledge a request that was up during a core reset without taking its
+  // word, since it may have been loaded before the registers that the sweep
+  // must use. The fabric then sends a fresh word, as needs_config asks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_request <= 1'b1;
+    end else begin
+      stale_request <= stale_request & config_request_seen;
+    end
+  end
+
+  assign config_take = config_request_seen & ~config_ack & ~reset & (stale_request | ~word_pending);
+  assign config_capture = config_take & ~stale_request;
 
   mmse_clock_gate u_config_gate (
     .clk         (clk),
@@ -51,13 +66,18 @@ module mmse_core_link
     config_word <= config_data_async;
   end
 
+  // Keep the acknowledge through a core reset until the request falls, so
+  // that a reset never ends a handshake early and the fabric never loads a
+  // word that the core may still take
+  always_ff @(posedge clk) begin
+    config_ack <= config_request_seen & (config_ack | config_take);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_ack <= 1'b0;
       needs_config <= 1'b1;
       config_received <= 1'b0;
     end else begin
-      config_ack <= config_request_seen;
       needs_config <= needs_config & ~config_capture;
       config_received <= config_capture;
     end

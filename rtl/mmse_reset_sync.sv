@@ -10,14 +10,12 @@ module mmse_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge reset_n_pin) begin
-    if (!reset_n_pin) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Sample the pin in both directions, so that the domain enters and leaves
+  // reset at a clock edge and the ports that the reset gates change only
+  // just after an edge of their own clock
+  always_ff @(posedge clk) begin
+    stage1 <= reset_n_pin;
+    stage2 <= stage1;
   end
 
   // Take the reset straight from the pin in test mode, so that scan shift controls it.

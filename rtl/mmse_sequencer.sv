@@ -10,6 +10,7 @@ module mmse_sequencer
   input  logic        config_received,
   input  config_t     config_word,
   output logic        config_waiting,
+  output logic        word_pending,
   output logic        core_ready,
   output logic        kept_event,
   output logic        overflow_event,
@@ -21,7 +22,6 @@ module mmse_sequencer
 
   output logic        accept_enable,
   input  logic        holding_valid,
-  input  logic        stream_receiving,
   input  logic [7:0]  holding_group,
   input  logic [5:0]  holding_ring_base,
   output logic        holding_take,
@@ -124,6 +124,10 @@ module mmse_sequencer
 
   assign running = (phase == RUN) & ~pending_valid;
   assign config_waiting = pending_valid | (phase == WAIT_CONFIG);
+
+  // Hold the next word in the handshake until this one is applied, so that
+  // each word is applied with its own command and values, in order
+  assign word_pending = pending_valid;
   assign accept_enable = running;
 
   always_comb begin
@@ -166,7 +170,6 @@ module mmse_sequencer
     endcase
   end
 
-  // A word that arrives while another is applied stays pending for the next round.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= WAIT_CONFIG;
@@ -253,22 +256,10 @@ module mmse_sequencer
   assign entry_valid[0] = count[1] | (count[0] & ~head);
   assign entry_valid[1] = count[1] | (count[0] & head);
 
-  // A group that started before a configuration change still runs on the old settings
-  logic finish_started;
-  logic admit_allowed;
+  // Admit only while running, so that every group admitted after the core
+  // takes a word runs on that word's settings
+  assign admit = holding_valid & admit_ready & running & ~blocked & ~count[1];
 
-  assign admit_allowed = running | ((phase == DRAIN) & finish_started);
-  assign admit = holding_valid & admit_ready & admit_allowed & ~blocked & ~count[1];
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      finish_started <= 1'b0;
-    end else if ((phase == RUN) & (phase_next == DRAIN)) begin
-      finish_started <= holding_valid | (stream_receiving & ~open_admitted);
-    end else if (admit | group_abort) begin
-      finish_started <= 1'b0;
-    end
-  end
   assign admit_group = holding_group;
   assign holding_take = admit;
 
@@ -605,7 +596,6 @@ module mmse_sequencer
 
   // drain
   assign drained = array_idle
-                 & ~finish_started
                  & (count == 2'd0)
                  & (committed_count == 3'd0)
                  & ~|forward_busy

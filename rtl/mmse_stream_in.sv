@@ -30,7 +30,6 @@ module mmse_stream_in (
 
   output logic         group_complete,
   output logic         group_abort,
-  output logic         receiving,
   output logic         framing_event
 );
 
@@ -42,7 +41,6 @@ module mmse_stream_in (
   logic quiet;
 
   assign s_axis_tready = ready & ~reset;
-  assign receiving = in_group;
 
   // beat decode
   logic accept;

@@ -84,7 +84,6 @@ module sezana_mmse
   logic group_abort;
   logic framing_event;
 
-  logic stream_receiving;
 
   mmse_stream_in u_stream_in (
     .clk                 (core_clk),
@@ -111,7 +110,6 @@ module sezana_mmse
     .holding_take        (holding_take),
     .group_complete      (group_complete),
     .group_abort         (group_abort),
-    .receiving           (stream_receiving),
     .framing_event       (framing_event)
   );
 
@@ -420,6 +418,7 @@ module sezana_mmse
   logic kept_event;
   logic overflow_event;
   logic config_waiting;
+  logic word_pending;
   logic [7:0] kept_group;
 
   mmse_sequencer u_sequencer (
@@ -429,6 +428,7 @@ module sezana_mmse
     .config_received           (config_received),
     .config_word               (config_word),
     .config_waiting            (config_waiting),
+    .word_pending              (word_pending),
     .core_ready                (core_ready),
     .kept_event                (kept_event),
     .overflow_event            (overflow_event),
@@ -439,7 +439,6 @@ module sezana_mmse
     .uv_shift                  (uv_shift),
     .accept_enable             (accept_enable),
     .holding_valid             (holding_valid),
-    .stream_receiving          (stream_receiving),
     .holding_group             (holding_group),
     .holding_ring_base         (holding_ring_base),
     .holding_take              (holding_take),
@@ -508,6 +507,7 @@ module sezana_mmse
     .config_received      (config_received),
     .config_word          (config_word),
     .config_waiting       (config_waiting),
+    .word_pending         (word_pending),
     .core_ready           (core_ready),
     .kept_event           (kept_event),
     .saturated_event      (forward_saturated | back_saturated),
