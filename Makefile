@@ -269,7 +269,7 @@ SIGNOFF_RESULTS  = $(FLOW_WORK)/results/asap7/sezana_mmse/$(SIGNOFF_VARIANT)
 SIGNOFF_ODB      = $(SIGNOFF_RESULTS)/6_final.odb
 # Extra arguments of signoff run, such as --record
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.2 signoff-layout
+.PHONY: signoff signoff-layout
 signoff-layout:
 	@failed=""; \
 	for step in "views VIEWS_ODB=$(SIGNOFF_ODB)" \
@@ -293,23 +293,15 @@ signoff-layout:
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# Release 1.3: route-8 rebuilt, the saturation-status ECO on it, and the
-# ECO'd layout signed off under the ECO configurations
+# The layout rebuilt from a clean checkout to GDS, then signed off at both
+# grades with the project's own checks
 signoff:
-	$(ORFS) finish FLOW_VARIANT=base
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-layout SIGNOFF_VARIANT=$(ECO_VARIANT) \
-	  SIGNOFF_CONFIGS="sezana_mmse_eco1 sezana_mmse_eco1_900"
-
-# Release 1.2: route-8 signed off under its own configurations
-signoff-1.2:
 	$(ORFS) finish FLOW_VARIANT=base
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_VARIANT=base SIGNOFF_CONFIGS="sezana_mmse sezana_mmse_900"
 
 include tests/tests.mk
 include tests/unit/unit.mk
 include tests/equiv/equiv.mk
-include eco/eco.mk
 include scripts/views_ports.mk
 
 # The test command: source checks, the reset runs, the flow through global
@@ -319,7 +311,7 @@ CI_PLACED_ODB = $(FLOW_WORK)/results/asap7/sezana_mmse/ci/3_3_place_gp.odb
 # Run the source checks beside the flow, which takes most of the time.
 .PHONY: ci ci-flow ci-reset
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-ci signoff-ci-eco ci-flow ci-reset
+	$(MAKE) --no-print-directory -j4 --output-sync=target signoff-ci ci-flow ci-reset
 	$(MAKE) --no-print-directory signoff-early CI_PLACED_ODB=$(CI_PLACED_ODB)
 
 ci-reset:
