@@ -258,9 +258,9 @@ Register port
 -------------
 
 The port is an AHB-Lite slave with no wait states once it is out of reset.
-``hreadyout`` is 0 while the fabric's internal reset is asserted, that is while
-``fabric_rst_n`` is low and for two ``fabric_clk`` edges after it rises, so a
-master that starts a transfer then is held until the port can take it.
+``hreadyout`` is 0 while the fabric's internal reset is asserted (see Resets
+at the ports), so a master that starts a transfer then is held until the port
+can take it.
 ``hresp`` is always 0 (OKAY). A transfer acts when ``hsel``, ``hready`` and
 ``htrans[1]`` (NONSEQ or SEQ) are 1 at the end of its address phase. IDLE and
 BUSY transfers do nothing.
@@ -482,21 +482,23 @@ STATUS (0x014)
      - CONFIG_PENDING
      - RO
      - 1
-     - A configuration transfer is waiting or in flight. It is set by a
-       write to GROUP_COUNT, SCALE or INIT_DIAG and by a write of 1 to
-       CONTROL.INIT, and clears when the core has acknowledged a word loaded
-       after the last such write. A fabric reset sets it, because the reset
-       values are then sent to the core. A core reset sets it too, until the
-       core has taken its first word after the reset.
+     - A configuration transfer is waiting or in flight, or the core asks
+       for a word. It is set by a write to GROUP_COUNT, SCALE or INIT_DIAG
+       and by a write of 1 to CONTROL.INIT, and clears when the core has
+       acknowledged a word loaded after the last such write. A fabric reset
+       sets the bit, because the reset values are then sent to the core.
+       From a few ``fabric_clk`` cycles after ``core_rst_n`` falls it also
+       reads 1 until the core has taken its first word after the reset.
    * - 8
      - CORE_READY
      - RO
      - 0
      - The core is out of reset, has received its first configuration word
        and has finished the sweep that follows its reset. It does not drop
-       for a drain or a commanded sweep. It clears within a few
-       ``fabric_clk`` cycles after ``core_rst_n`` is asserted, and after a
-       fabric reset it is restored by the first status transfer.
+       for a drain or a commanded sweep. It reads 0 from a few ``fabric_clk``
+       cycles after ``core_rst_n`` falls until the core has reported the end
+       of the sweep that follows the reset. After a fabric reset it is
+       restored by the first status transfer.
    * - 7:4
      - 
      - RO
@@ -658,12 +660,25 @@ run of discarded beats leaves it clear until the next run or abort.
 Resets at the ports
 -------------------
 
-Each reset pin is asserted asynchronously. The internal reset ends at the
-second rising edge of the domain's clock after the pin rises, and the first
-transfer that the domain can take is sampled at the third. Release the pin
-away from the clock edge, since a release inside the synchroniser's setup and
-hold window can add one cycle. The minimum assertion is two cycles of the
-domain's own clock (2.35 ns for ``core_rst_n``, 5 ns for ``fabric_rst_n``).
+Each reset pin is asynchronous to both clocks. It is sampled on the rising
+edges of its own domain's clock, on assertion as on release. The internal
+reset rises just after the second edge that samples the pin low (the third if
+the first sample is metastable), and the domain's logic is cleared at the edge
+after that. The internal reset ends at the second edge after the pin rises,
+and the first transfer that the domain can take is sampled at the third. Both
+clocks must therefore run while a reset pin is low, and the pin must stay low
+for at least two rising edges of its clock. The minimum assertion is two
+cycles of the domain's own clock (2.35 ns for ``core_rst_n``, 5 ns for
+``fabric_rst_n``). Release the pin away from the clock edge, since a release
+inside the synchroniser's setup and hold window can add one cycle.
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``hreadyout`` are forced low by the
+internal reset of their domain, so they change only just after a rising edge
+of their own clock. A beat that the input port takes, or a write that the
+register port takes, between the fall of the pin and the rise of the internal
+reset goes to logic that is not yet in reset, and is lost with the rest of the
+domain's state. In test mode (``test_mode`` = 1) each internal reset follows
+its pin directly.
 
 .. list-table::
    :header-rows: 1
@@ -673,24 +688,24 @@ domain's own clock (2.35 ns for ``core_rst_n``, 5 ns for ``fabric_rst_n``).
      - Core reset
      - Fabric reset
    * - Input stream
-     - ``s_axis_tready`` falls as soon as ``core_rst_n`` falls. A beat is
-       taken only on an edge where it was 1. After the reset it stays 0 until
-       the core has its configuration and has swept the store, and then the
-       port accepts the first marked beat.
+     - ``s_axis_tready`` falls just after the internal reset rises. After
+       the reset it stays 0 until the core has its configuration and has swept
+       the store, and then the port accepts the first marked beat.
      - Not affected.
    * - Output stream
-     - ``m_axis_tvalid`` falls as soon as ``core_rst_n`` falls. A beat not yet
-       taken is abandoned, a group partly sent is cut off without
-       ``m_axis_tlast``, and no beat of any group that was inside the block
-       appears afterwards.
+     - ``m_axis_tvalid`` falls just after the internal reset rises. A beat
+       taken before then has been delivered. A beat not yet taken is
+       abandoned, a group partly sent is cut off without ``m_axis_tlast``,
+       and no beat of any group that was inside the block appears afterwards.
      - Not affected.
    * - Register port
      - Not affected. Writes are kept and reach the core after its reset.
-     - Transfers sampled while the internal reset is asserted are ignored.
-       A transfer on the shared bus that is not to this port passes, and
-       one to this port is held by ``hreadyout`` = 0 until the reset ends.
-       A transfer whose data phase the reset cuts completes after the reset
-       and does nothing, and a read returns 0. ``hresp`` stays 0.
+     - ``hreadyout`` falls just after the internal reset rises. Transfers
+       sampled while the internal reset is asserted are ignored. A transfer
+       on the shared bus that is not to this port passes, and one to this
+       port is held by ``hreadyout`` = 0 until the reset ends. A transfer
+       whose data phase the reset cuts completes after the reset and does
+       nothing, and a read returns 0. ``hresp`` stays 0.
 
 Groups that were inside the core at a core reset are lost, including a group
 partly received. Every group accepted after the reset starts from the initial
@@ -749,12 +764,13 @@ Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
 A register write in mid-symbol does not act at once. It reaches the core in a
-configuration word a few cycles of each clock later. The core then stops
-taking new groups at the next group boundary (the group being received
-completes), lets every admitted group finish in the array and in both
-substitution passes, and only then applies the word. Admission stays closed
-while the core drains, so a group that sits complete in the holding register
-waits and is processed after the change.
+configuration word a few cycles of each clock later. When the core takes the
+word it stops admitting groups, lets every admitted group finish in the array
+and in both substitution passes, and only then applies the word. The input
+port finishes receiving the group in progress and then holds the next one. A
+group that is being received or sits complete in the holding register when
+the core takes the word waits, and is processed under the new settings after
+the change. The drain does not wait for it.
 
 Every group is therefore processed wholly under the old settings or wholly
 under the new ones. The groups admitted before the core took the word use
@@ -765,9 +781,11 @@ under the new. If you need the change at a known group, stop the input, wait
 until every output of the earlier groups has left, write the register, and
 wait for CONFIG_PENDING to read 0 before you send the next group.
 
-Several writes in quick succession may reach the core in one word. The core
-applies the values current when each word was loaded, in order, and the last
-write wins.
+Several writes in quick succession may reach the core in one word, and the
+last write wins. The core takes a word only when it has applied the one before
+it, or found it equal to its settings. Until then the register port holds the
+next word in its handshake and CONFIG_PENDING reads 1. Each word is therefore
+applied in order, with the values and the command that it was loaded with.
 
 Output backpressure delays the drain and therefore the change.
 
@@ -776,31 +794,36 @@ Initialisation command in mid-traffic
 
 A write of 1 to CONTROL.INIT is carried to the core in the next configuration
 word, with the current register values. The core drains as for a
-configuration change, applies the values, computes ``1/INIT_DIAG`` and sweeps
-the store in 137 cycles, and then opens the input. Groups admitted before the
-core took the command are solved with their own factors and leave normally.
-Every later group, including one complete in the holding register, starts from
-the initial factor.
+configuration change, applies the values, computes ``1/INIT_DIAG`` from that
+word and sweeps the store in 137 cycles, and then opens the input. A register
+written after the word was loaded reaches the core in a later word, which is
+applied without another sweep. Groups admitted before the core took the
+command are solved with their own factors and leave normally. Every later
+group starts from the initial factor, including one that was being received
+or sat complete in the holding register when the core took the command.
 
 A reset of one domain during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Core reset during a configuration transfer.* The core may capture the word
-in flight after its reset, or a new one. Either way the word holds the
-registers as they were when it was loaded, and any later write follows in a
-new word. The sweep after the reset uses the INIT_DIAG of the first word that
-the core captures after its reset. That word can be loaded before or during
-the reset, so a write to INIT_DIAG made while ``core_rst_n`` is low may reach
-the core only after the sweep. To be sure that the sweep uses a new INIT_DIAG,
-write it before you assert ``core_rst_n``, or write CONTROL.INIT once
-CORE_READY reads 1. Other registers written during the reset are applied
-before the input opens, when their word arrives during the wait or the sweep.
+*Core reset during a configuration transfer.* A word that the core took
+before its reset is dropped with the rest of its state. The core keeps its
+acknowledge through the reset until the register port drops the request, and
+it acknowledges a request that is up during the reset without taking the
+word. Because the core asks for a word after every reset, the register port
+then sends a fresh one with the current register values, and the sweep after
+the reset uses its INIT_DIAG. An INIT_DIAG written before you assert
+``core_rst_n`` is therefore the one the sweep uses, and an INIT command in a
+dropped word needs no repeat. A write made while ``core_rst_n`` is low may
+miss that word and reach the core in a later one, which is applied without
+another sweep, and before the input opens if it arrives during the sweep. To
+sweep with such a write, write CONTROL.INIT once CORE_READY reads 1.
 
 *Fabric reset during a configuration transfer.* The core applies the whole
 word in flight or none of it, never a mixture, because the word is held stable
 through the reset. Afterwards a new word carries the reset values, and the
-core applies them after a drain. A command in flight is carried out if the
-core captured its word, and is lost otherwise.
+core applies them as any other word. A command in flight is carried out with
+the INIT_DIAG of its own word if the core took that word, and is lost
+otherwise.
 
 *Core reset during a status transfer.* The fabric side takes the whole status
 word or none of it. After the reset the core reports CORE_READY = 0 and later
@@ -810,20 +833,22 @@ SATURATED keeps its value through a core reset alone, and CONFIG_APPLIED
 reads 0 until the core has applied its first word after the reset.
 
 *Fabric reset during a status transfer.* STATUS and LAST_KEPT return to their
-reset values, SATURATED and CONFIG_APPLIED included. After the reset the core
-sends a fresh status word, which restores CORE_READY and reports the events
-still pending in the core. CONFIG_APPLIED reads 1 again once the core has
-applied the reset values. An event
-reported at the time of the fabric reset may or may not appear in STATUS
-afterwards.
+reset values, SATURATED and CONFIG_APPLIED included. The register port keeps
+its acknowledge through the reset until the core drops the request, and it
+acknowledges a status request that is up during the reset without taking the
+word, so the events in that word are lost. After the reset the core sends a
+fresh status word, which restores CORE_READY and reports the events still
+pending in the core. CONFIG_APPLIED reads 1 again once the core has applied
+the reset values.
 
 A write during core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port is in the fabric domain, so it accepts the write with no
 wait state, and a read returns the written value at once. The write reaches
-the core as described above. STATUS.CORE_READY reads 0 and CONFIG_PENDING 1
-until the core has taken its configuration.
+the core as described above. STATUS.CONFIG_PENDING reads 1 until the core
+has taken its first word, and CORE_READY reads 0 until it has swept the
+store.
 
 Reads during fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -195,8 +195,8 @@ The sequencer admits the group in the holding register when all of these hold:
   will finish only after the previous group's verdict has been answered.
 * No earlier instance of the same group number is still waiting for its
   write-back or for back substitution's factor load (same-group interlock).
-* The core is running, that is, not waiting for configuration, initialising
-  or draining.
+* The core is running, that is, it holds no configuration word that it has
+  not applied and is neither waiting for configuration nor initialising.
 
 The second rule gives the admission spacing ``S = T_V - 80`` = 125 cycles,
 and at most two groups are inside the array at a time. If the previous group's
@@ -710,6 +710,14 @@ Both directions use a four-phase request and acknowledge.
   its acknowledge is low, and raises the acknowledge. The sender drops the
   request when it sees the acknowledge, and the receiver drops the
   acknowledge when it sees the request fall.
+* The acknowledge has no reset. The receiver keeps it through its own reset
+  until the request falls, and it acknowledges a request that is up during
+  its reset without capturing the word, because that word may hold values
+  from before the reset. The receiver's own request level (``needs_config``,
+  ``needs_status``) then brings a fresh word.
+* The core captures a configuration word only when it holds no earlier word
+  that it has not applied (``word_pending``). The next word waits in the
+  fabric side's data register, with its request up, until then.
 * Each crossing signal passes a two-flop synchroniser (``mmse_sync``). The
   data word is qualified by the synchronised handshake, and every crossing
   path is bounded by a maximum delay of one core period (1.176 ns), so the
@@ -719,8 +727,10 @@ The fabric side starts a configuration transfer after a write to GROUP_COUNT,
 SCALE or INIT_DIAG, while an INIT command is pending, and while the core asks
 for configuration (``needs_config``). The core sets ``needs_config`` from its
 reset until it captures a word. A fabric reset marks the registers as changed,
-so their reset values are sent after it. A pending command is cleared only by
-a completed transfer that carried it.
+so their reset values are sent after it. A pending command goes into the next
+word loaded and is carried out if the core captures that word. The fabric
+side clears its copy of CORE_READY while it sees ``needs_config``, and
+CONFIG_PENDING includes it.
 
 The core starts a status transfer when it has pending events (kept, framing,
 overflow and, from REVISION 1, saturated), when its ready state differs from
@@ -752,15 +762,19 @@ Applying a change
 ~~~~~~~~~~~~~~~~~
 
 The core never changes its settings under a group in flight. When it captures
-a word it stops accepting new groups at the next group boundary, lets every
-admitted group finish in the array and in both substitution passes, and then
-updates the shadow. For the INIT command it then computes ``1/INIT_DIAG`` and
-runs the sweep. Input resumes after that. The output port keeps sending during
-the drain, because it uses no setting. The outcome at the ports is given in
-the interface description.
+a word it stops admitting groups, lets every admitted group finish in the
+array and in both substitution passes, and then updates the shadow from that
+word. For the INIT command it then computes ``1/INIT_DIAG`` from the shadow
+and runs the sweep. Input resumes after that. A group that the input port is
+receiving or holds when the core captures the word is admitted only after the
+change, and the drain does not wait for it. The output port keeps sending
+during the drain, because it uses no setting. The outcome at the ports is
+given in the interface description.
 
 After a core reset the core waits for its first configuration word, computes
-``1/INIT_DIAG``, runs the sweep and only then opens the input. Every group
+``1/INIT_DIAG``, runs the sweep and only then opens the input. Because a
+request that is up during the reset is acknowledged without its word, that
+first word holds every register written before the reset. Every group
 therefore starts from the programmed INIT_DIAG.
 
 
@@ -796,47 +810,46 @@ get 10% because their Liberty is typical only.
 Every register bank with an enable has its own clock gate
 (``mmse_clock_gate``, an ICGx1 cell). For a bank with a reset, the gate's
 enable is the bank's enable ORed with the synchronised reset, so that a
-closed gate can never hold off a reset. Its test enable is ``scan_en``. Registers outside the reset
-synchronisers have a synchronous reset or none, because the ASAP7 scan flops
-have no asynchronous reset. Only control state (valid bits, counters, state
+closed gate can never hold off a reset. Its test enable is ``scan_en``. Every
+register has a synchronous reset or none, because the ASAP7 scan flops have no
+asynchronous reset. Only control state (valid bits, counters, state
 machines) is reset. Datapath registers are qualified by it.
 
 Resets
 ~~~~~~
 
-``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
-asynchronously and released through ``mmse_reset_sync`` in its own domain
-(two flops with asynchronous reset). The internal reset therefore rises as
-soon as the pin falls and falls on the second rising clock edge after the pin
-rises. In ``test_mode`` the internal reset is taken from the pin directly, so
-that scan shift controls it.
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous to both
+clocks. Each passes ``mmse_reset_sync`` in its own domain, two flops without a
+reset that sample the pin on assertion as on release. The internal reset
+therefore rises just after the second rising edge that samples the pin low,
+and falls on the second rising edge after the pin rises. The ports that the
+reset forces low (``s_axis_tready``, ``m_axis_tvalid``, ``hreadyout``)
+change only just after an edge of their own clock. In ``test_mode`` the
+internal reset is taken from the pin directly, so that scan shift controls
+it.
 
 *Core reset.* The core clears all control state, drops ``s_axis_tready`` and
-``m_axis_tvalid`` at once, and loses every group inside it. The macros keep
-their contents, and the sweep rewrites the factor store afterwards. After the
-reset the core waits for configuration, sweeps, and then accepts the first
-marked beat. The register port and the fabric domain are not affected.
+``m_axis_tvalid`` as its internal reset rises, and loses every group inside
+it, including beats taken after the pin fell. The macros keep their contents,
+and the sweep rewrites the factor store afterwards. After the reset the core
+waits for configuration, sweeps, and then accepts the first marked beat. The
+register port and the fabric domain are not affected.
 
 *Fabric reset.* The registers return to their reset values and the register
 port ignores transfers. The core keeps running. After the reset the fabric
-side sends the reset values, which the core applies after a drain, and
-requests a status word to rebuild STATUS.
+side sends the reset values, which the core applies as any other word, and
+requests a status word to rebuild STATUS. A status word in flight during the
+reset is dropped.
 
 The minimum assertion of either reset is two cycles of its own clock
-(2.35 ns for ``core_rst_n`` and 5 ns for ``fabric_rst_n`` in func). The
-internal reset then covers at least four rising edges: two while the pin is
-low and two in the synchroniser after release. That is more than every path it
-must clear needs. Synchronous resets take one edge. A gated bank sees the
-reset through its gate from the second edge at the latest, since its gate
-latch opens in the low phase after the reset arrives. The two-flop
-synchronisers have no reset and are flushed by two edges, so the first
-decisions after reset use current values from the other domain. Every
-handshake between the domains is level-based (``needs_config``,
-``needs_status``, request and acknowledge), and a level stays set until a
-transfer completes, so no longer pulse is needed for the other domain to see
-the reset. The core's internal reset lasts more than three core periods (3.5 ns),
-longer than one fabric period, so even that level would be sampled by a
-fabric synchroniser.
+(2.35 ns for ``core_rst_n`` and 5 ns for ``fabric_rst_n`` in func), so that
+at least two rising edges sample the pin low. The internal reset is then
+high at two rising edges, or at one when a sample near a pin edge is
+metastable. Every path it must clear needs one edge. Synchronous resets take
+one, and a gated bank sees the reset at the first edge after it rises, since
+the reset arrives just after an edge and the gate latch opens in the low
+phase that follows. The two-flop synchronisers of the handshakes have no
+reset and keep sampling through it.
 
 Modes
 ~~~~~
@@ -860,9 +873,7 @@ Modes
 In ``shift`` every clock gate is open through its test enable, the reset
 synchronisers pass the pins straight through, and no macro is written. Full
 scan uses eight chains on ``core_clk`` (``scan_in[7:0]``) and one on
-``fabric_clk`` (``scan_in[8]``), stitched by location after synthesis. The
-flops of the reset synchronisers have asynchronous resets and are not on a
-chain.
+``fabric_clk`` (``scan_in[8]``), stitched by location after synthesis.
 
 
 Floorplan
