@@ -69,6 +69,47 @@ never into the sign-off bench or a netlist run.
      - Both pins pulled low from a random start state, and released together,
        core first or fabric first. Each runs at seeds 1 to 4.
 
+Five runs of ``make bench`` end with scenarios of the reset and configuration
+rules, each after a reset of both domains. Their functions in
+``tests/gen_cases.py`` carry the scenario's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Content
+   * - ``core_ready_reset``
+     - ``core_reset``
+     - STATUS read in every fabric cycle through core resets of 20 to 300
+       cycles, with a group after each.
+   * - ``reset_outputs``
+     - ``core_reset``
+     - ``core_rst_n`` pulled 400 ps after a core edge, with the input open and
+       with an output beat waiting, and ``fabric_rst_n`` 900 ps after a fabric
+       edge.
+   * - ``init_word_order``
+     - ``registers``
+     - An INIT word taken while the output is held, then an INIT_DIAG write
+       during the drain. Later groups must start from the INIT word's
+       INIT_DIAG.
+   * - ``init_fabric_reset``
+     - ``fabric_reset``
+     - A fabric reset 1 to 48 fabric cycles after a write of CONTROL.INIT. A
+       probe group must match the model swept with the word's INIT_DIAG or
+       the unswept model.
+   * - ``writes_core_reset``
+     - ``both_resets``
+     - SCALE then INIT_DIAG written back to back, then a core reset 1.55,
+       4.05 or 6.55 ns after the second write's data phase (3 ns long), or
+       0.5 to 1.5 ns after it (2.35 ns long), at eight clock phases. The sweep
+       must use the new INIT_DIAG.
+   * - ``partial_group_init``, ``partial_group_scale``
+     - ``framing``
+     - Only ``u`` of a group is in when the core takes an INIT or SCALE word,
+       and the rest follows 3000 cycles later. The group must run under the
+       new word.
+
 ``make bench-reset`` runs ``both_resets`` and the cold runs with
 ``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
 You give the seed with ``+verilator+seed+N``.
@@ -85,13 +126,35 @@ Checks
      - Fails when
    * - Stream handshakes in core reset
      - Bench
-     - ``s_axis_tready`` or ``m_axis_tvalid`` is high from the fall of
-       ``core_rst_n`` to the second core edge after its release.
+     - ``s_axis_tready`` or ``m_axis_tvalid`` is high at a core edge from the
+       third after ``core_rst_n`` falls to the second after its release. A
+       beat handed over at the first two edges belongs to a group that the
+       reset loses, so it is reported and not compared.
    * - ``hreadyout`` in fabric reset
      - Bench
-     - ``hreadyout`` is still high a fiftieth of a fabric period after
-       ``fabric_rst_n`` falls, or is high at a fabric edge before the third
-       after release. Low outside the reset fails as before.
+     - ``hreadyout`` is high at a fabric edge from the third after
+       ``fabric_rst_n`` falls to the second after its release, or rises
+       again while the pin is low. Low outside the reset fails as before. A
+       read taken at one of the first two edges, whose data phase then waits
+       out the reset, must return the value before the reset or 0.
+   * - Outputs on their clock edge
+     - Bench
+     - ``s_axis_tready`` or ``m_axis_tvalid`` changes at a time other than a
+       rising ``core_clk`` edge, or ``hreadyout`` at a time other than a
+       rising ``fabric_clk`` edge. The run goes on and fails at its end, so
+       that its other checks report first.
+   * - CORE_READY through a core reset (``READY_THROUGH_RESET``)
+     - Bench
+     - With STATUS read in every fabric cycle, CORE_READY still reads 1 six
+       fabric cycles after ``core_rst_n`` falls, reads 1 earlier than 139
+       core cycles after the release (two synchroniser edges and the sweep),
+       or reads 0 again before STATUS is back to CORE_READY and
+       CONFIG_APPLIED.
+   * - Two outcomes (``EITHER``)
+     - Bench
+     - A group whose settings depend on whether the core took a word in
+       flight matches neither of the two model results, or switches from one
+       to the other within the group.
    * - Outputs against the model
      - Bench
      - An output beat differs from the model, a beat of a group lost in a
@@ -282,6 +345,12 @@ Bad inputs
 
 The bad cases are made by ``tests/gen_reset_cases.py --bad`` in the build
 directory and never enter ``tests/cases``.
+
+The bench lets the reset outputs fall just after one of the first two
+edges, so ``hreadyout_slow`` holds ``hreadyout`` high up to the third fabric
+edge after each ``fabric_rst_n`` fall. ``ready_slow`` and ``valid_slow`` do
+the same for ``s_axis_tready`` and ``m_axis_tvalid`` over core edges. Each
+must fail on "stays high after" its pin falls.
 
 
 Misses and limits

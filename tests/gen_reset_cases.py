@@ -81,7 +81,7 @@ def first_access():
     case.start()
     case.configure(scale=scale_word(9, 8, 0))
 
-    # core reset in mid-traffic, the next group's marked beat waiting at the port
+    # core reset in mid-traffic, the next group's marked beat waiting at the port from the release
     case.note('core traffic')
     for number in range(4):
         case.group(number)
@@ -89,8 +89,11 @@ def first_access():
     case.release(start)
     case.wait_input(start)
     case.wait_output(len(case.expected) - VECTORS - 5)
-    case.op(INPUT_LIMIT, start + 1)
     case.core_reset()
+
+    # Offer the marked beat once the pin has risen, since a beat offered as the pin falls is taken at an entry
+    # edge and lost with the reset
+    case.op(INPUT_LIMIT, start + 1)
     access_after(case, True, 1, GROUP_COUNT, 120)
     case.group(4)
     case.release()
@@ -157,8 +160,8 @@ def first_access():
     case.release(start)
     case.wait_input(start)
     case.wait_output(len(case.expected) - VECTORS - 11)
-    case.op(INPUT_LIMIT, start + 1)
     both_resets_held(case)
+    case.op(INPUT_LIMIT, start + 1)
     access_after(case, False, 3, GROUP_COUNT, 100)
     lose_core(case)
     case.group(34)

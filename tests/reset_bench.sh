@@ -63,6 +63,8 @@ fi
 # Forced faults and missing coverage on good cases
 bad reset_first _hreadyout_slow "hreadyout stays high after fabric_rst_n falls" +mutant=hreadyout_slow
 bad reset_first _hreadyout_early "hreadyout is high in the fabric reset" +mutant=hreadyout_early
+bad reset_first _ready_slow "s_axis_tready stays high after core_rst_n falls" +mutant=ready_slow
+bad reset_first _valid_slow "m_axis_tvalid stays high after core_rst_n falls" +mutant=valid_slow
 bad reset_first _early_open "before the sweep can have ended" +mutant=early_open
 bad reset_first _cover "miss cycles of the status transfer" +cover_status
 bad reset_first _stuck_column "Assertion failed" +mutant=stuck_column

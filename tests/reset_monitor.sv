@@ -203,11 +203,29 @@ module sezana_mmse_reset_monitor;
     end
   end
 
+  // Hold hreadyout high one edge past those at which the reset may still enter.
   always @(negedge sezana_mmse_tb.fabric_rst_n) begin
     if (mutant == "hreadyout_slow") begin
       force sezana_mmse_tb.dut.hreadyout = 1'b1;
-      #(100ps);
+      repeat (sezana_mmse_tb.ENTRY_EDGES + 1) @(posedge sezana_mmse_tb.fabric_clk);
+      #(SETTLE);
       release sezana_mmse_tb.dut.hreadyout;
+    end
+  end
+
+  // Hold a stream handshake high one edge past those at which the core reset may still enter.
+  always @(negedge sezana_mmse_tb.core_rst_n) begin
+    if (mutant == "ready_slow") begin
+      force sezana_mmse_tb.dut.s_axis_tready = 1'b1;
+      repeat (sezana_mmse_tb.ENTRY_EDGES + 1) @(posedge sezana_mmse_tb.core_clk);
+      #(SETTLE);
+      release sezana_mmse_tb.dut.s_axis_tready;
+    end
+    if (mutant == "valid_slow") begin
+      force sezana_mmse_tb.dut.m_axis_tvalid = 1'b1;
+      repeat (sezana_mmse_tb.ENTRY_EDGES + 1) @(posedge sezana_mmse_tb.core_clk);
+      #(SETTLE);
+      release sezana_mmse_tb.dut.m_axis_tvalid;
     end
   end
 

@@ -16,6 +16,9 @@ module sezana_mmse_tb;
   localparam int REVISION = 1;
   localparam logic [31:0] ID_VALUE = 32'h53A7_0000 | (LANES << 4) | REVISION;
   localparam logic [11:0] STATUS_ADDRESS = 12'h014;
+  localparam logic [31:0] CORE_READY = 32'h0000_0100;
+  localparam logic [31:0] CONFIG_APPLIED = 32'h0000_0400;
+  localparam int SWEEP_CYCLES = 137;
 
   // script operations
   localparam logic [7:0] OP_HEAD = 8'h00;
@@ -58,6 +61,10 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_OUTPUT_LATENCY = 8'h25;
   localparam logic [7:0] OP_CORE_RESET_AT = 8'h26;
   localparam logic [7:0] OP_SHOW = 8'h27;
+  localparam logic [7:0] OP_READY_THROUGH_RESET = 8'h28;
+  localparam logic [7:0] OP_EITHER = 8'h29;
+  localparam logic [7:0] OP_WRITES_THEN_RESET = 8'h2A;
+  localparam logic [7:0] OP_RESET_AFTER_EDGE = 8'h2B;
 
   // m_axis_tready modes
   localparam int READY_ALWAYS = 0;
@@ -72,6 +79,10 @@ module sezana_mmse_tb;
   localparam logic [2:0] WORD = 3'b010;
   localparam int WAIT_STATE_WINDOW = 6;
   localparam int RELEASE_EDGES = 3;
+  // A reset pin reaches the block's logic at one of the first ENTRY_EDGES rising edges of its clock after it
+  // falls. The outputs it clears fall just after that edge.
+  localparam int ENTRY_EDGES = 2;
+  localparam realtime SETTLE = 10ps;
   localparam realtime FABRIC_PHASE = 0.37ns;
 
   // clocks and resets
@@ -164,9 +175,26 @@ module sezana_mmse_tb;
   int fabric_edges_released;
   int fabric_resets;
 
+  // rising edges of each clock while its reset pin is low, counted from the fall
+  int core_edges_low;
+  int fabric_edges_low;
+
+  // output beats with two allowed outcomes, the second stored right after the first
+  int either_first;
+  int either_count;
+  int either_choice;
+
+  // output changes away from their clock's rising edge
+  realtime core_edge_time;
+  realtime fabric_edge_time;
+  int off_edge_changes;
+  string off_edge_first;
+  bit off_edge_reported;
+
   // register port bus state
   typedef struct packed {
     logic ignored;
+    logic straddled;
     logic later;
     logic [31:0] data;
   } read_record_t;
@@ -174,6 +202,7 @@ module sezana_mmse_tb;
   logic own_data_phase;
   logic read_data_phase;
   logic read_ignored;
+  logic read_straddled;
   logic read_later;
   bit fabric_settled;
   bit recording;
@@ -215,10 +244,21 @@ module sezana_mmse_tb;
   // data phases.
   assign hready = own_data_phase ? hreadyout : 1'b1;
 
+  // An output that changes away from its clock edge fails the run at its end, so that the checks of the run
+  // itself still report first.
+  task automatic report_off_edge();
+    if (off_edge_changes != 0 && !off_edge_reported) begin
+      off_edge_reported = 1'b1;
+      $display("BENCH FAIL %0d output changes away from their clock edge, the first: %s", off_edge_changes,
+               off_edge_first);
+    end
+  endtask
+
   task automatic fail(input string message);
     if (!failed && !finished) begin
       failed = 1'b1;
       $display("BENCH FAIL %s (core cycle %0d, %0.3f ns)", message, cycle, $realtime / 1ns);
+      report_off_edge();
     end
     $finish;
   endtask
@@ -247,6 +287,40 @@ module sezana_mmse_tb;
     end
   end
 
+  // check that the outputs change only just after a rising edge of their own clock
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  always @(posedge fabric_clk) fabric_edge_time = $realtime;
+
+  task automatic off_edge(input string name, input logic value, input string clock, input realtime edge_time);
+    string text;
+    text = $sformatf("%s changes to %0d at %0.3f ns, %0.3f ns after the last rising edge of %s", name, value,
+                     $realtime / 1ns, ($realtime - edge_time) / 1ns, clock);
+    $display("[%0d] %s", cycle, text);
+    off_edge_changes = off_edge_changes + 1;
+    if (off_edge_changes == 1) begin
+      off_edge_first = text;
+    end
+  endtask
+
+  always @(s_axis_tready) begin
+    if ($realtime > 0 && $realtime != core_edge_time) begin
+      off_edge("s_axis_tready", s_axis_tready, "core_clk", core_edge_time);
+    end
+  end
+
+  always @(m_axis_tvalid) begin
+    if ($realtime > 0 && $realtime != core_edge_time) begin
+      off_edge("m_axis_tvalid", m_axis_tvalid, "core_clk", core_edge_time);
+    end
+  end
+
+  always @(hreadyout) begin
+    if ($realtime > 0 && $realtime != fabric_edge_time) begin
+      off_edge("hreadyout", hreadyout, "fabric_clk", fabric_edge_time);
+    end
+  end
+
   // cycle counters and watchdog
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -266,6 +340,9 @@ module sezana_mmse_tb;
     index = input_index;
     left = idle_left;
     if (s_axis_tvalid && s_axis_tready) begin
+      if (!core_rst_n) begin
+        $display("[%0d] input beat %0d taken as the core reset enters", cycle, input_index);
+      end
       index = input_index + 1;
       left = int'(stimulus[index][159:144]);
     end else if (!s_axis_tvalid && left > 0) begin
@@ -288,7 +365,12 @@ module sezana_mmse_tb;
   always @(posedge core_clk) begin
     int index;
     int released;
+    int low;
+    bit matches_first;
+    bit matches_second;
     logic [143:0] beat;
+    logic [143:0] second;
+    string outcome;
     logic [31:0] shuffled;
     index = out_index;
     if (skip_requests != skip_seen) begin
@@ -296,10 +378,22 @@ module sezana_mmse_tb;
       index = skip_target;
     end
 
-    // The internal core reset covers every edge while the pin is low and the two edges after it rises.
+    // The internal core reset covers every edge after the entry edges while the pin is low, and the two edges
+    // after it rises. A beat handed over at an entry edge belongs to a group that the reset loses, so it is
+    // reported and not compared.
     released = !core_rst_n ? 0 : core_edges_released < RELEASE_EDGES ? core_edges_released + 1 : RELEASE_EDGES;
+    low = !core_rst_n ? core_edges_low + 1 : 0;
     core_edges_released <= released;
-    if (checking && released < RELEASE_EDGES) begin
+    core_edges_low <= low;
+    if (checking && !core_rst_n && low > ENTRY_EDGES) begin
+      if (m_axis_tvalid) begin
+        fail($sformatf("m_axis_tvalid stays high after core_rst_n falls (%0d core edges)", low));
+      end
+      if (s_axis_tready) begin
+        fail($sformatf("s_axis_tready stays high after core_rst_n falls (%0d core edges)", low));
+      end
+      holding <= 1'b0;
+    end else if (checking && released < RELEASE_EDGES && core_rst_n) begin
       if (m_axis_tvalid) begin
         fail($sformatf("m_axis_tvalid is high in the core reset (%0d edges after release)", released));
       end
@@ -307,6 +401,19 @@ module sezana_mmse_tb;
         fail($sformatf("s_axis_tready is high in the core reset (%0d edges after release)", released));
       end
       holding <= 1'b0;
+    end else if (checking && !core_rst_n) begin
+      if (holding && m_axis_tvalid && (m_axis_tdata != held_data || m_axis_tuser != held_user
+                                       || m_axis_tlast != held_last)) begin
+        fail($sformatf("output beat %0d changed as the core reset entered, before it was accepted", index));
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        $display("[%0d] output beat taken as the core reset enters: tuser %03h tlast %0d", cycle, m_axis_tuser,
+                 m_axis_tlast);
+      end
+      holding <= m_axis_tvalid && !m_axis_tready;
+      held_data <= m_axis_tdata;
+      held_user <= m_axis_tuser;
+      held_last <= m_axis_tlast;
     end else if (checking) begin
       if (holding && (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tuser != held_user
                       || m_axis_tlast != held_last)) begin
@@ -320,6 +427,24 @@ module sezana_mmse_tb;
                          index, m_axis_tuser, m_axis_tlast, m_axis_tdata));
         end
         beat = expected[index];
+        if (either_count != 0 && index >= either_first && index < either_first + either_count) begin
+          // Take the outcome that the first beat matching only one of the two settles, and hold it.
+          second = expected[index + either_count];
+          matches_first = m_axis_tdata == beat[127:0] && m_axis_tuser == beat[136:128] && m_axis_tlast == beat[140];
+          matches_second = m_axis_tdata == second[127:0] && m_axis_tuser == second[136:128]
+                         && m_axis_tlast == second[140];
+          if (either_choice < 0 && matches_first != matches_second) begin
+            either_choice = matches_first ? 0 : 1;
+          end
+          if (either_choice == 1) begin
+            beat = second;
+          end
+          if (!matches_first && !matches_second) begin
+            fail($sformatf("output beat %0d (vector %0d) matches neither outcome: expected tuser %03h tdata %032h or tuser %03h tdata %032h, got tuser %03h tlast %0d tdata %032h",
+                           index, index - either_first, beat[136:128], beat[127:0], second[136:128],
+                           second[127:0], m_axis_tuser, m_axis_tlast, m_axis_tdata));
+          end
+        end
         if (m_axis_tdata != beat[127:0] || m_axis_tuser != beat[136:128] || m_axis_tlast != beat[140]) begin
           fail($sformatf("output beat %0d (group %0d of the stream, vector %0d) mismatch: expected tuser %03h tlast %0d tdata %032h, got tuser %03h tlast %0d tdata %032h",
                          index, index / VECTORS, index % VECTORS, beat[136:128], beat[140], beat[127:0],
@@ -330,6 +455,12 @@ module sezana_mmse_tb;
           group_end_time[index / VECTORS] <= $realtime;
         end
         index = index + 1;
+        if (either_count != 0 && index == either_first + either_count) begin
+          outcome = either_choice == 1 ? "second" : either_choice == 0 ? "first" : "either";
+          $display("[%0d] output beats %0d to %0d follow the %s outcome", cycle, either_first, index - 1, outcome);
+          index = index + either_count;
+          either_count = 0;
+        end
       end
       holding <= m_axis_tvalid && !m_axis_tready;
       held_data <= m_axis_tdata;
@@ -351,23 +482,27 @@ module sezana_mmse_tb;
     endcase
   end
 
-  // Check that both stream handshakes drop as soon as core_rst_n falls, before any clock edge.
-  always @(negedge core_rst_n) begin
-    #(core_period * 0.02);
-    if (checking && s_axis_tready) begin
-      fail("s_axis_tready stays high after core_rst_n falls");
-    end
-    if (checking && m_axis_tvalid) begin
-      fail("m_axis_tvalid stays high after core_rst_n falls");
-    end
-  end
-
   // register port monitor
   always @(posedge fabric_clk) begin
     int released;
+    int low;
     bit in_reset;
+    bit straddled;
+    bit ready_before;
+    logic sampled_ready;
+    logic sampled_select;
+    logic sampled_read;
+    logic [31:0] sampled_data;
     released = !fabric_rst_n ? 0 : fabric_edges_released < RELEASE_EDGES ? fabric_edges_released + 1 : RELEASE_EDGES;
+    low = !fabric_rst_n ? fabric_edges_low + 1 : 0;
     in_reset = released < RELEASE_EDGES;
+    ready_before = hreadyout;
+    sampled_ready = hready;
+    sampled_select = hsel;
+    sampled_read = hsel && htrans[1] && !hwrite;
+    sampled_data = hrdata;
+    fabric_edges_released <= released;
+    fabric_edges_low <= low;
     if (checking) begin
       if (hresp) begin
         fail("hresp is not OKAY");
@@ -378,23 +513,32 @@ module sezana_mmse_tb;
 
       // Judge hrdata only once a reset edge has cleared the state the flops started in. A transfer sampled
       // in the fabric reset is ignored, and its data phase reads 0 like every idle cycle.
-      if (fabric_settled && !(read_data_phase && !read_ignored) && hrdata != '0) begin
+      if (fabric_settled && !(read_data_phase && !read_ignored) && !read_straddled && hrdata != '0) begin
         fail($sformatf("hrdata reads %08h outside the data phase of a read (%0d fabric edges after release)", hrdata,
                        released));
       end
     end
 
-    // advance the bus pipeline
-    if (hready) begin
-      if (recording && read_data_phase) begin
-        read_records.push_back({read_ignored, read_later, hrdata});
-      end
-      read_data_phase <= hsel && htrans[1] && !hwrite;
-      read_ignored <= in_reset;
-      read_later <= fabric_resets != recorded_resets;
-      own_data_phase <= hsel;
+    // A transfer sampled at an entry edge while hreadyout is still high is taken as the reset enters. Its data
+    // phase ends before the reset or waits it out when hreadyout falls just after that edge.
+    straddled = 1'b0;
+    if (!fabric_rst_n && low <= ENTRY_EDGES && ready_before) begin
+      #(SETTLE);
+      in_reset = 1'b0;
+      straddled = 1'b1;
     end
-    fabric_edges_released <= released;
+
+    // advance the bus pipeline
+    if (sampled_ready) begin
+      if (recording && read_data_phase) begin
+        read_records.push_back({read_ignored, read_straddled, read_later, sampled_data});
+      end
+      read_data_phase <= sampled_read;
+      read_ignored <= in_reset;
+      read_straddled <= straddled;
+      read_later <= fabric_resets != recorded_resets;
+      own_data_phase <= sampled_select;
+    end
     fabric_settled <= fabric_settled || in_reset;
   end
 
@@ -408,19 +552,25 @@ module sezana_mmse_tb;
   end
 
   // hreadyout through the fabric reset
+  bit port_down;
+
   always @(posedge fabric_clk) begin
     int released;
+    int low;
     released = !fabric_rst_n ? 0 : fabric_edges_released < RELEASE_EDGES ? fabric_edges_released + 1 : RELEASE_EDGES;
-    if (checking && released < RELEASE_EDGES && hreadyout) begin
-      fail($sformatf("hreadyout is high in the fabric reset (%0d edges after release)", released));
-    end
-  end
-
-  always @(negedge fabric_rst_n) begin
-    #(fabric_period * 0.02);
+    low = !fabric_rst_n ? fabric_edges_low + 1 : 0;
     if (checking && hreadyout) begin
-      fail("hreadyout stays high after fabric_rst_n falls");
+      if (!fabric_rst_n && low > ENTRY_EDGES) begin
+        fail($sformatf("hreadyout stays high after fabric_rst_n falls (%0d fabric edges)", low));
+      end else if (!fabric_rst_n && port_down) begin
+        fail($sformatf("hreadyout rises again with fabric_rst_n low (%0d fabric edges)", low));
+      end else if (fabric_rst_n && released < RELEASE_EDGES) begin
+        fail($sformatf("hreadyout is high in the fabric reset (%0d edges after release)", released));
+      end
     end
+    // Count the port as down only from the first edge that the reset must cover, since the synchroniser
+    // still passes the pin's earlier samples at the entry edges.
+    port_down <= !fabric_rst_n && (port_down || (!hreadyout && low > ENTRY_EDGES));
   end
 
   // resets
@@ -596,26 +746,36 @@ module sezana_mmse_tb;
   task automatic check_records(input logic [11:0] address, input int count, input logic [31:0] old_value,
                                input logic [31:0] new_value);
     int ignored;
+    int straddled;
     if (read_records.size() != count) begin
       fail($sformatf("%0d reads completed, expected %0d", read_records.size(), count));
     end
     ignored = 0;
+    straddled = 0;
     foreach (read_records[index]) begin
       read_record_t record;
       logic [31:0] value;
       record = read_records[index];
       value = record.ignored ? 32'd0 : record.later ? new_value : old_value;
       ignored = ignored + int'(record.ignored);
+      straddled = straddled + int'(record.straddled);
+
+      // A read taken as the reset enters returns the value before it, or 0 when the reset drops it.
+      if (record.straddled) begin
+        value = record.data == '0 ? '0 : old_value;
+      end
       if (record.data != value) begin
         fail($sformatf("read %0d of %03h around the fabric reset returns %08h, expected %08h (%s)", index, address,
-                       record.data, value, record.ignored ? "sampled in reset" : record.later ? "after" : "before"));
+                       record.data, value, record.ignored ? "sampled in reset" : record.straddled
+                       ? "taken as the reset entered" : record.later ? "after" : "before"));
       end
     end
-    $display("[%0d] %0d reads around the fabric reset, %0d of them sampled in it", cycle, count, ignored);
+    $display("[%0d] %0d reads around the fabric reset, %0d of them sampled in it and %0d as it entered", cycle,
+             count, ignored, straddled);
   endtask
 
   // Read one register in every other bus cycle, with reads of another slave in between, and pull
-  // fabric_rst_n low in the address phase of one of them. That read is sampled in the reset.
+  // fabric_rst_n low in the address phase of one of them. That read is sampled in the reset or as it enters.
   task automatic reads_through_reset(input logic [11:0] address, input logic [31:0] old_value,
                                      input logic [31:0] new_value, input int low_cycles);
     localparam int TRANSFERS = 24;
@@ -1005,6 +1165,153 @@ module sezana_mmse_tb;
     release_core_reset(low_cycles);
   endtask
 
+  // Read STATUS in every fabric cycle and pull core_rst_n low for low_cycles after the lead reads. CORE_READY
+  // must read 0 within clear_cycles fabric cycles of the fall, stay 0 until the sweep after the reset can have
+  // ended, and then read 1 until CONFIG_APPLIED is back.
+  task automatic ready_through_core_reset(input int low_cycles, input int lead, input int limit,
+                                          input int clear_cycles);
+    logic ready;
+    logic [31:0] data;
+    int reads;
+    int stage;
+    bit asserted;
+    bit released;
+    realtime now;
+    realtime release_time;
+    real cleared;
+    real returned;
+    bus_sample(ready, data);
+    address_phase(STATUS_ADDRESS, 1'b0, WORD);
+    bus_hold(ready, data);
+    reads = 0;
+    stage = 0;
+    asserted = 1'b0;
+    released = 1'b0;
+    release_time = 0.0;
+    cleared = 0.0;
+    returned = 0.0;
+    while (stage < 3 || (data & (CORE_READY | CONFIG_APPLIED)) != (CORE_READY | CONFIG_APPLIED)) begin
+      bus_next(ready, data);
+      bus_hold(ready, data);
+      now = $realtime;
+      reads = reads + 1;
+      if (reads > limit) begin
+        fail($sformatf("STATUS still reads %08h after %0d reads through a core reset of %0d cycles", data, limit,
+                       low_cycles));
+      end
+
+      // judge the read against the reset
+      if (!asserted) begin
+        if ((data & (CORE_READY | CONFIG_APPLIED)) != (CORE_READY | CONFIG_APPLIED)) begin
+          fail($sformatf("STATUS reads %08h before the core reset, expected CORE_READY and CONFIG_APPLIED", data));
+        end
+      end else if (stage == 1) begin
+        if ((data & CORE_READY) == 0) begin
+          stage = 2;
+          cleared = (now - core_reset_time) / fabric_period;
+        end else if (now - core_reset_time > clear_cycles * fabric_period) begin
+          fail($sformatf("CORE_READY still reads 1 (STATUS %08h) %0.1f fabric cycles after core_rst_n falls", data,
+                         (now - core_reset_time) / fabric_period));
+        end
+      end else if (stage == 2 && (data & CORE_READY) != 0) begin
+        if (!released || now < release_time + (RELEASE_EDGES - 1 + SWEEP_CYCLES) * core_period) begin
+          fail($sformatf("CORE_READY reads 1 (STATUS %08h) %0.1f core cycles after core_rst_n rises, before the sweep after the reset can have ended",
+                         data, released ? (now - release_time) / core_period : 0.0));
+        end
+        stage = 3;
+        returned = (now - release_time) / core_period;
+      end else if (stage == 3 && (data & CORE_READY) == 0) begin
+        fail($sformatf("CORE_READY reads 0 again (STATUS %08h) %0.1f core cycles after core_rst_n rises", data,
+                       (now - release_time) / core_period));
+      end
+
+      // pull the pin, and release it once it has been low long enough
+      if (!asserted && reads == lead) begin
+        $display("[%0d] core reset for %0d cycles, STATUS read in every fabric cycle", cycle, low_cycles);
+        assert_core_reset();
+        asserted = 1'b1;
+        stage = 1;
+      end else if (asserted && !released && $realtime >= core_reset_time + low_cycles * core_period) begin
+        release_core_reset(0);
+        released = 1'b1;
+        release_time = $realtime;
+      end
+    end
+    bus_idle();
+    bus_hold(ready, data);
+    $display("[%0d] CORE_READY read 0 from %0.1f fabric cycles after the fall, and 1 again %0.1f core cycles after the release",
+             cycle, cleared, returned);
+  endtask
+
+  // Write two registers in back-to-back transfers, then pull core_rst_n low offset after the fabric_clk edge
+  // that ends the second data phase.
+  task automatic writes_then_reset(input logic [11:0] first_address, input logic [31:0] first_value,
+                                   input logic [11:0] second_address, input logic [31:0] second_value,
+                                   input realtime offset, input realtime width);
+    logic ready;
+    logic [31:0] data;
+    realtime edge_time;
+    realtime next_edge;
+    realtime low_time;
+    bus_sample(ready, data);
+    address_phase(first_address, 1'b1, WORD);
+    bus_hold(ready, data);
+    bus_next(ready, data);
+    address_phase(second_address, 1'b1, WORD);
+    hwdata = first_value;
+    bus_hold(ready, data);
+    bus_next(ready, data);
+    bus_idle();
+    hwdata = second_value;
+    bus_hold(ready, data);
+    @(posedge fabric_clk);
+    edge_time = $realtime;
+    #(offset);
+
+    // Step the pin off a core edge, where it would race the flops. A pulse must hold two core edges.
+    next_edge = ($ceil(($realtime - core_period / 2.0) / core_period) + 0.5) * core_period;
+    if (next_edge - $realtime < 5ps) begin
+      #(10ps);
+      next_edge = next_edge + core_period;
+    end
+    low_time = width;
+    if ($realtime + low_time <= next_edge + core_period + 5ps) begin
+      low_time = next_edge + core_period + 10ps - $realtime;
+    end
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    checking = 1'b1;
+    $display("[%0d] core reset %0.3f ns after the edge that ends the write of %03h, %0.3f ns before a core edge, for %0.3f ns",
+             cycle, ($realtime - edge_time) / 1ns, second_address, (next_edge - $realtime) / 1ns, low_time / 1ns);
+    #(low_time);
+    if (near_edge($realtime, core_period, core_period / 2.0)) begin
+      #(core_period * 0.1);
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  // Pull a reset pin low offset after a rising edge of its clock, and release it after low_cycles.
+  task automatic reset_after_edge(input bit fabric, input realtime offset, input int low_cycles);
+    if (fabric) begin
+      @(posedge fabric_clk);
+      #(offset);
+      fabric_rst_n = 1'b0;
+      fabric_resets = fabric_resets + 1;
+      fabric_reset_time = $realtime;
+      checking = 1'b1;
+      $display("[%0d] fabric reset %0.3f ns after a fabric_clk edge", cycle, offset / 1ns);
+      release_fabric_reset(low_cycles);
+    end else begin
+      @(posedge core_clk);
+      #(offset);
+      core_rst_n = 1'b0;
+      core_reset_time = $realtime;
+      checking = 1'b1;
+      $display("[%0d] core reset %0.3f ns after a core_clk edge", cycle, offset / 1ns);
+      release_core_reset(low_cycles);
+    end
+  endtask
+
   task automatic show(input logic [11:0] address);
     logic [31:0] data;
     ahb_read(address, data);
@@ -1029,6 +1336,8 @@ module sezana_mmse_tb;
     end
     $display("[%0d] %s: %0d input beats sent, %0d output beats checked", cycle, test_name, input_count,
              output_count);
+    report_off_edge();
+    failed = failed || off_edge_changes != 0;
     finished = 1'b1;
     if (!failed) begin
       $display("BENCH PASS");
@@ -1127,6 +1436,15 @@ module sezana_mmse_tb;
       OP_OUTPUT_LATENCY: measure_output(int'(first), int'(second));
       OP_CORE_RESET_AT: core_reset_at(int'(first), int'(signed'(second)), int'(third), int'(fourth));
       OP_SHOW: show(first[11:0]);
+      OP_READY_THROUGH_RESET: ready_through_core_reset(int'(first), int'(second), int'(third), int'(fourth));
+      OP_EITHER: begin
+        either_first = int'(first);
+        either_count = int'(second);
+        either_choice = -1;
+      end
+      OP_WRITES_THEN_RESET: writes_then_reset(first[27:16], {16'd0, first[15:0]}, second[27:16],
+                                              {16'd0, second[15:0]}, real'(third) * 1ps, real'(fourth) * 1ps);
+      OP_RESET_AFTER_EDGE: reset_after_edge(first[0], real'(second) * 1ps, int'(third));
       OP_END: finish(int'(first));
       default: fail($sformatf("unknown script step %02h", code));
     endcase
@@ -1164,10 +1482,22 @@ module sezana_mmse_tb;
     fabric_reset_time = 0.0;
     core_edges_released = RELEASE_EDGES;
     fabric_edges_released = RELEASE_EDGES;
+    core_edges_low = 0;
+    fabric_edges_low = 0;
+    port_down = 1'b0;
+    either_first = 0;
+    either_count = 0;
+    either_choice = -1;
+    core_edge_time = -1.0;
+    fabric_edge_time = -1.0;
+    off_edge_changes = 0;
+    off_edge_first = "";
+    off_edge_reported = 1'b0;
     fabric_resets = 0;
     own_data_phase = 1'b0;
     read_data_phase = 1'b0;
     read_ignored = 1'b0;
+    read_straddled = 1'b0;
     read_later = 1'b0;
     fabric_settled = 1'b0;
     recording = 1'b0;
