@@ -687,3 +687,78 @@ F5 are findings on release 1.2 itself.
        the caption.
      - ``runs/routed.png``
      - passed
+
+Reset and configuration defects
+-------------------------------
+
+Rows D1 to D5 are defects found in the RTL that carries the saturation
+status (``ac2a5c0``), each against a rule of ``doc/interface.rst`` or
+``doc/specification.rst``. The mends are in commit 1713db4 and the layout
+that carries them is route-9 (``runs/route-9.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - After a core reset of 20 to 300 cycles, CORE_READY read 1 for two
+       fabric cycles before the sweep had ended, because the register
+       port's copy of the ready bit kept its 1 through the reset and the
+       fall of ``needs_config`` arrived ahead of the status word that
+       cleared it.
+     - Minor
+     - The register port clears its ready bit while the core asks for a
+       word.
+     - ``core_ready_reset`` in run core_reset
+     - passed on the RTL (38af68c); fails on ac2a5c0
+   * - D2
+     - A word taken while an INIT word waited for the drain replaced it, so
+       the sweep used a later INIT_DIAG, or the fabric reset's 256 when a
+       fabric reset followed the command.
+     - Serious
+     - The core takes no word while another waits to be applied, so each
+       word is applied in order with its own command and values.
+     - ``init_word_order`` in run registers, ``init_fabric_reset`` in run
+       fabric_reset
+     - passed on the RTL (38af68c); fail on ac2a5c0
+   * - D3
+     - A group whose ``u`` had arrived when the core took a word was
+       admitted during the drain under the old settings, and the drain
+       waited for the tracker to finish it.
+     - Minor
+     - Groups are admitted only while the core runs.
+     - ``partial_group_init``, ``partial_group_scale`` in run framing
+     - passed on the RTL (38af68c); fail on ac2a5c0
+   * - D4
+     - A core reset just after a SCALE and an INIT_DIAG write swept with the
+       older INIT_DIAG, because the reset cleared the acknowledge but not the
+       request synchroniser and the core took the word in flight after the
+       reset. The same early end of a handshake could let a side take a word
+       while the other side loaded the next one.
+     - Serious
+     - The acknowledge is kept through a reset until the request falls, and
+       a request that was up during the reset is acknowledged without its
+       word. The register port does the same for the status transfer across
+       a fabric reset. A requester's own reset still drops its request at
+       once, which is listed in ``doc/releases.rst``.
+     - ``writes_core_reset`` in run both_resets, ``reset_transfer`` of
+       ``make bench-reset``
+     - passed on the RTL (38af68c); fails on ac2a5c0
+   * - D5
+     - A reset pin's fall reached ``s_axis_tready``, ``m_axis_tvalid`` and
+       ``hreadyout`` without a clock, so a neighbour could sample them
+       inside its setup and hold window.
+     - Serious
+     - The reset synchronisers sample the pin in both directions, so each
+       domain enters reset at an edge of its clock and the three outputs
+       change only just after one.
+     - edge check in every bench run, ``reset_outputs`` in run core_reset,
+       ``make bench-reset-bad`` (``ready_slow``, ``valid_slow``,
+       ``hreadyout_slow``)
+     - passed on the RTL (38af68c); fails on ac2a5c0
