@@ -88,6 +88,10 @@ rules, each after a reset of both domains. Their functions in
      - ``core_rst_n`` pulled 400 ps after a core edge, with the input open and
        with an output beat waiting, and ``fabric_rst_n`` 900 ps after a fabric
        edge.
+   * - Test-mode resets
+     - ``core_reset``
+     - Both pins pulled with ``test_mode`` = 1. Each domain's outputs must
+       follow its pin at once, and the edge check rests in test mode.
    * - ``init_word_order``
      - ``registers``
      - An INIT word taken while the output is held, then an INIT_DIAG write

@@ -66,6 +66,7 @@ READY_THROUGH_RESET = 0x28
 EITHER = 0x29
 WRITES_THEN_RESET = 0x2A
 RESET_AFTER_EDGE = 0x2B
+TEST_MODE_RESETS = 0x2C
 
 # m_axis_tready modes
 ALWAYS = 0
@@ -1151,6 +1152,11 @@ def core_reset():
 
     core_ready_reset(case)
     reset_outputs(case)
+
+    # both pins pulled in test mode, then a reset of both domains
+    case.drain()
+    case.op(TEST_MODE_RESETS)
+    case.restart()
     case.finish()
     return case
 

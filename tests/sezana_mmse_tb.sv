@@ -65,6 +65,7 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_EITHER = 8'h29;
   localparam logic [7:0] OP_WRITES_THEN_RESET = 8'h2A;
   localparam logic [7:0] OP_RESET_AFTER_EDGE = 8'h2B;
+  localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h2C;
 
   // m_axis_tready modes
   localparam int READY_ALWAYS = 0;
@@ -287,7 +288,8 @@ module sezana_mmse_tb;
     end
   end
 
-  // check that the outputs change only just after a rising edge of their own clock
+  // check that the outputs change only just after a rising edge of their own clock, outside test mode, where
+  // the resets follow the pins
   always @(posedge core_clk) core_edge_time = $realtime;
 
   always @(posedge fabric_clk) fabric_edge_time = $realtime;
@@ -304,19 +306,19 @@ module sezana_mmse_tb;
   endtask
 
   always @(s_axis_tready) begin
-    if ($realtime > 0 && $realtime != core_edge_time) begin
+    if ($realtime > 0 && !test_mode && $realtime != core_edge_time) begin
       off_edge("s_axis_tready", s_axis_tready, "core_clk", core_edge_time);
     end
   end
 
   always @(m_axis_tvalid) begin
-    if ($realtime > 0 && $realtime != core_edge_time) begin
+    if ($realtime > 0 && !test_mode && $realtime != core_edge_time) begin
       off_edge("m_axis_tvalid", m_axis_tvalid, "core_clk", core_edge_time);
     end
   end
 
   always @(hreadyout) begin
-    if ($realtime > 0 && $realtime != fabric_edge_time) begin
+    if ($realtime > 0 && !test_mode && $realtime != fabric_edge_time) begin
       off_edge("hreadyout", hreadyout, "fabric_clk", fabric_edge_time);
     end
   end
@@ -671,6 +673,32 @@ module sezana_mmse_tb;
     htrans = NONSEQ;
     hwrite = write;
     hsize = size;
+  endtask
+
+  // Pull both pins in test mode, where each reset follows its pin at once, and leave test mode before the
+  // release, so that the domains leave reset through their synchronisers.
+  task automatic test_mode_resets();
+    bus_idle();
+    @(negedge fabric_clk);
+    test_mode = 1'b1;
+    #(SETTLE);
+    if (!hreadyout) begin
+      fail("hreadyout is low in test mode with fabric_rst_n high");
+    end
+    assert_core_reset();
+    assert_fabric_reset();
+    #(SETTLE);
+    if (hreadyout) begin
+      fail("hreadyout stays high in test mode with fabric_rst_n low");
+    end
+    if (s_axis_tready || m_axis_tvalid) begin
+      fail("s_axis_tready or m_axis_tvalid stays high in test mode with core_rst_n low");
+    end
+    repeat (4) @(negedge fabric_clk);
+    test_mode = 1'b0;
+    release_core_reset(0);
+    release_fabric_reset(0);
+    $display("[%0d] resets followed their pins in test mode", cycle);
   endtask
 
   task automatic bus_idle();
@@ -1436,6 +1464,7 @@ module sezana_mmse_tb;
       OP_OUTPUT_LATENCY: measure_output(int'(first), int'(second));
       OP_CORE_RESET_AT: core_reset_at(int'(first), int'(signed'(second)), int'(third), int'(fourth));
       OP_SHOW: show(first[11:0]);
+      OP_TEST_MODE_RESETS: test_mode_resets();
       OP_READY_THROUGH_RESET: ready_through_core_reset(int'(first), int'(second), int'(third), int'(fourth));
       OP_EITHER: begin
         either_first = int'(first);
