@@ -7,6 +7,14 @@ functional ECO of ``eco/saturation.patch`` applied by
 STATUS.CONFIG_APPLIED (bit 10, read-only) and ID.REVISION = 1; the function
 is in ``doc/interface.rst`` and ``doc/specification.rst``.
 
+The ECO'd layout was not completed: the last run of the stage, with tap
+buffers, ended in its repair round with 10 router markers beside the register
+port, and no ECO'd layout was signed off. The change, with the reset and
+configuration mends of rows D1 to D5 in ``doc/design_review.rst``, now comes
+in the main sources, and the layout is built from them (route-9,
+``runs/route-9.rst``). The ECO's files are under ``eco/`` and run at commit
+7810077 (``eco/README.rst``). Paths below are as they stood at that commit.
+
 .. contents::
    :local:
 
