@@ -52,6 +52,15 @@ cts route finish:
 do-cts do-route do-finish do-gds:
 	$(ORFS) $@
 
+# The ECO stage of flow/eco.tcl again from the database that it saved before
+# its changes, then the rest of the flow, for a change in the ECO stage alone.
+# At the same thread count it gives what a run from synthesis gives.
+.PHONY: eco-rerun
+eco-rerun:
+	test -s $(FLOW_RESULTS)/5_2_route_pre_eco.odb || { echo "eco-rerun: $(FLOW_RESULTS)/5_2_route_pre_eco.odb is not built"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco_rerun
+	$(ORFS) finish
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
