@@ -3,7 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 
-# Set up as detail_route.tcl does before its POST hook
+# Set up as detail_route.tcl does before its POST hook. grt::have_routes
+# also loads the global routes from the guides, which the ECO's incremental
+# global routing and the resizer build on (without it repair_design stopped
+# with RSZ-0074).
+if {![grt::have_routes]} {
+  error "eco_rerun: 5_2_route_pre_eco.odb has no global routes"
+}
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
 
