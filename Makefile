@@ -44,21 +44,24 @@ place:
 	$(ORFS) place
 
 # The rest of the flow, from the tree to the GDS. A run restarted from a
-# saved stage calls the do-* targets, which skip the earlier stages.
-.PHONY: cts route finish do-cts do-route do-finish do-gds
-cts route finish:
+# saved stage calls the do-* targets, which skip the earlier stages. finish
+# runs the ECO stage (flow/eco.tcl) in a session of its own on the routed
+# database that detailed routing saved, and then the fill, the final report
+# and the GDS again.
+.PHONY: cts route finish do-cts do-route do-finish do-gds eco-stage
+cts route:
 	$(ORFS) $@
+
+finish:
+	$(ORFS) finish
+	$(MAKE) --no-print-directory eco-stage
 
 do-cts do-route do-finish do-gds:
 	$(ORFS) $@
 
-# The ECO stage of flow/eco.tcl again from the database that it saved before
-# its changes, then the rest of the flow, for a change in the ECO stage alone.
-# At the same thread count it gives what a run from synthesis gives.
-.PHONY: eco-rerun
-eco-rerun:
-	test -s $(FLOW_RESULTS)/5_2_route_pre_eco.odb || { echo "eco-rerun: $(FLOW_RESULTS)/5_2_route_pre_eco.odb is not built"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco_rerun
+eco-stage:
+	test -s $(FLOW_RESULTS)/5_2_route_pre_eco.odb || { echo "eco-stage: $(FLOW_RESULTS)/5_2_route_pre_eco.odb is not built"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$(ORFS) finish
 
 clean-flow:
@@ -305,7 +308,7 @@ signoff-layout:
 # The layout rebuilt from a clean checkout to GDS, then signed off at both
 # grades with the project's own checks
 signoff:
-	$(ORFS) finish FLOW_VARIANT=base
+	$(MAKE) --no-print-directory finish FLOW_VARIANT=base
 	$(MAKE) --no-print-directory signoff-layout SIGNOFF_VARIANT=base SIGNOFF_CONFIGS="sezana_mmse sezana_mmse_900"
 
 include tests/tests.mk

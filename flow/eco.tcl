@@ -195,7 +195,7 @@ proc ::sezana_eco_compare {step old new} {
 
 # Check the inputs
 if {![info exists ::all_args]} {
-  error "eco: the detailed_route arguments (::all_args) are missing, run this from detail_route.tcl"
+  error "eco: the detailed_route arguments (::all_args) are missing, run this from flow/eco_stage.tcl"
 }
 if {![env_var_exists_and_non_empty CORNERS]} {
   error "eco: CORNERS is not set"
@@ -204,9 +204,6 @@ set unrouted [::sezana_eco_unrouted]
 if {[llength $unrouted] > 0} {
   error "eco: [llength $unrouted] nets are unrouted before the ECO, for example [lindex $unrouted 0]"
 }
-
-# Save the restart point
-log_cmd write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 # Time in the flow mode
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# ECO stage from its saved start
+# ECO stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -8,7 +8,7 @@ load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 # global routing and the resizer build on (without it repair_design stopped
 # with RSZ-0074).
 if {![grt::have_routes]} {
-  error "eco_rerun: 5_2_route_pre_eco.odb has no global routes"
+  error "eco_stage: 5_2_route_pre_eco.odb has no global routes"
 }
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
@@ -34,11 +34,11 @@ set all_args [concat [list \
   $arguments]
 
 # Run the ECO and finish the stage as detail_route.tcl does
-source_step_tcl POST DETAIL_ROUTE
+source [file join [file dirname [info script]] eco.tcl]
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
-  error "eco_rerun: the design has unrouted nets"
+  error "eco_stage: the design has unrouted nets"
 }
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
