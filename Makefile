@@ -45,23 +45,22 @@ place:
 
 # The rest of the flow, from the tree to the GDS. A run restarted from a
 # saved stage calls the do-* targets, which skip the earlier stages. finish
-# runs the ECO stage (flow/eco.tcl) in a session of its own on the routed
-# database that detailed routing saved, and then the fill, the final report
-# and the GDS again.
-.PHONY: cts route finish do-cts do-route do-finish do-gds eco-stage
+# routes again, in a session of its own, the nets that the routing's last
+# violations name (flow/route_repair.tcl), and then runs the fill, the final
+# report and the GDS again.
+.PHONY: cts route finish do-cts do-route do-finish do-gds route-repair
 cts route:
 	$(ORFS) $@
 
 finish:
 	$(ORFS) finish
-	$(MAKE) --no-print-directory eco-stage
+	$(MAKE) --no-print-directory route-repair
 
 do-cts do-route do-finish do-gds:
 	$(ORFS) $@
 
-eco-stage:
-	test -s $(FLOW_RESULTS)/5_2_route_pre_eco.odb || { echo "eco-stage: $(FLOW_RESULTS)/5_2_route_pre_eco.odb is not built"; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+route-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	$(ORFS) finish
 
 clean-flow:

@@ -101,7 +101,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_REPORT_METRICS  = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
-# Save the routed database for the ECO stage (flow/eco.tcl, run by make
-# finish after the ORFS stages), which repairs what extraction of the routed
-# wires still shows and routes the changed nets again
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
+# Repair what extraction of the routed wires still shows, then route the
+# changed nets again (flow/eco.tcl). It changes nothing when nothing fails.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl

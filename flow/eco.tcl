@@ -86,58 +86,6 @@ proc ::sezana_eco_unguide {} {
   puts "eco: guides cleared on $cleared routed nets"
 }
 
-# Guides over the gcells that a net's wires and vias cover, for a routed net
-# that the router must route again
-proc ::sezana_guides_from_wire {net} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set grid [$block getGCellGrid]
-  set xs [lsort -integer -unique [$grid getGridX]]
-  set ys [lsort -integer -unique [$grid getGridY]]
-  set die [$block getDieArea]
-  lappend xs [$die xMax]
-  lappend ys [$die yMax]
-  set entries [dict create]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $itr begin [$net getWire]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [$shape getBox]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set bottom [[$via getBottomLayer] getName]
-        set top [[$via getTopLayer] getName]
-        set pairs [list [list $bottom $top] [list $bottom $bottom] [list $top $top]]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        set pairs [list [list $layer $layer]]
-      }
-      set i0 [expr {max([lsearch -sorted -integer -bisect $xs [$box xMin]], 0)}]
-      set i1 [lsearch -sorted -integer -bisect $xs [expr {[$box xMax] - 1}]]
-      set j0 [expr {max([lsearch -sorted -integer -bisect $ys [$box yMin]], 0)}]
-      set j1 [lsearch -sorted -integer -bisect $ys [expr {[$box yMax] - 1}]]
-      set rect [list [lindex $xs $i0] [lindex $ys $j0] \
-        [lindex $xs [expr {min($i1 + 1, [llength $xs] - 1)}]] [lindex $ys [expr {min($j1 + 1, [llength $ys] - 1)}]]]
-      foreach pair $pairs {
-        dict set entries [concat $pair $rect] 1
-      }
-    }
-  }
-  set guides {}
-  foreach entry [dict keys $entries] {
-    lassign $entry layer via_layer x_min y_min x_max y_max
-    lappend guides [list [$tech findLayer $layer] [$tech findLayer $via_layer] \
-      [odb::new_Rect $x_min $y_min $x_max $y_max] [expr {$layer eq "M1"}]]
-  }
-  return $guides
-}
-
 # Record master, place and connections of every instance
 proc ::sezana_eco_snapshot {} {
   set snapshot [dict create]
@@ -195,7 +143,7 @@ proc ::sezana_eco_compare {step old new} {
 
 # Check the inputs
 if {![info exists ::all_args]} {
-  error "eco: the detailed_route arguments (::all_args) are missing, run this from flow/eco_stage.tcl"
+  error "eco: the detailed_route arguments (::all_args) are missing, run this from detail_route.tcl"
 }
 if {![env_var_exists_and_non_empty CORNERS]} {
   error "eco: CORNERS is not set"
@@ -204,6 +152,9 @@ set unrouted [::sezana_eco_unrouted]
 if {[llength $unrouted] > 0} {
   error "eco: [llength $unrouted] nets are unrouted before the ECO, for example [lindex $unrouted 0]"
 }
+
+# Save the restart point
+log_cmd write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 # Time in the flow mode
 set ::clock_tree_built 1
@@ -426,64 +377,11 @@ if {[llength $counts] == 0} {
   set drc unknown
 } else {
   set drc [lindex $counts end]
-}
-
-# Route again the signal nets that the violations name, with guides made from
-# their own wires, at most three times and only while the count falls. The
-# router cannot move a neighbour that has no guides, and in route-9 the
-# edited nets' routing ended with 64 violations against such neighbours
-# (shorts of the skew buffers' clock nets at first, then end-of-line spacing).
-set retry 0
-while {$drc ne "unknown" && $drc > 0 && $retry < 3} {
-  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
-  set report [read $file]
-  close $file
-  set victims [dict create]
-  foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $report] {
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          dict set victims [$net getName] $net
-        }
-      }
-    }
-  }
-  if {[dict size $victims] == 0} {
-    error "eco: $drc violations left but 5_route_drc.rpt names no routed signal net"
-  }
-  ::sezana_eco_unguide
-  dict for {name net} $victims {
-    set guides [::sezana_guides_from_wire $net]
-    odb::dbWire_destroy [$net getWire]
-    foreach guide $guides {
-      lassign $guide layer via_layer rect to_term
-      set created [odb::dbGuide_create $net $layer $via_layer $rect 0]
-      $created setIsConnectedToTerm $to_term
-    }
-    if {[lsearch -exact $reroute $name] < 0} {
-      lappend reroute $name
-    }
-  }
-  incr retry
-  puts "eco: $drc violations left, [dict size $victims] nets that they name routed again ($retry of 3)"
-  utl::teeStringBegin
-  log_cmd detailed_route {*}$::all_args
-  set route_log [utl::teeStringEnd]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-  if {[llength $counts] == 0} {
-    error "eco: detailed_route printed no violation count on retry $retry"
-  }
-  set last $drc
-  set drc [lindex $counts end]
-  if {$drc >= $last} {
-    break
+  if {$drc > 0} {
+    puts "eco: WARNING detailed_route left $drc violations"
   }
 }
-if {$drc ne "unknown" && $drc > 0} {
-  puts "eco: WARNING detailed_route left $drc violations"
-}
-puts "eco: [llength $reroute] nets routed in $attempt attempts and $retry retries, $drc violations left"
+puts "eco: [llength $reroute] nets routed in $attempt attempts, $drc violations left"
 
 # Write the global routes of every net back as guides
 log_cmd global_route -start_incremental
