@@ -130,8 +130,54 @@ while {$drc > 0 && $retry < 3} {
   }
   incr retry
   puts "route_repair: [dict size $victims] nets named by $drc violations routed again ($retry of 3)"
+  set routed_before 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr routed_before
+    }
+  }
 
-  log_cmd detailed_route {*}$all_args
+  # A pin that has lost its access points stops the router with DRT-1231
+  # before it routes. The pin's net is then routed again too, at most twice.
+  set access_retries 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$all_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    set routed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr routed
+      }
+    }
+    puts "route_repair: detailed_route stopped ($message), $routed nets still have wires"
+    if {[llength $pins] == 0 || [incr access_retries] > 2 || $routed < $routed_before - [dict size $victims]} {
+      error "route_repair: detailed_route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$separator + 1}] end]]}]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "route_repair: cannot find the net on pin $pin named by DRT-1231"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        set guides [::sezana_guides_from_wire $net]
+        odb::dbWire_destroy [$net getWire]
+        foreach guide $guides {
+          lassign $guide layer via_layer rect to_term
+          set created [odb::dbGuide_create $net $layer $via_layer $rect 0]
+          $created setIsConnectedToTerm $to_term
+        }
+      }
+      puts "route_repair: DRT-1231 on $pin, its net [$net getName] routed again too"
+    }
+  }
   set last $drc
   lassign [::sezana_report_violations] drc report
   puts "route_repair: $drc violations after retry $retry"
