@@ -30,9 +30,7 @@ Make targets
        design, bench and coverage at 900 MHz on the same RTL), the reset runs
        and their bad inputs, the gain corrector check, and the flow through
        global placement with its constraint and floorplan checks, side by
-       side. The ECO configurations' source checks run beside them on the
-       patched copy (lock, design and bench at 850 MHz, design and bench at
-       900 MHz). Then it runs ``signoff run --early`` of both configurations
+       side. Then it runs ``signoff run --early`` of both configurations
        on the placed database.
    * - ``make bench``, ``make bench-reset``
      - Every bench run on the RTL, and the reset runs with the transfer
@@ -42,29 +40,26 @@ Make targets
    * - ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
        ``make route``, ``make finish``
      - The flow stages to the routed database and GDS, with results under
-       ``build/flow``. ``FLOW_VARIANT`` names the run.
+       ``build/flow``. ``FLOW_VARIANT`` names the run. The routing stage ends
+       with the ECO stage (``flow/eco.tcl``), which repairs what extraction
+       of the routed wires shows and routes the changed nets again.
+       ``make finish`` then runs ``make route-repair``.
+   * - ``make route-repair``
+     - Routes again, in a session of its own, the signal nets that the
+       router's last report names (``flow/route_repair.tcl``), with guides
+       made from their own wires, up to three times while the count falls,
+       and then the fill, the final report and the GDS again. A clean report
+       leaves the database as it is.
    * - ``make signoff``
-     - Release 1.3. Route-8 from the flow (built at 1.111 ns), the
-       saturation-status ECO on it (``make eco``), then on the ECO'd layout
-       the hand-off views, the project's own checks, ``signoff run`` of
-       ``signoff/sezana_mmse_eco1.toml`` (850 MHz) and of
-       ``signoff/sezana_mmse_eco1_900.toml`` (900 MHz), and the loop path
-       report at both periods. It fails if any of them fails.
-       ``SIGNOFF_ARGS=--record`` records the figures.
-   * - ``make signoff-1.2``
-     - Release 1.2. The same steps on route-8 itself, under
-       ``signoff/sezana_mmse.toml`` and ``signoff/sezana_mmse_900.toml``.
-   * - ``make eco``
-     - The ECO alone: ``make eco-source`` applies ``eco/saturation.patch``
-       to a copy under ``build/eco/source``, ``make eco-synth`` synthesises
-       that copy with the flow's settings (the reference netlist of the
-       ECO configurations), and ``make eco-layout`` maps the new logic
-       (``eco/saturation_cells.sv``) and runs ``flow/eco_saturation.tcl``
-       on route-8's final database, then the final report and GDS of the
-       ``eco1`` variant. ``make eco-designs`` writes the ECO's design files.
-       The stage saves ``5_eco1_routed.odb`` once the change is routed, and
-       ``make eco-layout-resume`` runs the stage again from there (the
-       repair round, fill and views) after a change to that part.
+     - The layout from a clean checkout to GDS (``make finish``), then the
+       hand-off views, the project's own checks, ``signoff run`` of
+       ``signoff/sezana_mmse.toml`` (850 MHz) and of
+       ``signoff/sezana_mmse_900.toml`` (900 MHz), and the loop path report
+       at both periods. It fails if any of them fails.
+       ``SIGNOFF_ARGS=--record`` records the figures. Release 1.2 is signed
+       off by the same target at tag ``release-1.2``, and the
+       saturation-status ECO on route-8 by ``make signoff`` at commit
+       7810077 (``eco/README.rst``).
    * - ``make scan-chains-bad``
      - The chain trace on a database in which a fabric and a core register
        trade places, which it must reject for chains with two clock roots.

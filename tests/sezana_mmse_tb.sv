@@ -902,9 +902,8 @@ module sezana_mmse_tb;
     end
   endtask
 
-  task automatic poll(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
-                      input int reads);
-    logic [31:0] data;
+  task automatic poll_read(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                           input int reads, output logic [31:0] data);
     int count;
     count = 0;
     do begin
@@ -915,6 +914,12 @@ module sezana_mmse_tb;
                        address, data, reads, value, mask));
       end
     end while ((data & mask) != value);
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                      input int reads);
+    logic [31:0] data;
+    poll_read(address, value, mask, reads, data);
   endtask
 
   task automatic quiet(input int cycles);
@@ -1024,16 +1029,7 @@ module sezana_mmse_tb;
   task automatic poll_check(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
                             input int reads, input logic [31:0] check_value, input logic [31:0] check_mask);
     logic [31:0] data;
-    int count;
-    count = 0;
-    do begin
-      ahb_read(address, data);
-      count = count + 1;
-      if ((data & mask) != value && count >= reads) begin
-        fail($sformatf("register %03h still reads %08h after %0d reads, waiting for %08h under mask %08h",
-                       address, data, reads, value, mask));
-      end
-    end while ((data & mask) != value);
+    poll_read(address, value, mask, reads, data);
     if ((data & check_mask) != check_value) begin
       fail($sformatf("register %03h reads %08h when it first matches %08h under mask %08h, expected %08h under mask %08h",
                      address, data, value, mask, check_value, check_mask));
