@@ -55,6 +55,7 @@ cts route:
 finish:
 	$(ORFS) finish
 	$(MAKE) --no-print-directory route-repair
+	$(MAKE) --no-print-directory vt-trim
 
 do-cts do-route do-finish do-gds:
 	$(ORFS) $@
@@ -62,6 +63,18 @@ do-cts do-route do-finish do-gds:
 route-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	$(ORFS) finish
+
+# Swap the slowest cells of the paths within TRIM_MARGIN_PS of setup at
+# 1.111 ns to SLVT on the filled database, then the final report and GDS
+# again. The swap keeps footprints, so nothing is placed or routed again.
+TRIM_MARGIN_PS ?= 5
+TRIM_LIMIT ?= 40
+.PHONY: vt-trim
+vt-trim: NUM_CORES = 1
+vt-trim:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_trim.tcl RUN_LOG_NAME_STEM=6_vt_trim \
+	  CORE_PERIOD_PS=1111 TRIM_MARGIN_PS=$(TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT)
+	$(ORFS) do-6_report do-gds
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
