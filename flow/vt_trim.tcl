@@ -59,8 +59,8 @@ while {[llength $swapped] < $limit} {
     [get_full_name [get_property $path endpoint]] $slack]
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 1]
-puts [format "vt_trim: %d cells swapped, worst setup slack %.2f ps" [llength $swapped] [get_property [lindex $paths 0] slack]]
+puts "vt_trim: [llength $swapped] cells swapped"
+report_worst_slack -max -digits 2
 if {[llength $swapped] > 0} {
   write_db $odb
 }
