@@ -454,9 +454,10 @@ verdict signal_wiring [expr {$high_wires == 0}] "$high_wires signal nets wired a
 puts "Scan"
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Follow a net back through buffers to what drives it
+# Follow a net back through buffers to what drives it. Route-9's scan_en
+# reaches some SE pins through 32 buffers that slew repair laid in a chain.
 proc root_driver {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list port [$bterm getName]]
