@@ -9,14 +9,58 @@ Every figure below names the run that made it, and the run records under
 ``runs/`` hold the reports behind them (``runs/README.rst`` lists every run
 with its commit).
 
-Release 1.3, the saturation-status ECO on route-8 (STATUS.SATURATED,
-STATUS.CONFIG_APPLIED and ID.REVISION = 1, ``doc/interface.rst``), is in
-preparation and not signed off. Its patch, bench, ECO stage and the stage's
-trial on route-8 are in ``runs/eco-1.rst``. ``make signoff`` now builds
-and signs off the ECO'd layout, which does not pass yet, and ``make
-signoff-1.2`` is release 1.2's sign-off on route-8 under its own two
-configurations.
+The current design carries STATUS.SATURATED, STATUS.CONFIG_APPLIED and
+ID.REVISION = 1 (``doc/interface.rst``) and the reset and configuration mends
+of rows D1 to D5 in ``doc/design_review.rst``, on a new layout, route-9
+(``runs/route-9.rst``). It is not tagged. The saturation status was first
+planned as release 1.3, a functional ECO on route-8, whose layout was not
+completed (``runs/eco-1.rst``). That ECO's files are under ``eco/`` and run
+at commit 7810077.
 
+Route-9
+-------
+
+Route-9 is built by ``make finish FLOW_VARIANT=base NUM_CORES=12``: the flow
+from synthesis to the ECO stage ran at commit 1713db4, and the routing repair
+and Vt trim stages, added after it, ran on its saved databases (commits
+ba070f0 to dbb7cfd). The flow's inputs did not change between those commits
+except by the two new stages, but no clean ``make signoff`` has rebuilt the
+layout in one run. The sign-off output is in ``runs/route-9.rst``.
+
+Open items at route-9
+~~~~~~~~~~~~~~~~~~~~~
+
+- No clean ``make signoff`` at one commit has built and signed off route-9.
+  The layout was made in three runs: the flow to the ECO stage, the routing
+  repair and the Vt trim (``runs/route-9.rst``).
+- The ECO stage, run again from its saved start in a session of its own,
+  resized 127 cells where the detailed-routing session resized 126, and its
+  router then stopped with DRT-1231 on a pin that the routed session could
+  reach. The routing repair stage met the same DRT-1231 and routed that
+  pin's net again. The cause was not found.
+- A requester's own reset still ends its handshake at once: a fabric reset
+  drops ``config_request``, and a core reset drops ``status_request``. If the
+  other side had taken the word just before, its late acknowledge can be
+  read as the acknowledge of the next word, which is then lost. The window
+  is a few cycles, no bench run aims at it, and it was found by reasoning.
+- A group whose number was checked against the old GROUP_COUNT when its
+  ``u`` arrived can be admitted after a change to a smaller GROUP_COUNT.
+- Both clocks must run while a reset pin is low, since the synchronisers
+  sample the pins. A domain's outputs are unknown after power-up until the
+  second edge of its clock that samples its pin low.
+- The STATUS bound of 10 ``fabric_clk`` cycles after an event has no cycle to
+  spare on the fabric side.
+- Four mutants survive at 850 MHz (signoff-9). Three are release 1.2's,
+  traced then as reaching no port (``rtl/mmse_back_subst.sv:312`` and the
+  two overflow-fold conditions in ``rtl/mmse_rotation_array.sv``). The
+  fourth is the test-mode reset stuck at 1 in the cone of back-substitution
+  lane 0 alone, which shows only in a test-mode capture that no RTL bench
+  run makes. Run ``core_reset``'s test-mode check (commit 2893dc9) fails on
+  the same stuck-at over the whole reset, shown on a scratch copy, but not
+  on this one.
+- The project's own OpenSTA scripts time little of shift mode, which
+  sign-off times itself.
+- The forward and back substitution modules share about 250 lines.
 
 Release 1.2
 -----------

@@ -174,6 +174,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - not measured
      - 15 router markers after the change
      - not measured
+   * - route-9
+     - 1713db4 (routing repair and Vt trim to dbb7cfd)
+     - the saturation status and the reset mends from synthesis: ECO stage, routing repair, Vt trim, sign-off (signoff-9, SIGNOFF PASS at 850 and 900 MHz)
+     - +6.1 at 1.111 ns, +71.1 at 1.176 ns (signoff-9)
+     - 0.0
+     - +5.8 (FF)
+     - none
+     - 64 router violations after the ECO stage, 0 after the routing repair, 0 deck
+     - 14,518 without macros (111,955 cells)
 
 Records:
 
@@ -204,6 +213,8 @@ Records:
   with the corrector's hierarchy kept.
 - signoff-8.rst: the fourth layout, the ECO clock skew step, SIGNOFF PASS
   at both grades, and the release runs of release 1.2.
+- route-9.rst: the layout with the saturation status and the reset mends,
+  the routing repair and Vt trim stages, SIGNOFF PASS at both grades
 - eco-1.rst: the saturation-status ECO: the patch and its bench, the ECO
   stage, route-8 rebuilt, and the stage's trial on it with the causes of
   its stops.
