@@ -573,8 +573,9 @@ F5 are findings on release 1.2 itself.
        gives the flag by the same rule.
      - substitution unit bench with both examples; full-chip ``saturation``
        run
-     - bench passed on the patched copy (signoff-ci-eco); the layout is not
-       complete (``runs/eco-1.rst``)
+     - passed: ``make bench`` and sign-off's bench at both grades on the
+       RTL, and SIGNOFF PASS on route-9, which carries the change from
+       synthesis (signoff-9)
    * - E2
      - Across a drain the flag cannot be tied to a SCALE setting. After a
        change of Z_SHIFT and CONFIG_PENDING reading 0, groups admitted
@@ -590,8 +591,9 @@ F5 are findings on release 1.2 itself.
        clear.
      - full-chip ``config_applied`` run (SCALE change in mid-symbol, clear
        after the bit)
-     - bench passed on the patched copy (signoff-ci-eco); the layout is not
-       complete (``runs/eco-1.rst``)
+     - passed: ``make bench`` and sign-off's bench at both grades on the
+       RTL, and SIGNOFF PASS on route-9, which carries the change from
+       synthesis (signoff-9)
    * - E3
      - Repair on touched nets only cannot hold +2.2 ps setup at 900 MHz or
        +1.5 ps hold at FF. A new sink on a leaf delays every sink there by
@@ -605,8 +607,9 @@ F5 are findings on release 1.2 itself.
        whose registers all have 10 ps of setup and hold slack.
      - sign-off at both grades on the ECO'd layout; the before-and-after
        table of ``runs/eco-1.rst``
-     - open: the trial on route-8 ended in the repair round
-       (``runs/eco-1.rst``)
+     - superseded: the ECO on route-8 was not completed (``runs/eco-1.rst``).
+       Route-9 carries the change from synthesis and passed at both grades
+       (signoff-9: +6.1 ps setup at 900 MHz, +5.8 ps hold at FF)
    * - E4
      - Putting a new fabric register into the nearest chain puts it in a
        core chain. Shift hold on that hop misses by 50 to 100 ps at FF, the
@@ -619,8 +622,9 @@ F5 are findings on release 1.2 itself.
      - scan flush on the ECO'd layout; ``make scan-chains-bad`` (a fabric
        and a core register trade places, and the trace fails on two
        chains)
-     - ``make scan-chains-bad`` passed; the flush on the ECO'd layout is
-       not run, since the layout is not complete
+     - ``make scan-chains-bad`` passed. The ECO'd layout was not completed,
+       and the scan flush passed through the nine chains of route-9,
+       which the flow stitched, the new registers included (signoff-9)
    * - E5
      - A held flag reports again. If the last scaling slot before idle
        saturates, a flag loaded only on valid slots stays 1, the pending
@@ -631,8 +635,9 @@ F5 are findings on release 1.2 itself.
        loaded in every cycle with the round stage's valid and its clip.
      - full-chip ``saturation`` run (saturate on the last slot, idle, clear,
        read 0; core reset with an event pending)
-     - bench passed on the patched copy (signoff-ci-eco); the layout is not
-       complete (``runs/eco-1.rst``)
+     - passed: ``make bench`` and sign-off's bench at both grades on the
+       RTL, and SIGNOFF PASS on route-9, which carries the change from
+       synthesis (signoff-9)
    * - F1
      - The integration notes' layout, clock-tree and reference-register
        figures were route-4's for a route-8 release, so a top integrating
@@ -641,8 +646,8 @@ F5 are findings on release 1.2 itself.
      - Every figure in ``doc/integration.rst`` is regenerated from the
        release's layout, with the run that made it named beside it.
      - ``make views`` and the clock check on the ECO'd layout
-     - open: the figures come from route-8 by ``scripts/view_tables.py``;
-       release 1.3's layout is not complete
+     - passed: the figures are regenerated from route-9 by
+       ``scripts/view_tables.py`` and name signoff-9
    * - F2
      - The equivalence proofs of rows C1 to C9 ran only on a scratch copy,
        and the diagonal cells' shift and mode copies were argued, their
