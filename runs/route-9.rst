@@ -156,6 +156,15 @@ array::
      - 1.03%, 1.09%
      - 1.05%, 1.11%
 
+The project's own checks on the same database passed: the floorplan check
+(after its scan_en trace was allowed 64 buffers, since slew repair had put 32
+in a chain before some SE pins), the clock tree (core_clk 9,252 sinks,
+insertion 237.7 to 320.5 ps and 82.8 ps of skew at SS; fabric_clk 137.4 ps
+and 8.2 ps), the SLVT share (17.6%), the scan flush through nine chains, the
+four-state reset check, the views' port check (within 5.0 ps of the block)
+and the hand-off SDC's 2,680 port slacks. The loops at 1.111 ns keep
++44.1 ps and the paths into them +9.3 ps, at 1.176 ns +109.1 ps and +74.3 ps.
+
 Four mutants survive at 850 MHz (the mutants check passes): the three of
 release 1.2 and the test-mode reset stuck at 1 in the cone of
 back-substitution lane 0, which only a test-mode capture would show.
