@@ -703,18 +703,28 @@ Both directions use a four-phase request and acknowledge.
 
 * The sender loads its data register from the live values only when the
   transfer is idle (its request and the synchronised acknowledge both low)
-  and it is not in reset. It holds the word while the request is high. The
-  data register has no reset, so a reset of the sender drops the request but
-  leaves the word stable while the receiver may still capture it.
+  and it is not in reset. It holds the word while the request is high.
 * The receiver captures the word when its synchronised request is high and
   its acknowledge is low, and raises the acknowledge. The sender drops the
   request when it sees the acknowledge, and the receiver drops the
   acknowledge when it sees the request fall.
-* The acknowledge has no reset. The receiver keeps it through its own reset
-  until the request falls, and it acknowledges a request that is up during
-  its reset without capturing the word, because that word may hold values
+* Neither the request nor the data register has a reset. The sender keeps a
+  request through its own reset until it sees the acknowledge, because the
+  receiver can still capture the word and answer after the reset has begun.
+  An acknowledge that arrives after the sender has moved on would end the
+  next transfer and lose its word.
+* The receiver acknowledges every request without capturing its word
+  through its own reset and for a fixed time after it (15 ``core_clk``
+  cycles in the core, 7 ``fabric_clk`` cycles in the register port), and
+  keeps the acknowledge until the request falls. That word may hold values
   from before the reset. The receiver's own request level (``needs_config``,
-  ``needs_status``) then brings a fresh word.
+  ``needs_status``) then brings a fresh word. The time after the reset covers
+  a request that the sender raised just before the acknowledge reached it
+  (three sender cycles at most) and the receiver's synchroniser (four of its
+  own cycles at most), so such a request, which the sender drops on that
+  acknowledge, is never captured after the sender has moved on. The
+  acknowledge in reset also ends the unknown request levels of a power-up,
+  when both domains are in reset.
 * The core captures a configuration word only when it holds no earlier word
   that it has not applied (``word_pending``). The next word waits in the
   fabric side's data register, with its request up, until then.

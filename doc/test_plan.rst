@@ -113,6 +113,22 @@ rules, each after a reset of both domains. Their functions in
      - Only ``u`` of a group is in when the core takes an INIT or SCALE word,
        and the rest follows 3000 cycles later. The group must run under the
        new word.
+   * - ``write_fabric_reset``
+     - ``fabric_reset``
+     - SCALE written while two groups of zeros stream through, with
+       ``fabric_rst_n`` low for two fabric cycles from 0.3 ns before to 2.7 ns
+       after the edge that takes the address phase, at four phases of the
+       core clock. GROUP_COUNT is written the same way with the fall 1.5 ns
+       into the data phase. Once CONFIG_APPLIED reads 1, the registers must
+       read their reset values and the next group must match the model with
+       them.
+   * - ``status_core_reset``
+     - ``core_reset``
+     - SCALE written with the block idle, then ``core_rst_n`` low over two
+       core edges 0 to 59.7 ns after the data phase in steps of 0.3 ns. This
+       covers the configuration transfer and the status transfer that reports
+       the settled word. CORE_READY and CONFIG_APPLIED must read 1 within 250
+       core cycles of the release, and the next group must match the model.
 
 ``make bench-reset`` runs ``both_resets`` and the cold runs with
 ``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
@@ -163,6 +179,17 @@ Checks
      - Bench
      - An output beat differs from the model, a beat of a group lost in a
        core reset appears, or a held beat changes before it is taken.
+   * - Settings lost in a fabric reset (``STALE``)
+     - Bench
+     - A group that must run with the reset values after a fabric reset
+       matches the model with the value written before it. The beat is
+       reported as solved with the written settings.
+   * - Status through a core reset (``STATUS_THROUGH_RESET``)
+     - Bench
+     - With STATUS read in every fabric cycle from a write, CONFIG_APPLIED
+       reads 1 together with CONFIG_PENDING, an event bit reads 1 with no
+       group sent, CORE_READY fails the timing of ``READY_THROUGH_RESET``, or
+       STATUS is not back to CORE_READY and CONFIG_APPLIED within the bound.
    * - Registers
      - Bench
      - A read differs from the model's register values, ``hresp`` is not

@@ -183,13 +183,17 @@ module mmse_ahb_regs
   // Start only from the idle phase and never in reset, so that the word stays put while the core may still see an old request.
   assign config_load = ~reset & ~config_request & ~config_ack_seen & (config_dirty | init_pending | needs_config_seen);
 
+  // Keep a request through a fabric reset until the core acknowledges it,
+  // since the core can still take the word after the reset has begun.
+  always_ff @(posedge clk) begin
+    config_request <= config_load | (config_request & ~config_ack_seen);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      config_request <= 1'b0;
       config_dirty <= 1'b1;
       init_pending <= 1'b0;
     end else begin
-      config_request <= config_load | (config_request & ~config_ack_seen);
       config_dirty <= (config_dirty & ~config_load) | write_group_count | write_scale | write_init_diag;
       init_pending <= (init_pending & ~config_load) | (write_control & hwdata[0]);
     end
@@ -211,9 +215,9 @@ module mmse_ahb_regs
 
   // status transfer
   logic status_request_seen;
+  logic [2:0] discard_count;
+  logic status_discard;
   logic status_take;
-  logic status_capture;
-  logic stale_status;
   logic status_update;
   logic status_clk;
   status_t status_word;
@@ -224,23 +228,26 @@ module mmse_ahb_regs
     .q   (status_request_seen)
   );
 
-  // Acknowledge a status request that was up during a fabric reset without
-  // taking its word, which reports events from before the reset. needs_status
-  // asks the core for a fresh word.
+  // count the cycles after a fabric reset
   always_ff @(posedge clk) begin
     if (reset) begin
-      stale_status <= 1'b1;
-    end else begin
-      stale_status <= stale_status & status_request_seen;
+      discard_count <= 3'd7;
+    end else if (discard_count != 3'd0) begin
+      discard_count <= discard_count - 3'd1;
     end
   end
 
-  assign status_take = status_request_seen & ~status_ack & ~reset;
-  assign status_capture = status_take & ~stale_status;
+  // Acknowledge every status request without taking its word through a
+  // fabric reset and for seven cycles after it. A request that the core raised
+  // before this acknowledge reached it, and then drops on it, is seen here in
+  // that time (three core and four fabric cycles at most), so it is never
+  // taken after the core has moved on. needs_status asks for a fresh word.
+  assign status_discard = reset | (discard_count != 3'd0);
+  assign status_take = status_request_seen & ~status_ack & ~status_discard;
 
   mmse_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (status_capture),
+    .enable      (status_take),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
@@ -249,10 +256,8 @@ module mmse_ahb_regs
     status_word <= status_data_async;
   end
 
-  // Keep the acknowledge through a fabric reset until the request falls, so
-  // that the core never loads a word while this side may still take one
   always_ff @(posedge clk) begin
-    status_ack <= status_request_seen & (status_ack | status_take);
+    status_ack <= status_discard | (status_request_seen & (status_ack | status_take));
   end
 
   always_ff @(posedge clk) begin
@@ -260,8 +265,8 @@ module mmse_ahb_regs
       needs_status <= 1'b1;
       status_update <= 1'b0;
     end else begin
-      needs_status <= needs_status & ~status_capture;
-      status_update <= status_capture;
+      needs_status <= needs_status & ~status_take;
+      status_update <= status_take;
     end
   end
 

@@ -30,9 +30,9 @@ module mmse_core_link
 
   // configuration transfer
   logic config_request_seen;
+  logic [3:0] discard_count;
+  logic config_discard;
   logic config_take;
-  logic config_capture;
-  logic stale_request;
   logic config_clk;
 
   mmse_sync u_config_request_sync (
@@ -41,23 +41,27 @@ module mmse_core_link
     .q   (config_request_seen)
   );
 
-  // Acknowledge a request that was up during a core reset without taking its
-  // word, since it may have been loaded before the registers that the sweep
-  // must use. The fabric then sends a fresh word, as needs_config asks.
+  // count the cycles after a core reset
   always_ff @(posedge clk) begin
     if (reset) begin
-      stale_request <= 1'b1;
-    end else begin
-      stale_request <= stale_request & config_request_seen;
+      discard_count <= 4'd15;
+    end else if (discard_count != 4'd0) begin
+      discard_count <= discard_count - 4'd1;
     end
   end
 
-  assign config_take = config_request_seen & ~config_ack & ~reset & (stale_request | ~word_pending);
-  assign config_capture = config_take & ~stale_request;
+  // Acknowledge every request without taking its word through a core reset
+  // and for 15 cycles after it. A request that the register port raised
+  // before this acknowledge reached it, and then drops on it, is seen here in
+  // that time (three fabric and four core cycles at most), so it is never
+  // taken after the port has moved on. The port sends a fresh word, because
+  // needs_config asks for one.
+  assign config_discard = reset | (discard_count != 4'd0);
+  assign config_take = config_request_seen & ~config_ack & ~config_discard & ~word_pending;
 
   mmse_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_capture),
+    .enable      (config_take),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -66,11 +70,8 @@ module mmse_core_link
     config_word <= config_data_async;
   end
 
-  // Keep the acknowledge through a core reset until the request falls, so
-  // that a reset never ends a handshake early and the fabric never loads a
-  // word that the core may still take
   always_ff @(posedge clk) begin
-    config_ack <= config_request_seen & (config_ack | config_take);
+    config_ack <= config_discard | (config_request_seen & (config_ack | config_take));
   end
 
   always_ff @(posedge clk) begin
@@ -78,8 +79,8 @@ module mmse_core_link
       needs_config <= 1'b1;
       config_received <= 1'b0;
     end else begin
-      needs_config <= needs_config & ~config_capture;
-      config_received <= config_capture;
+      needs_config <= needs_config & ~config_take;
+      config_received <= config_take;
     end
   end
 
@@ -116,10 +117,15 @@ module mmse_core_link
                      & (kept_pending | framing_pending | overflow_pending | saturated_pending
                         | (core_ready != ready_sent) | (config_settled & ~settled_reported) | needs_status_seen);
 
+  // Keep a status request through a core reset until the register port
+  // acknowledges it, since the port can still take the word after the reset.
+  always_ff @(posedge clk) begin
+    status_request <= status_load | (status_request & ~status_ack_seen);
+  end
+
   // The sent ready level resets to 1, so that the first transfer after a core reset tells the fabric that the core went down.
   always_ff @(posedge clk) begin
     if (reset) begin
-      status_request <= 1'b0;
       kept_pending <= 1'b0;
       framing_pending <= 1'b0;
       overflow_pending <= 1'b0;
@@ -127,7 +133,6 @@ module mmse_core_link
       saturated_pending <= 1'b0;
       settled_reported <= 1'b0;
     end else begin
-      status_request <= status_load | (status_request & ~status_ack_seen);
       kept_pending <= (kept_pending & ~status_load) | kept_event;
       framing_pending <= (framing_pending & ~status_load) | framing_event;
       overflow_pending <= (overflow_pending & ~status_load) | overflow_event;

@@ -67,6 +67,9 @@ EITHER = 0x29
 WRITES_THEN_RESET = 0x2A
 RESET_AFTER_EDGE = 0x2B
 TEST_MODE_RESETS = 0x2C
+WRITE_THROUGH_RESET = 0x2D
+STALE = 0x2E
+STATUS_THROUGH_RESET = 0x2F
 
 # m_axis_tready modes
 ALWAYS = 0
@@ -1152,6 +1155,7 @@ def core_reset():
 
     core_ready_reset(case)
     reset_outputs(case)
+    status_core_reset(case)
 
     # both pins pulled in test mode, then a reset of both domains
     case.drain()
@@ -1233,6 +1237,7 @@ def fabric_reset():
     case.check_status()
 
     init_fabric_reset(case)
+    write_fabric_reset(case)
     case.finish()
     return case
 
@@ -1706,11 +1711,13 @@ def lone_group(case, number, accept):
 
 # Core resets timed from the first output beat of a group whose only clipped value is in the last slot of
 # its back pass, counted from the beat of a clean group sent right before it. The clipped value is in the
-# lanes' event register five cycles before that beat and in the core's pending bit four cycles before it, so
-# the resets of PENDING_DELTAS meet it there or before it, and the group must never report it. From three
-# cycles before the beat its status word is loaded, and may or may not arrive.
-PENDING_DELTAS = (-120, -100, -40, -24, -12, -8, -6, -5, -4)
-RESET_DELTAS = PENDING_DELTAS + (-3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 12, 24, 40, 80)
+# lanes' event register five cycles before that beat and in the core's pending bit four cycles before it,
+# and its status word is loaded three cycles before it. The internal reset acts at the third edge after the
+# pin falls, so the resets of PENDING_DELTAS clear the event before it is loaded, and the group must never
+# report it. From five cycles before the beat the word is loaded first, and the core keeps its request
+# through the reset until the register port takes the word, so the group must report it.
+PENDING_DELTAS = (-120, -100, -40, -24, -12, -8, -6)
+RESET_DELTAS = PENDING_DELTAS + (-5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 6, 8, 12, 24, 40, 80)
 
 
 def await_core(case):
@@ -1959,13 +1966,9 @@ def saturation(case):
         await_core(case)
         if delta <= PENDING_DELTAS[-1]:
             case.read(STATUS, CORE_READY, SATURATED | CORE_READY)
-        elif delta >= 40:
-            # reported before the reset, and kept across it
-            case.read(STATUS, SATURATED | CORE_READY, SATURATED | CORE_READY)
         else:
-            # a status word in flight at the reset may or may not arrive
-            case.op(SHOW, STATUS)
-            case.budget += 6
+            # in a status word in flight at the reset, or reported before it, and kept across it
+            case.read(STATUS, SATURATED | CORE_READY, SATURATED | CORE_READY)
         case.clear_status()
 
 
@@ -2148,6 +2151,16 @@ WRITE_RESET_PULSES = [(1550, 3000), (4050, 3000), (6550, 3000)]
 WRITE_RESET_PULSES += [(offset, 2350) for offset in (500, 750, 1000, 1250, 1500)]
 WRITE_RESET_PHASES = 8
 
+# fabric_rst_n falls for a write, in ps from the edge that takes the address phase, and lags of the first
+# core edge after the edge that raises config_request, in quarters of the core period
+WRITE_FALL_OFFSETS = (-300, 300, 900, 1500, 2100, 2700)
+WRITE_FALL_QUARTERS = range(4)
+
+# core_rst_n falls after the edge that ends a SCALE write's data phase, in ps, and the core cycles from the
+# release within which CORE_READY and CONFIG_APPLIED must read 1 again
+STATUS_RESET_OFFSETS = range(0, 60000, 300)
+STATUS_READY_BOUND = 250
+
 
 def core_ready_reset(case):
     case.restart()
@@ -2168,6 +2181,85 @@ def core_ready_reset(case):
         case.lose_outputs()
         case.model = SezanaModel(case.registers.configuration())
         case.group(cycles % GROUPS)
+        case.drain()
+    case.check_status()
+    return case
+
+
+def blank_groups(case, numbers, other):
+    """Append groups of zeros, whose outputs no setting changes, and run them through the other model too."""
+    zero = [(0, 0)] * 4
+    for number in numbers:
+        start, _ = case.group(number, zero, zero, [zero] * VECTORS)
+        words = [word for _, _, _, word in case.stimulus[start:start + BEATS]]
+        outputs, kept, _, saturated = other.group(number, words)
+        assert not kept and not saturated
+        assert [entry[2] for entry in case.expected[-VECTORS:]] == outputs
+
+
+def write_fabric_reset(case):
+    case.restart()
+    case.note('write, reset')
+    trial = 0
+    plans = [(SCALE, scale_word(8, 6, 0), offset) for offset in WRITE_FALL_OFFSETS]
+    plans.append((GROUP_COUNT, 20, 1500))
+    for address, value, offset in plans:
+        case.note(f'{address:03x} at {offset} ps')
+        for quarter in WRITE_FALL_QUARTERS:
+
+            # stream groups that run alike under both settings, and write while they are in flight
+            written = Registers()
+            written.write(address, value)
+            other = copy.deepcopy(case.model)
+            other.configuration = written.configuration()
+            start = len(case.stimulus)
+            blank_groups(case, [(trial + index) % 16 for index in range(2)], other)
+            case.release()
+            case.wait_input(start + BEATS + 6)
+            case.op(WRITE_THROUGH_RESET, address, value, offset, quarter)
+            case.budget += 420 * 3
+            case.forget_fabric()
+            case.wait_input(len(case.stimulus))
+            case.wait_output()
+
+            # the registers and the core must both be back at the reset values
+            case.poll(STATUS, CORE_READY | CONFIG_APPLIED, CORE_READY | CONFIG_APPLIED | CONFIG_PENDING)
+            case.read_back()
+            if address == SCALE:
+                number = trial % GROUPS
+                _, beats = case.unsolved_group(number)
+                stale = copy.deepcopy(case.model)
+                stale.configuration = written.configuration()
+                first = len(case.expected)
+                case.op(STALE, first, VECTORS)
+                case.solve(number, beats)
+                outputs, _, _, _ = stale.group(number, [beat[0] for beat in beats])
+                assert outputs != [entry[2] for entry in case.expected[first:]]
+                case.expected += [(int(index == VECTORS - 1), case.expected[first + index][1], word)
+                                  for index, word in enumerate(outputs)]
+            else:
+                case.group(value + 30 + trial % 40)
+            case.drain()
+            trial += 1
+    case.check_status()
+    return case
+
+
+def status_core_reset(case):
+    case.restart()
+    case.note('status, reset')
+    scales = (scale_word(9, 7, 0), DEFAULT_SCALE)
+    for trial, offset in enumerate(STATUS_RESET_OFFSETS):
+        if offset % 6000 == 0:
+            case.note(f'{offset} ps')
+        value = scales[trial % 2]
+        case.op(STATUS_THROUGH_RESET, SCALE, value, offset, STATUS_READY_BOUND)
+        case.budget += 3 * STATUS_READY_BOUND + 200
+        case.registers.write(SCALE, value)
+        case.lose_outputs()
+        case.model = SezanaModel(case.registers.configuration())
+        case.read_back()
+        case.group(trial % GROUPS)
         case.drain()
     case.check_status()
     return case

@@ -17,7 +17,9 @@ module sezana_mmse_tb;
   localparam logic [31:0] ID_VALUE = 32'h53A7_0000 | (LANES << 4) | REVISION;
   localparam logic [11:0] STATUS_ADDRESS = 12'h014;
   localparam logic [31:0] CORE_READY = 32'h0000_0100;
+  localparam logic [31:0] CONFIG_PENDING = 32'h0000_0200;
   localparam logic [31:0] CONFIG_APPLIED = 32'h0000_0400;
+  localparam logic [31:0] EVENTS = 32'h0000_000F;
   localparam int SWEEP_CYCLES = 137;
 
   // script operations
@@ -66,6 +68,9 @@ module sezana_mmse_tb;
   localparam logic [7:0] OP_WRITES_THEN_RESET = 8'h2A;
   localparam logic [7:0] OP_RESET_AFTER_EDGE = 8'h2B;
   localparam logic [7:0] OP_TEST_MODE_RESETS = 8'h2C;
+  localparam logic [7:0] OP_WRITE_THROUGH_RESET = 8'h2D;
+  localparam logic [7:0] OP_STALE = 8'h2E;
+  localparam logic [7:0] OP_STATUS_THROUGH_RESET = 8'h2F;
 
   // m_axis_tready modes
   localparam int READY_ALWAYS = 0;
@@ -184,6 +189,10 @@ module sezana_mmse_tb;
   int either_first;
   int either_count;
   int either_choice;
+
+  // output beats that must not match the settings of a write lost in a fabric reset, stored right after them
+  int stale_first;
+  int stale_count;
 
   // output changes away from their clock's rising edge
   realtime core_edge_time;
@@ -447,6 +456,14 @@ module sezana_mmse_tb;
                            second[127:0], m_axis_tuser, m_axis_tlast, m_axis_tdata));
           end
         end
+        if (stale_count != 0 && index >= stale_first && index < stale_first + stale_count
+            && (m_axis_tdata != beat[127:0] || m_axis_tuser != beat[136:128] || m_axis_tlast != beat[140])) begin
+          second = expected[index + stale_count];
+          if (m_axis_tdata == second[127:0] && m_axis_tuser == second[136:128] && m_axis_tlast == second[140]) begin
+            fail($sformatf("output beat %0d (vector %0d) is solved with the settings written before the fabric reset, not with the reset values that the registers read: got tuser %03h tdata %032h, expected tdata %032h",
+                           index, index - stale_first, m_axis_tuser, m_axis_tdata, beat[127:0]));
+          end
+        end
         if (m_axis_tdata != beat[127:0] || m_axis_tuser != beat[136:128] || m_axis_tlast != beat[140]) begin
           fail($sformatf("output beat %0d (group %0d of the stream, vector %0d) mismatch: expected tuser %03h tlast %0d tdata %032h, got tuser %03h tlast %0d tdata %032h",
                          index, index / VECTORS, index % VECTORS, beat[136:128], beat[140], beat[127:0],
@@ -462,6 +479,10 @@ module sezana_mmse_tb;
           $display("[%0d] output beats %0d to %0d follow the %s outcome", cycle, either_first, index - 1, outcome);
           index = index + either_count;
           either_count = 0;
+        end
+        if (stale_count != 0 && index == stale_first + stale_count) begin
+          index = index + stale_count;
+          stale_count = 0;
         end
       end
       holding <= m_axis_tvalid && !m_axis_tready;
@@ -1336,6 +1357,164 @@ module sezana_mmse_tb;
     end
   endtask
 
+  // Write a register while fabric_rst_n is pulled low for two fabric cycles, offset from the edge that takes
+  // the address phase. The edge two cycles after the data phase ends raises config_request, and the write
+  // starts where the first core edge after it comes in the given quarter of the core period.
+  task automatic write_through_reset(input logic [11:0] address, input logic [31:0] value, input realtime offset,
+                                     input int quarter);
+    realtime address_edge;
+    realtime request_edge;
+    realtime lag;
+    int tries;
+
+    // find the fabric edge with the wanted core phase
+    bus_idle();
+    tries = 0;
+    do begin
+      @(posedge fabric_clk);
+      address_edge = $realtime + fabric_period;
+      request_edge = address_edge + 2.0 * fabric_period;
+      lag = core_edge_time + $ceil((request_edge - core_edge_time) / core_period) * core_period - request_edge;
+      tries = tries + 1;
+      if (tries > 400) begin
+        fail($sformatf("no fabric edge found with a core edge in quarter %0d after it", quarter));
+      end
+    end while (lag < quarter * core_period / 4.0 || lag >= (quarter + 1) * core_period / 4.0);
+
+    // pull the pin and make the write together
+    fork
+      begin
+        #(address_edge + offset - $realtime);
+        fabric_rst_n = 1'b0;
+        fabric_resets = fabric_resets + 1;
+        fabric_reset_time = $realtime;
+        checking = 1'b1;
+        #(2.0 * fabric_period);
+        fabric_rst_n = 1'b1;
+        fabric_release_cycle = fabric_cycle;
+      end
+      begin
+        @(negedge fabric_clk);
+        address_phase(address, 1'b1, WORD);
+        @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        bus_idle();
+        hwdata = value;
+        if (!hready) begin
+          fail($sformatf("the write of %03h waits in its data phase", address));
+        end
+      end
+    join
+    $display("[%0d] write of %08h to %03h, fabric_rst_n low from %0.3f ns after the address edge for 5 ns, core edge %0.3f ns after the request edge",
+             cycle, value, address, offset / 1ns, lag / 1ns);
+  endtask
+
+  // Write a register, then pull core_rst_n for two core edges offset after the edge that ends the data phase,
+  // across the configuration transfer and the status transfer that reports the settled word. STATUS is read
+  // in every fabric cycle until CORE_READY and CONFIG_APPLIED are back, which must be within bound core
+  // cycles of the release.
+  task automatic status_through_reset(input logic [11:0] address, input logic [31:0] value, input realtime offset,
+                                      input int bound);
+    logic ready;
+    logic [31:0] data;
+    realtime write_edge;
+    realtime applied_time;
+    realtime release_time;
+    realtime next_edge;
+    realtime low_time;
+    realtime now;
+    int reads;
+    bit asserted;
+    bit released;
+    bit dropped;
+    bit done;
+    ahb_write(address, value, WORD);
+    @(posedge fabric_clk);
+    write_edge = $realtime;
+    applied_time = 0.0;
+    release_time = 0.0;
+    reads = 0;
+    asserted = 1'b0;
+    released = 1'b0;
+    dropped = 1'b0;
+    done = 1'b0;
+    fork
+
+      // Step the pin off a core edge, and hold it over two core edges.
+      begin
+        #(offset);
+        next_edge = core_edge_time + core_period;
+        if (next_edge - $realtime < 5ps) begin
+          #(10ps);
+          next_edge = next_edge + core_period;
+        end
+        low_time = next_edge + core_period + 10ps - $realtime;
+        core_rst_n = 1'b0;
+        core_reset_time = $realtime;
+        checking = 1'b1;
+        asserted = 1'b1;
+        #(low_time);
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+        released = 1'b1;
+      end
+
+      // read STATUS back to back
+      begin
+        bus_sample(ready, data);
+        address_phase(STATUS_ADDRESS, 1'b0, WORD);
+        bus_hold(ready, data);
+        while (!done) begin
+          bus_next(ready, data);
+          bus_hold(ready, data);
+          now = $realtime;
+          reads = reads + 1;
+          if ((data & CONFIG_APPLIED) != 0 && (data & CONFIG_PENDING) != 0) begin
+            fail($sformatf("STATUS reads %08h, CONFIG_APPLIED with CONFIG_PENDING", data));
+          end
+          if ((data & EVENTS) != 0) begin
+            fail($sformatf("STATUS reads %08h with no group sent", data));
+          end
+          if (!asserted) begin
+            if ((data & CONFIG_APPLIED) != 0 && applied_time == 0.0) begin
+              applied_time = now;
+            end
+          end else if (!dropped) begin
+            if ((data & CORE_READY) == 0) begin
+              dropped = 1'b1;
+            end else if (now - core_reset_time > 6 * fabric_period) begin
+              fail($sformatf("CORE_READY still reads 1 (STATUS %08h) %0.1f fabric cycles after core_rst_n falls",
+                             data, (now - core_reset_time) / fabric_period));
+            end
+          end else if ((data & CORE_READY) != 0) begin
+            if (!released || now < release_time + (RELEASE_EDGES - 1 + SWEEP_CYCLES) * core_period) begin
+              fail($sformatf("CORE_READY reads 1 (STATUS %08h) before the sweep after the core reset can have ended",
+                             data));
+            end
+            done = (data & (CORE_READY | CONFIG_APPLIED | CONFIG_PENDING)) == (CORE_READY | CONFIG_APPLIED);
+          end
+          if (released && now > release_time + bound * core_period) begin
+            fail($sformatf("STATUS reads %08h %0.1f core cycles after the core reset, expected CORE_READY and CONFIG_APPLIED within %0d",
+                           data, (now - release_time) / core_period, bound));
+          end
+          if (reads > 4000) begin
+            fail($sformatf("STATUS still reads %08h after %0d reads", data, reads));
+          end
+        end
+        bus_idle();
+        bus_hold(ready, data);
+      end
+    join
+    if (applied_time != 0.0) begin
+      $display("[%0d] core reset %0.3f ns after the write of %03h, CONFIG_APPLIED read 1 %0.3f ns after it and before the reset, STATUS back %0.1f core cycles after the release",
+               cycle, (core_reset_time - write_edge) / 1ns, address, (applied_time - write_edge) / 1ns,
+               (now - release_time) / core_period);
+    end else begin
+      $display("[%0d] core reset %0.3f ns after the write of %03h, before CONFIG_APPLIED read 1, STATUS back %0.1f core cycles after the release",
+               cycle, (core_reset_time - write_edge) / 1ns, address, (now - release_time) / core_period);
+    end
+  endtask
+
   task automatic show(input logic [11:0] address);
     logic [31:0] data;
     ahb_read(address, data);
@@ -1470,6 +1649,12 @@ module sezana_mmse_tb;
       OP_WRITES_THEN_RESET: writes_then_reset(first[27:16], {16'd0, first[15:0]}, second[27:16],
                                               {16'd0, second[15:0]}, real'(third) * 1ps, real'(fourth) * 1ps);
       OP_RESET_AFTER_EDGE: reset_after_edge(first[0], real'(second) * 1ps, int'(third));
+      OP_WRITE_THROUGH_RESET: write_through_reset(first[11:0], second, real'(signed'(third)) * 1ps, int'(fourth));
+      OP_STALE: begin
+        stale_first = int'(first);
+        stale_count = int'(second);
+      end
+      OP_STATUS_THROUGH_RESET: status_through_reset(first[11:0], second, real'(third) * 1ps, int'(fourth));
       OP_END: finish(int'(first));
       default: fail($sformatf("unknown script step %02h", code));
     endcase
@@ -1513,6 +1698,8 @@ module sezana_mmse_tb;
     either_first = 0;
     either_count = 0;
     either_choice = -1;
+    stale_first = 0;
+    stale_count = 0;
     core_edge_time = -1.0;
     fabric_edge_time = -1.0;
     off_edge_changes = 0;
