@@ -750,8 +750,8 @@ that carries them is route-9 (``runs/route-9.rst``).
      - The acknowledge is kept through a reset until the request falls, and
        a request that was up during the reset is acknowledged without its
        word. The register port does the same for the status transfer across
-       a fabric reset. A requester's own reset still drops its request at
-       once, which is listed in ``doc/releases.rst``.
+       a fabric reset. A requester's own reset still dropped its request at
+       once, which D6 mends.
      - ``writes_core_reset`` in run both_resets, ``reset_transfer`` of
        ``make bench-reset``
      - passed on the RTL (38af68c); fails on ac2a5c0
@@ -767,3 +767,20 @@ that carries them is route-9 (``runs/route-9.rst``).
        ``make bench-reset-bad`` (``ready_slow``, ``valid_slow``,
        ``hreadyout_slow``)
      - passed on the RTL (38af68c); fails on ac2a5c0
+   * - D6
+     - A fabric reset of the minimum length during a configuration write
+       cleared the request while the core could still take the word. The
+       core's late acknowledge then ended the next transfer, which carried
+       the reset values, so the core kept the written SCALE while the
+       registers and CONFIG_APPLIED showed the reset values. A core reset
+       ended a status transfer the same way.
+     - Serious
+     - A sender keeps its request through its own reset until it sees the
+       acknowledge. A receiver acknowledges every request without its word
+       through its own reset and for 15 core or 7 fabric cycles after it,
+       which also settles the request levels at power-up.
+     - ``write_fabric_reset`` in run fabric_reset, ``status_core_reset`` in
+       run core_reset, the core reset sweep of run saturate, ``make
+       bench-reset``, the four-state reset check
+     - passed on the RTL (f57bd99); write_fabric_reset and the saturate
+       sweep fail on 8f3c8bc, status_core_reset passes there

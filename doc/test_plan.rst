@@ -130,6 +130,13 @@ rules, each after a reset of both domains. Their functions in
        the settled word. CORE_READY and CONFIG_APPLIED must read 1 within 250
        core cycles of the release, and the next group must match the model.
 
+Run ``saturate`` also pulls ``core_rst_n`` from 120 cycles before to 80
+cycles after the first output beat of a group whose only clipped value is in
+the last slot of its back pass. SATURATED must stay 0 when the internal reset
+acts before the status word with the event is loaded (a pin fall six cycles
+or more before the beat), and must read 1 from a fall five cycles before it,
+because the word in flight is then always delivered.
+
 ``make bench-reset`` runs ``both_resets`` and the cold runs with
 ``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
 You give the seed with ``+verilator+seed+N``.
