@@ -64,16 +64,25 @@ route-repair:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
 	$(ORFS) finish
 
-# Swap the slowest cells of the paths within TRIM_MARGIN_PS of setup at
-# 1.111 ns to SLVT on the filled database, then the final report and GDS
-# again. The swap keeps footprints, so nothing is placed or routed again.
+# On the filled database, list the launch registers of the hold paths within
+# HOLD_TRIM_MARGIN_PS at FF, give each the next slower Vt where it keeps
+# HOLD_TRIM_SETUP_ROOM_PS of setup at SS, and swap the slowest cells of the
+# paths within TRIM_MARGIN_PS of setup at 1.111 ns to SLVT. Then run the final
+# report and GDS again. The swaps keep footprints, so nothing is placed or
+# routed again.
 TRIM_MARGIN_PS ?= 5
 TRIM_LIMIT ?= 40
+HOLD_TRIM_MARGIN_PS ?= 2
+HOLD_TRIM_SETUP_ROOM_PS ?= 40
+HOLD_TRIM_LIST = $(FLOW_WORK)/objects/asap7/sezana_mmse/$(FLOW_VARIANT)/hold_trim.txt
 .PHONY: vt-trim
 vt-trim: NUM_CORES = 1
 vt-trim:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=6_hold_trim \
+	  CORE_PERIOD_PS=1111 HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT) HOLD_TRIM_LIST=$(HOLD_TRIM_LIST)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_trim.tcl RUN_LOG_NAME_STEM=6_vt_trim \
-	  CORE_PERIOD_PS=1111 TRIM_MARGIN_PS=$(TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT)
+	  CORE_PERIOD_PS=1111 TRIM_MARGIN_PS=$(TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT) \
+	  HOLD_TRIM_LIST=$(HOLD_TRIM_LIST) HOLD_TRIM_SETUP_ROOM_PS=$(HOLD_TRIM_SETUP_ROOM_PS)
 	$(ORFS) do-6_report do-gds
 
 clean-flow:

@@ -18,6 +18,57 @@ set limit [setting TRIM_LIMIT]
 set db [ord::get_db]
 puts "vt_trim: setup at SS on $odb, core period [setting CORE_PERIOD_PS] ps, margin $margin ps"
 
+# Give each launch register that the hold list names the next slower flavour
+# (SLVT to LVT, LVT to RVT), where its own input and output keep the setup
+# room at SS. Route-10 missed hold at FF by 1.7 ps on a path of two RVT gates
+# from such a register, which a register one flavour slower lengthens by
+# about 6 ps.
+set hold_room [setting HOLD_TRIM_SETUP_ROOM_PS]
+set slowed {}
+set list_file [setting HOLD_TRIM_LIST]
+require_files [list $list_file]
+set file [open $list_file r]
+set entries [split [string trim [read $file]] "\n"]
+close $file
+foreach entry $entries {
+  if {$entry eq ""} {
+    continue
+  }
+  lassign $entry name hold_slack
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "vt_trim: no instance $name from $list_file"
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $old -> base flavour]} {
+    error "vt_trim: $name is $old, which has no slower flavour"
+  }
+  set new ${base}_ASAP7_75t_[dict get {SL L L R} $flavour]
+  if {[$db findMaster $new] eq "NULL"} {
+    puts "vt_trim: WARNING no master $new for $name, left"
+    continue
+  }
+  set setup_slack 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] ni {D Q QN}} {
+      continue
+    }
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $setup_slack} {
+      set setup_slack $pin_slack
+    }
+  }
+  if {$setup_slack < $hold_room} {
+    puts [format "vt_trim: WARNING %s (hold %.2f ps at FF) has only %.1f ps of setup at SS, left" $name $hold_slack $setup_slack]
+    continue
+  }
+  $inst swapMaster [$db findMaster $new]
+  lappend slowed $name
+  puts [format "vt_trim: %s %s to %s for hold (%.2f ps at FF, %.1f ps of setup at SS)" $name $old $new $hold_slack $setup_slack]
+}
+puts "vt_trim: [llength $slowed] launch registers slowed for hold"
+
 # Swap the slowest cell of the worst path below the margin to SLVT, one at a
 # time, leaving registers and the clock tree alone
 set swapped {}
@@ -61,6 +112,6 @@ while {[llength $swapped] < $limit} {
 
 puts "vt_trim: [llength $swapped] cells swapped"
 report_worst_slack -max -digits 2
-if {[llength $swapped] > 0} {
+if {[llength $swapped] + [llength $slowed] > 0} {
   write_db $odb
 }
