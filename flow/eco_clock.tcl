@@ -114,9 +114,13 @@ proc ::sezana_repair_clock_slew {pins} {
 
 # Setup endpoints that sizing left within the margin, on registers whose own
 # launches and hold have room, get their capture clock later by a chain of
-# one to three small buffers on the clock pin (about 10 ps each at SS). Only
+# one to five small buffers on the clock pin (about 10 ps each at SS). Only
 # a register's D pin qualifies; clock-gate enables and ports keep their
-# clocks, and hold repair runs after this step.
+# clocks, and hold repair runs after this step. The launch room allows half
+# a step more for each buffer. The hold room at FF takes one step for each
+# buffer, since a buffer is faster at FF than at SS. In route-10 the worst
+# two endpoints needed four buffers with 126 ps or more of hold and 437 ps or
+# more of launch room, and a third needed three with 43 ps of hold.
 proc ::sezana_skew_candidates {margin step limit} {
   set report $::env(OBJECTS_DIR)/eco_skew_endpoints.txt
   report_checks -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $margin \
@@ -138,12 +142,13 @@ proc ::sezana_skew_candidates {margin step limit} {
     set launch_slack [get_property $outputs slack_max]
     set hold_slack [get_property $pin slack_min]
     set count [expr {int(ceil(($margin - $slack) / $step))}]
-    if {$count > 3} {
-      puts [format "eco: skew: %s/D at %.1f ps needs more than three buffers, left" $inst_name $slack]
+    if {$count > 5} {
+      puts [format "eco: skew: %s/D at %.1f ps needs more than five buffers, left" $inst_name $slack]
       continue
     }
-    set room [expr {1.5 * $count * $step + $margin}]
-    if {$launch_slack < $room || $hold_slack < $room} {
+    set launch_room [expr {1.5 * $count * $step + $margin}]
+    set hold_room [expr {$count * $step + $margin}]
+    if {$launch_slack < $launch_room || $hold_slack < $hold_room} {
       puts [format "eco: skew: %s/D at %.1f ps left, own launch %.1f ps, hold %.1f ps" \
         $inst_name $slack $launch_slack $hold_slack]
       continue
