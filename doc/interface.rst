@@ -805,13 +805,13 @@ or sat complete in the holding register when the core took the command.
 A reset of one domain during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Core reset during a configuration transfer.* A word that the core took
-before its reset is dropped with the rest of its state. Through the reset and
-for 15 ``core_clk`` cycles after it, the core acknowledges every request
-without taking the word, and it keeps the acknowledge until the register
-port drops the request. Because the core asks for a word after every reset, the register port
-then sends a fresh one with the current register values, and the sweep after
-the reset uses its INIT_DIAG. An INIT_DIAG written before you assert
+*Core reset during a configuration transfer.* A word that the core took before
+its reset is dropped with the rest of its state. Through the reset and for 15
+``core_clk`` cycles after it, the core acknowledges every request without
+taking the word, and it keeps the acknowledge until the register port drops
+the request. Because the core asks for a word after every reset, the register
+port then sends a fresh one with the current register values, and the sweep
+after the reset uses its INIT_DIAG. An INIT_DIAG written before you assert
 ``core_rst_n`` is therefore the one the sweep uses, and an INIT command in a
 dropped word needs no repeat. A write made while ``core_rst_n`` is low may
 miss that word and reach the core in a later one, which is applied without
@@ -821,32 +821,33 @@ sweep with such a write, write CONTROL.INIT once CORE_READY reads 1.
 *Fabric reset during a configuration transfer.* The register port keeps the
 request of a word in flight through the reset until the core acknowledges it,
 and holds the word stable meanwhile. The core therefore applies that word
-whole, after any word it has not yet applied, which can take several hundred
-cycles while it drains. Afterwards a new word carries the reset values, and
-the core applies them as any other word. Until then STATUS reads
-CONFIG_PENDING = 1 and CONFIG_APPLIED = 0. A command in flight is carried out
-with the INIT_DIAG of its own word, and CONTROL.INIT_BUSY can read 1 after the
-reset until the core has taken that word.
+whole, unless a core reset drops it, after any word it has not yet applied,
+which can take several hundred cycles while it drains. Afterwards a new word
+carries the reset values, and the core applies them as any other word. Until
+then STATUS reads CONFIG_PENDING = 1 and CONFIG_APPLIED = 0. A command in
+flight is carried out with the INIT_DIAG of its own word, and
+CONTROL.INIT_BUSY can read 1 after the reset until the core has taken that
+word.
 
-*Core reset during a status transfer.* The core keeps the request of a
-status word in flight through the reset until the register port acknowledges
-it, so the register port takes that word whole, with the events it carries.
-After the reset the core reports CORE_READY = 0 and later 1. Events that were
-not yet in a status word when the internal reset acts are not reported,
-SATURATED included, because the lanes' event registers and the core's pending
-bits are reset. An event of a group lost in the reset is therefore reported
-only if its word was loaded before the internal reset.
-SATURATED keeps its value through a core reset alone, and CONFIG_APPLIED
-reads 0 until the core has applied its first word after the reset.
+*Core reset during a status transfer.* The core keeps the request of a status
+word in flight through the reset until the register port acknowledges it, so
+the register port takes that word whole, with the events it carries. After the
+reset the core reports CORE_READY = 0 and later 1. Events that were not yet in
+a status word when the internal reset acts are not reported, SATURATED
+included, because the lanes' event registers and the core's pending bits are
+reset. An event of a group lost in the reset is therefore reported only if its
+word was loaded before the internal reset. SATURATED keeps its value through a
+core reset alone, and CONFIG_APPLIED reads 0 until the core has applied its
+first word after the reset.
 
 *Fabric reset during a status transfer.* STATUS and LAST_KEPT return to their
-reset values, SATURATED and CONFIG_APPLIED included. Through the reset and
-for 7 ``fabric_clk`` cycles after it, the register port acknowledges every
-status request without taking the word, and it keeps the acknowledge until
-the core drops the request, so the events in that word are lost. After the reset the core sends a
-fresh status word, which restores CORE_READY and reports the events still
-pending in the core. CONFIG_APPLIED reads 1 again once the core has applied
-the reset values.
+reset values, SATURATED and CONFIG_APPLIED included. Through the reset and for
+7 ``fabric_clk`` cycles after it, the register port acknowledges every status
+request without taking the word, and it keeps the acknowledge until the core
+drops the request, so the events in that word are lost. After the reset the
+core sends a fresh status word, which restores CORE_READY and reports the
+events still pending in the core. CONFIG_APPLIED reads 1 again once the core
+has applied the reset values.
 
 A write during core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

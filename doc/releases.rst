@@ -11,11 +11,79 @@ with its commit).
 
 The current design carries STATUS.SATURATED, STATUS.CONFIG_APPLIED and
 ID.REVISION = 1 (``doc/interface.rst``) and the reset and configuration mends
-of rows D1 to D5 in ``doc/design_review.rst``, on a new layout, route-9
-(``runs/route-9.rst``). It is not tagged. The saturation status was first
-planned as release 1.3, a functional ECO on route-8, whose layout was not
-completed (``runs/eco-1.rst``). That ECO's files are under ``eco/`` and run
-at commit 7810077.
+of rows D1 to D6 in ``doc/design_review.rst``. Its layout is route-10
+(``runs/route-10.rst``), which is signed off at 850 MHz only, and it is not
+tagged. Route-9 is the last layout signed off at both grades, on the RTL
+before the handshake mend of row D6. The saturation status was first planned
+as release 1.3, a functional ECO on route-8, whose layout was not completed
+(``runs/eco-1.rst``). That ECO's files are under ``eco/`` and run at commit
+7810077.
+
+Route-10
+--------
+
+Route-10 is built by one clean ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` at commit f57bd99, the RTL with the handshake mend.
+That run does not sign off. At 850 MHz it misses hold at FF by 1.7 ps on
+one path (``start_late`` to ``overflow`` in the off-diagonal cell of column
+1, row 2), and at 900 MHz it also misses setup by 33.0 ps on four endpoints.
+Every other sign-off check and every check of the project's own passed in
+that run.
+
+The hold pass of the Vt trim (``flow/hold_trim.tcl``, commit 583a08b) was
+then run with ``make vt-trim`` on a copy of route-10's database. It gave the
+launch register of the one FF hold miss the RVT flavour, which the setup pass
+leaves alone, and wrote the final report and GDS again. On that database
+``signoff run --record`` of ``signoff/sezana_mmse.toml`` gives SIGNOFF PASS
+at 850 MHz (signoff-10), with setup +32.0 ps at SS and hold +2.2 ps at FF.
+The 900 MHz grade still misses setup by 33.0 ps in back-substitution lane 1.
+
+Open items at route-10
+~~~~~~~~~~~~~~~~~~~~~~
+
+- No layout of the current RTL is signed off at 900 MHz. Route-10's four
+  failing endpoints at 1.111 ns are in back-substitution lane 1 (-33.0 ps
+  into ``sum_high1[23]``, -26.2 ps into ``sum_high1[22]``, -9.5 ps into
+  ``multiply_operand1[10]``) and in the off-diagonal cell of column 1, row 2
+  (-19.5 ps into ``overflow_seen``). The ECO's clock skew step now takes up
+  to five buffers with a hold room of one step a buffer (commit 90bb50f),
+  which the first three need. That change has not been run in a layout, and
+  ``multiply_operand1[10]`` has too little launch room for it.
+- The layout signed off at 850 MHz did not come from one clean
+  ``make signoff``: the hold pass of the Vt trim was added after the clean
+  run and run on its database. ``make signoff`` at the current commit runs
+  every stage in order, but that run was not made.
+- Hold at FF is +2.2 ps at 850 MHz (signoff-10), against the 4 to 6 ps that
+  a top's flat timing can take from it.
+- The ECO stage, run again from its saved start in a session of its own,
+  resized 127 cells where the detailed-routing session resized 126 in
+  route-9, and its router then stopped with DRT-1231 on a pin that the
+  routed session could reach. The cause was not found. Route-10 ran the
+  stage in the detailed-routing session only.
+- A group whose number was checked against the old GROUP_COUNT when its
+  ``u`` arrived can be admitted after a change to a smaller GROUP_COUNT.
+- Both clocks must run while a reset pin is low, since the synchronisers
+  sample the pins. A domain's outputs are unknown after power-up until the
+  second edge of its clock that samples its pin low.
+- The STATUS bound of 10 ``fabric_clk`` cycles after an event has no cycle to
+  spare on the fabric side.
+- The discard times after a reset (15 core and 7 fabric cycles) are derived
+  from the clock frequencies of both grades. A fabric clock much faster than
+  400 MHz would need a longer core discard time.
+- The handshake scenarios cover SCALE at several pin offsets and GROUP_COUNT
+  at one, not INIT_DIAG, and sweep the core reset across the status transfer
+  that reports the settled word only. ``status_core_reset`` passes on the RTL
+  before the mend too, and the core reset sweep of run ``saturate`` is the
+  run that shows the status side of the mend.
+- Four mutants survive at 850 MHz (signoff-10), the same four as in
+  signoff-9. Three are release 1.2's, traced then as reaching no port
+  (``rtl/mmse_back_subst.sv:312`` and the two overflow-fold conditions in
+  ``rtl/mmse_rotation_array.sv``). The fourth is the test-mode reset stuck
+  at 1 in the cone of back-substitution lane 0 alone, which shows only in a
+  test-mode capture that no RTL bench run makes.
+- The project's own OpenSTA scripts time little of shift mode, which
+  sign-off times itself.
+- The forward and back substitution modules share about 250 lines.
 
 Route-9
 -------
@@ -29,6 +97,9 @@ layout in one run. The sign-off output is in ``runs/route-9.rst``.
 
 Open items at route-9
 ~~~~~~~~~~~~~~~~~~~~~
+
+These stood when route-9 was signed off. The handshake mend of route-10
+closes the third.
 
 - No clean ``make signoff`` at one commit has built and signed off route-9.
   The layout was made in three runs: the flow to the ECO stage, the routing

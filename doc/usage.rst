@@ -43,13 +43,20 @@ Make targets
        ``build/flow``. ``FLOW_VARIANT`` names the run. The routing stage ends
        with the ECO stage (``flow/eco.tcl``), which repairs what extraction
        of the routed wires shows and routes the changed nets again.
-       ``make finish`` then runs ``make route-repair``.
+       ``make finish`` then runs ``make route-repair`` and ``make vt-trim``.
    * - ``make route-repair``
      - Routes again, in a session of its own, the signal nets that the
        router's last report names (``flow/route_repair.tcl``), with guides
        made from their own wires, up to three times while the count falls,
        and then the fill, the final report and the GDS again. A clean report
        leaves the database as it is.
+   * - ``make vt-trim``
+     - Swaps Vt flavours on the filled database, which keeps footprints and
+       wires. The launch register of each hold path within 2 ps at FF
+       (``flow/hold_trim.tcl``) gets the next slower flavour where it keeps
+       40 ps of setup at SS, and the slowest cell of each path within 5 ps
+       of setup at 1.111 ns gets SLVT (``flow/vt_trim.tcl``). The final
+       report and the GDS are then written again.
    * - ``make signoff``
      - The layout from a clean checkout to GDS (``make finish``), then the
        hand-off views, the project's own checks, ``signoff run`` of

@@ -183,6 +183,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - none
      - 64 router violations after the ECO stage, 0 after the routing repair, 0 deck
      - 14,518 without macros (111,955 cells)
+   * - route-10
+     - f57bd99 (Vt trim's hold pass at 583a08b)
+     - the handshake mend, one clean ``make signoff``: SIGNOFF FAIL at 850 MHz (hold -1.7 ps at FF) and 900 MHz (setup -33.0 ps); with the hold pass on its database, SIGNOFF PASS at 850 MHz (signoff-10)
+     - +32.0 at 1.176 ns (signoff-10), -33.0 at 1.111 ns (clean run)
+     - 0.0 at 1.176 ns, -88.4 at 1.111 ns (clean run)
+     - +2.2 (FF, signoff-10), -1.7 (FF, clean run)
+     - none
+     - 334 router violations after the ECO stage, 0 after the routing repair, 0 deck
+     - 14,758 without macros (116,189 cells)
 
 Records:
 
@@ -215,6 +224,9 @@ Records:
   at both grades, and the release runs of release 1.2.
 - route-9.rst: the layout with the saturation status and the reset mends,
   the routing repair and Vt trim stages, SIGNOFF PASS at both grades
+- route-10.rst: the handshake mend in one clean ``make signoff``, its
+  hold and 900 MHz misses and their causes, and the Vt trim's hold pass
+  that signs it off at 850 MHz
 - eco-1.rst: the saturation-status ECO: the patch and its bench, the ECO
   stage, route-8 rebuilt, and the stage's trial on it with the causes of
   its stops.

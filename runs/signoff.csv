@@ -1,20 +1,20 @@
 name,figure,value
 sezana_mmse,bench_group_cycles,192
-sezana_mmse,bench_window_end_ns,62681.4
-sezana_mmse,bench_window_start_ns,31747.9
-sezana_mmse,cell_area_um2,14517.9
+sezana_mmse,bench_window_end_ns,62686.1
+sezana_mmse,bench_window_start_ns,31752.6
+sezana_mmse,cell_area_um2,14758.3
 sezana_mmse,core_area_um2,33946
 sezana_mmse,die_area_um2,35589.5
-sezana_mmse,excepted_endpoints,2048
+sezana_mmse,excepted_endpoints,2058
 sezana_mmse,exceptions,10
-sezana_mmse,hold_slack_ns,0.005785
+sezana_mmse,hold_slack_ns,0.002227
 sezana_mmse,max_delays_ns,1.176
 sezana_mmse,period_ns,1.176
-sezana_mmse,power_mw,36.1083
-sezana_mmse,setup_slack_ns,0.071133
-sezana_mmse,synth_cells,105336
-sezana_mmse,timed_endpoints,40451
-sezana_mmse,wire_length_um,649100
+sezana_mmse,power_mw,36.4646
+sezana_mmse,setup_slack_ns,0.031986
+sezana_mmse,synth_cells,103107
+sezana_mmse,timed_endpoints,40429
+sezana_mmse,wire_length_um,646063
 sezana_mmse_900,bench_group_cycles,192
 sezana_mmse_900,bench_window_end_ns,59216.9
 sezana_mmse_900,bench_window_start_ns,29993.1

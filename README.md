@@ -2,9 +2,9 @@
 
 Sezana-MMSE is a Cholesky-update MMSE MIMO detector for a 5G base-station uplink. For each two-RB group and symbol it applies the channel tracker's rank-one update and downdate to the group's stored Cholesky factor with a triangular array of CORDIC cells, then solves the 24 matched-filter vectors by forward and back substitution. The block is hardened flat on ASAP7 as `sezana_mmse` with ten SRAM macros, and is handed to chip integration as GDS, LEF, Liberty (SS, FF), scan netlist, SPEF and SDC. One layout is signed off at two speed grades: 850 MHz and 900 MHz (SS, 0.63 V, 100 C).
 
-![Layout of route-9, cells coloured by unit](runs/routed.png)
+![Layout of route-10, cells coloured by unit](runs/routed.png)
 
-The routed layout route-9 (flow at commit 1713db4, routing repair and Vt trim to dbb7cfd), 230.0 x 154.7 um, drawn by `make picture` without wires. The factor store's four macros form a comb along the south edge with the array's columns in its channels, the input ring is south-west, the output buffer south-east and the forward results in the north-east corner. Light grey boxes are the SRAM macros, labelled by unit and half or column (`factor` is `u_factor_store`, `input` is `u_input_ring`, `output` is `u_output_buffer` and `forward` is `u_forward_results`). Cells are coloured by unit, and cells without a unit in their name take the unit of the nearest named cell ([doc/usage.rst](doc/usage.rst)).
+The routed layout route-10 (one clean `make signoff` at commit f57bd99, then the Vt trim's hold pass of 583a08b on its database), 230.0 x 154.7 um, drawn by `make picture` without wires. The factor store's four macros form a comb along the south edge with the array's columns in its channels, the input ring is south-west, the output buffer south-east and the forward results in the north-east corner. Light grey boxes are the SRAM macros, labelled by unit and half or column (`factor` is `u_factor_store`, `input` is `u_input_ring`, `output` is `u_output_buffer` and `forward` is `u_forward_results`). Cells are coloured by unit, and cells without a unit in their name take the unit of the nearest named cell ([doc/usage.rst](doc/usage.rst)).
 
 | Colour | Cells |
 |---|---|
@@ -24,29 +24,30 @@ The routed layout route-9 (flow at commit 1713db4, routing repair and Vt trim to
 
 ## Targets and measured results
 
-Route-9, at both grades. Figures are from the sign-off runs of signoff-9 on layout route-9 at commit dbb7cfd and from the project's own checks on the same database ([runs/route-9.rst](runs/route-9.rst), [runs/signoff.csv](runs/signoff.csv)). Macro timing and power rest on typical-only Liberty views, so they are estimates.
+Route-10 is signed off at 850 MHz and misses 900 MHz. The 850 MHz figures are from signoff-10, the sign-off run on route-10 after the Vt trim's hold pass, and the 900 MHz figures from the sign-off run of route-10's clean `make signoff` ([runs/route-10.rst](runs/route-10.rst), [runs/signoff.csv](runs/signoff.csv)). The project's own checks are from the clean run. Macro timing and power rest on typical-only Liberty views, so they are estimates. Route-9, on the RTL before the handshake mend, passed both grades ([runs/route-9.rst](runs/route-9.rst)).
 
 | Target | Specification | 850 MHz | 900 MHz | Run |
 |---|---|---|---|---|
-| Setup | `core_clk` 1.176 or 1.111 ns at SS, 35 ps uncertainty, 5% OCV | +71.1 ps | +6.1 ps | signoff-9 |
-| Rotator loops | one cycle at SS | +109.1 ps, +74.3 ps into them | +44.1 ps, +9.3 ps into them | signoff-9, `make loop-paths` |
-| Hold | no negative slack at SS, TT, FF | +5.8 ps at FF | +5.8 ps at FF | signoff-9 |
-| Throughput | at most 192 cycles a group | 192.00 | 192.00 | signoff-9 |
-| Size | 102,000 cells planned, bound 1.5 times that | 105,336 at synthesis, 111,955 placed | same | signoff-9 |
-| Die | 3:2, at most 35,700 um2 | 230.040 x 154.710 um (35,589 um2) | same | signoff-9 |
-| Insertion delay | at most 350 ps | 320.5 ps at SS | same | signoff-9, `make check-clock-tree` |
-| Clock slew | at most 60 ps at TT | 35.7 ps | same | signoff-9 |
-| Signal slew | at most 0.32 ns | 0.3022 ns at SS | same | signoff-9 |
-| SLVT share | at most 35% of cells | 17.6% | same | signoff-9, `make check-vt` |
-| Power | workload at TT | 36.1 mW | 37.7 mW | signoff-9 |
-| IR drop | at most 3% a rail | 1.05% | 1.11% | signoff-9 |
-| Routing | M2 to M7, no violations | 0 router, 0 deck | same | signoff-9 |
+| Setup | `core_clk` 1.176 or 1.111 ns at SS, 35 ps uncertainty, 5% OCV | +32.0 ps | -33.0 ps on 4 endpoints, fails | signoff-10, clean run |
+| Rotator loops | one cycle at SS | +95.1 ps, +73.0 ps into them | +30.1 ps, +8.0 ps into them | clean run, `make loop-paths` |
+| Hold | no negative slack at SS, TT, FF | +2.2 ps at FF | -1.7 ps at FF in the clean run, before the hold pass | signoff-10, clean run |
+| Throughput | at most 192 cycles a group | 192.00 | 192.00 | signoff-10, clean run |
+| Size | 102,000 cells planned, bound 1.5 times that | 103,107 at synthesis, 116,189 placed | same | signoff-10 |
+| Die | 3:2, at most 35,700 um2 | 230.040 x 154.710 um (35,589 um2) | same | signoff-10 |
+| Insertion delay | at most 350 ps | 329.9 ps at SS | same | clean run, `make check-clock-tree` |
+| Clock slew | at most 60 ps at TT | 42.3 ps | same | signoff-10 |
+| Signal slew | at most 0.32 ns | 0.2944 ns at SS | same | signoff-10 |
+| SLVT share | at most 35% of cells | 20.8% | same | clean run, `make check-vt` |
+| Power | workload at TT | 36.5 mW | 38.1 mW | signoff-10, clean run |
+| IR drop | at most 3% a rail | 1.04% | 1.10% | signoff-10, clean run |
+| Routing | M2 to M7, no violations | 0 router, 0 deck | same | signoff-10 |
 
 ## Status
 
 | Layout | Tag | Verdict | Record |
 |---|---|---|---|
-| route-9: saturation status and the reset and configuration mends | not tagged | SIGNOFF PASS at 850 and 900 MHz (signoff-9), from three runs, not one clean `make signoff` | [runs/route-9.rst](runs/route-9.rst) |
+| route-10: the handshake mend of D6 | not tagged | one clean `make signoff` at f57bd99: SIGNOFF FAIL at 850 MHz (hold -1.7 ps at FF) and at 900 MHz (setup -33.0 ps and the same hold); with the Vt trim's hold pass on its database (583a08b): SIGNOFF PASS at 850 MHz (signoff-10) | [runs/route-10.rst](runs/route-10.rst) |
+| route-9: saturation status and the reset and configuration mends of D1 to D5 | not tagged | SIGNOFF PASS at 850 and 900 MHz (signoff-9), from three runs, not one clean `make signoff` | [runs/route-9.rst](runs/route-9.rst) |
 | route-8 | `release-1.2` | SIGNOFF PASS at 850 and 900 MHz, `signoff run --release` passed | [runs/signoff-8.rst](runs/signoff-8.rst) |
 | route-4 | `release-1.1` (e3634ab) | SIGNOFF PASS at 850 MHz | [runs/signoff-4.rst](runs/signoff-4.rst) |
 
@@ -54,15 +55,17 @@ Closed since release 1.2:
 
 - STATUS.SATURATED, STATUS.CONFIG_APPLIED and ID.REVISION = 1 are in the main RTL, model and bench (ac2a5c0), no longer an ECO patch. The ECO on route-8 was not completed, and its files run at commit 7810077 ([eco/README.rst](eco/README.rst), [runs/eco-1.rst](runs/eco-1.rst)).
 - Five reset and configuration defects are mended (1713db4, rows D1 to D5 of [doc/design_review.rst](doc/design_review.rst)): the reset synchronisers sample the pins in both directions, so `s_axis_tready`, `m_axis_tvalid` and `hreadyout` change only just after an edge of their own clock; CORE_READY reads 0 from a core reset until the sweep has ended; each configuration word is applied in order with its own command; groups are admitted only while the core runs; and a request that was up during a reset is acknowledged without its word. Each has a bench scenario that fails on the RTL before the mends.
+- A sender's own reset no longer ends a handshake that the other side can still answer (f57bd99, row D6). A fabric reset during a configuration write lost the word with the reset values, so the core kept the written settings while the registers and CONFIG_APPLIED showed the reset values. The register port now keeps its configuration request, and the core its status request, through their own resets until the acknowledge arrives, and each receiver acknowledges every request without its word through its reset and for 15 core or 7 fabric cycles after it. Bench scenario `write_fabric_reset` and the core reset sweep of run `saturate` fail on the RTL before the mend.
 - The documents give the mended behaviour and ten corrections (8cb5202, 56b8247).
 - The equivalence proofs of findings C1 to C9 are make targets (78836fd), `make bench` builds with `--assert`, and `make unit` runs the unit benches.
 
 Open, each described in [doc/releases.rst](doc/releases.rst):
 
-- No clean `make signoff` at one commit has built route-9. The flow to the ECO stage ran at 1713db4, and the routing repair and Vt trim stages ran on its saved databases.
-- A requester's own reset still drops its request at once, which can lose a word in a window of a few cycles (found by reasoning, not by a run).
+- No layout of the current RTL is signed off at 900 MHz. Route-10 misses setup at 1.111 ns by 33.0 ps in back-substitution lane 1. The ECO's clock skew step was widened for it (90bb50f), and that change has not been run in a layout.
+- The layout signed off at 850 MHz is not the output of one clean `make signoff`: the clean run at f57bd99 missed hold at FF by 1.7 ps on one path, and the Vt trim's hold pass was added after it and run on its database.
+- Hold at FF is +2.2 ps at 850 MHz, against the 4 to 6 ps that a top's flat timing can take from it.
 - Four mutants survive at 850 MHz: three of release 1.2's four and the test-mode reset stuck at 1 in the cone of back-substitution lane 0, which shows only in test-mode capture.
-- Hold at FF is +5.8 ps, against the 4 to 6 ps that a top's flat timing can take from it.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) still give route-9's views, the last ones signed off at both grades.
 
 ## Using the repository
 
