@@ -67,19 +67,22 @@ route-repair:
 # On the filled database, list the launch registers of the hold paths within
 # HOLD_TRIM_MARGIN_PS at FF, give each the next slower Vt where it keeps
 # HOLD_TRIM_SETUP_ROOM_PS of setup at SS, and swap the slowest cells of the
-# paths within TRIM_MARGIN_PS of setup at 1.111 ns to SLVT. Then run the final
+# paths within TRIM_MARGIN_PS of setup at 1.111 ns to SLVT, except gates with
+# less than HOLD_TRIM_GUARD_PS of hold at FF on an output. Then run the final
 # report and GDS again. The swaps keep footprints, so nothing is placed or
 # routed again.
 TRIM_MARGIN_PS ?= 5
 TRIM_LIMIT ?= 40
 HOLD_TRIM_MARGIN_PS ?= 2
 HOLD_TRIM_SETUP_ROOM_PS ?= 40
+HOLD_TRIM_GUARD_PS ?= 15
 HOLD_TRIM_LIST = $(FLOW_WORK)/objects/asap7/sezana_mmse/$(FLOW_VARIANT)/hold_trim.txt
 .PHONY: vt-trim
 vt-trim: NUM_CORES = 1
 vt-trim:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=6_hold_trim \
-	  CORE_PERIOD_PS=1111 HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT) HOLD_TRIM_LIST=$(HOLD_TRIM_LIST)
+	  CORE_PERIOD_PS=1111 HOLD_TRIM_MARGIN_PS=$(HOLD_TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT) HOLD_TRIM_LIST=$(HOLD_TRIM_LIST) \
+	  HOLD_TRIM_GUARD_PS=$(HOLD_TRIM_GUARD_PS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_trim.tcl RUN_LOG_NAME_STEM=6_vt_trim \
 	  CORE_PERIOD_PS=1111 TRIM_MARGIN_PS=$(TRIM_MARGIN_PS) TRIM_LIMIT=$(TRIM_LIMIT) \
 	  HOLD_TRIM_LIST=$(HOLD_TRIM_LIST) HOLD_TRIM_SETUP_ROOM_PS=$(HOLD_TRIM_SETUP_ROOM_PS)

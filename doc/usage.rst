@@ -54,9 +54,10 @@ Make targets
      - Swaps Vt flavours on the filled database, which keeps footprints and
        wires. The launch register of each hold path within 2 ps at FF
        (``flow/hold_trim.tcl``) gets the next slower flavour where it keeps
-       40 ps of setup at SS, and the slowest cell of each path within 5 ps
-       of setup at 1.111 ns gets SLVT (``flow/vt_trim.tcl``). The final
-       report and the GDS are then written again.
+       40 ps of setup at SS. Then the slowest cell of each path within 5 ps
+       of setup at 1.111 ns gets SLVT (``flow/vt_trim.tcl``), unless its
+       output has less than 15 ps of hold at FF. The final report and the
+       GDS are then written again.
    * - ``make signoff``
      - The layout from a clean checkout to GDS (``make finish``), then the
        hand-off views, the project's own checks, ``signoff run`` of

@@ -44,10 +44,31 @@ foreach path [find_timing_paths -path_delay min -group_path_count $limit -endpoi
   }
 }
 
+# List every gate whose output has less than the guard of hold at FF. The
+# setup pass of the Vt trim gives none of them SLVT, since a faster gate
+# shortens each hold path through it.
+set guard [setting HOLD_TRIM_GUARD_PS]
+set guarded [dict create]
+foreach cell [get_cells *] {
+  if {![regexp {_ASAP7_75t_[RL]$} [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $guard} {
+      dict set guarded [get_full_name $cell] $slack
+      break
+    }
+  }
+}
+
 set file [open $list_file w]
 dict for {name slack} $candidates {
-  puts $file [list $name $slack]
+  puts $file [list launch $name $slack]
+}
+dict for {name slack} $guarded {
+  puts $file [list guard $name $slack]
 }
 close $file
-puts "hold_trim: [dict size $candidates] launch registers listed in $list_file"
+puts "hold_trim: [dict size $candidates] launch registers and [dict size $guarded] gates within $guard ps listed in $list_file"
 report_worst_slack -min -digits 2

@@ -30,11 +30,19 @@ require_files [list $list_file]
 set file [open $list_file r]
 set entries [split [string trim [read $file]] "\n"]
 close $file
+set guarded [dict create]
 foreach entry $entries {
   if {$entry eq ""} {
     continue
   }
-  lassign $entry name hold_slack
+  lassign $entry kind name hold_slack
+  if {$kind eq "guard"} {
+    dict set guarded $name $hold_slack
+    continue
+  }
+  if {$kind ne "launch"} {
+    error "vt_trim: unknown entry '$entry' in $list_file"
+  }
   set cell [get_cells -quiet $name]
   if {[llength $cell] != 1} {
     error "vt_trim: no instance $name from $list_file"
@@ -70,15 +78,28 @@ foreach entry $entries {
 puts "vt_trim: [llength $slowed] launch registers slowed for hold"
 
 # Swap the slowest cell of the worst path below the margin to SLVT, one at a
-# time, leaving registers and the clock tree alone
+# time, leaving registers, the clock tree and the gates that the hold list
+# guards alone. An endpoint whose worst path has no such cell left is passed
+# over for the next one: route-10's worst path, all SLVT, stopped the trim
+# ahead of a path of LVT buffers 9.5 ps short.
 set swapped {}
+set passed {}
 while {[llength $swapped] < $limit} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -slack_max $margin]
-  if {[llength $paths] == 0} {
+  set paths [find_timing_paths -path_delay max -group_path_count [expr {[llength $passed] + 1}] \
+    -endpoint_path_count 1 -slack_max $margin]
+  set path ""
+  set slack 1e9
+  foreach candidate $paths {
+    set end [get_full_name [get_property $candidate endpoint]]
+    if {$end ni $passed && [get_property $candidate slack] < $slack} {
+      set path $candidate
+      set slack [get_property $candidate slack]
+    }
+  }
+  if {$path eq ""} {
     break
   }
-  set path [lindex $paths 0]
-  set slack [get_property $path slack]
+  set end [get_full_name [get_property $path endpoint]]
   set best ""
   set best_delay 0
   set previous ""
@@ -91,7 +112,8 @@ while {[llength $swapped] < $limit} {
       set master [[$inst getMaster] getName]
       set delay [expr {$arrival - $previous}]
       if {[regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
-          && ![$inst isDoNotTouch] && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL" && $delay > $best_delay} {
+          && ![$inst isDoNotTouch] && ![dict exists $guarded [get_full_name $cell]]
+          && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL" && $delay > $best_delay} {
         set best $inst
         set best_delay $delay
       }
@@ -99,15 +121,16 @@ while {[llength $swapped] < $limit} {
     set previous $arrival
   }
   if {$best eq ""} {
-    puts "vt_trim: WARNING no cell left to swap on the path to [get_full_name [get_property $path endpoint]] at [format %.2f $slack] ps"
-    break
+    puts [format "vt_trim: WARNING no cell left to swap on the path to %s at %.2f ps, passed over" $end $slack]
+    lappend passed $end
+    continue
   }
   set old [[$best getMaster] getName]
   regexp {^(.*)_ASAP7_75t_[RL]$} $old -> base
   $best swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
   lappend swapped [$best getName]
   puts [format "vt_trim: %s %s to SLVT (%.1f ps on the path to %s at %.2f ps)" [$best getName] $old $best_delay \
-    [get_full_name [get_property $path endpoint]] $slack]
+    $end $slack]
 }
 
 puts "vt_trim: [llength $swapped] cells swapped"
