@@ -825,9 +825,8 @@ whole, unless a core reset drops it, after any word it has not yet applied,
 which can take several hundred cycles while it drains. Afterwards a new word
 carries the reset values, and the core applies them as any other word. Until
 then STATUS reads CONFIG_PENDING = 1 and CONFIG_APPLIED = 0. A command in
-flight is carried out with the INIT_DIAG of its own word, and
-CONTROL.INIT_BUSY can read 1 after the reset until the core has taken that
-word.
+flight is carried out with the INIT_DIAG of its own word, and CONTROL.INIT
+can read 1 after the reset until the core has taken that word.
 
 *Core reset during a status transfer.* The core keeps the request of a status
 word in flight through the reset until the register port acknowledges it, so
@@ -865,6 +864,7 @@ A read sampled while the fabric's internal reset is asserted (a transfer
 whose address phase another slave completed) is ignored and reads 0, with
 ``hresp`` OKAY. A read sampled at the
 third edge after ``fabric_rst_n`` rises, or later, returns the register's
-reset value. STATUS then shows CONFIG_PENDING = 1 until the reset values have
+reset value, except that CONTROL.INIT reads 1 while a command in flight waits
+for the core. STATUS then shows CONFIG_PENDING = 1 until the reset values have
 reached the core, and CORE_READY = 0 until the first status transfer. Both
 settle within a few tens of ``fabric_clk`` cycles when the core is running.

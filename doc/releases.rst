@@ -68,8 +68,8 @@ Open items at route-10
 - The STATUS bound of 10 ``fabric_clk`` cycles after an event has no cycle to
   spare on the fabric side.
 - The discard times after a reset (15 core and 7 fabric cycles) are derived
-  from the clock frequencies of both grades. A fabric clock much faster than
-  400 MHz would need a longer core discard time.
+  from the clock frequencies of both grades. They hold for a fabric clock
+  from about 250 MHz up to the core clock.
 - The handshake scenarios cover SCALE at several pin offsets and GROUP_COUNT
   at one, not INIT_DIAG, and sweep the core reset across the status transfer
   that reports the settled word only. ``status_core_reset`` passes on the RTL
