@@ -11,13 +11,70 @@ with its commit).
 
 The current design carries STATUS.SATURATED, STATUS.CONFIG_APPLIED and
 ID.REVISION = 1 (``doc/interface.rst``) and the reset and configuration mends
-of rows D1 to D6 in ``doc/design_review.rst``. Its layout is route-10
-(``runs/route-10.rst``), which is signed off at 850 MHz only, and it is not
-tagged. Route-9 is the last layout signed off at both grades, on the RTL
-before the handshake mend of row D6. The saturation status was first planned
-as release 1.3, a functional ECO on route-8, whose layout was not completed
-(``runs/eco-1.rst``). That ECO's files are under ``eco/`` and run at commit
-7810077.
+of rows D1 to D6 in ``doc/design_review.rst``. Its layout is route-11
+(``runs/route-11.rst``), built by one clean ``make signoff`` and signed off
+at 850 MHz and at 900 MHz. It is not tagged. The saturation status was first
+planned as release 1.3, a functional ECO on route-8, whose layout was not
+completed (``runs/eco-1.rst``). That ECO's files are under ``eco/`` and run
+at commit 7810077.
+
+Route-11
+--------
+
+Route-11 is built by one clean ``make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record`` at commit 9301b25, with route-10's RTL. It gives
+SIGNOFF PASS at 850 MHz and at 900 MHz (signoff-11): setup +71.2 ps and
++6.2 ps at SS, hold +2.2 ps at FF. Every check of the project's own passed in
+the same run. Up to detailed routing it repeats route-10. Three flow changes
+since route-10 close its misses:
+
+- The ECO's clock skew step gives a capture clock up to five buffers, with a
+  hold room of one step a buffer at FF (commit 90bb50f). It delayed the
+  capture clocks of ``sum_high1[23]`` and ``sum_high1[22]`` in
+  back-substitution lane 1 and of ``overflow_seen`` in column 1, row 2.
+- The Vt trim's hold pass (``flow/hold_trim.tcl``, commit 583a08b) gave the
+  launch register of route-10's FF hold miss, and one more within 2 ps, the
+  RVT flavour.
+- The Vt trim's setup pass passes over an endpoint with no cell left to swap
+  and leaves gates with less than 15 ps of hold at FF alone (commit
+  9301b25). It gave SLVT to one LVT buffer on the path into
+  ``multiply_operand1[10]``, the last endpoint under 0 at 1.111 ns.
+
+Open items at route-11
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +2.2 ps (signoff-11), against the 4 to 6 ps that a top's
+  flat timing can take from it. The worst path ends at a scan input, outside
+  the hold pass's margin of 2 ps.
+- The ECO stage, run again from its saved start in a session of its own,
+  resized 127 cells where the detailed-routing session resized 126 in
+  route-9, and its router then stopped with DRT-1231 on a pin that the
+  routed session could reach. The cause was not found. Route-11 ran the
+  stage in the detailed-routing session only.
+- A group whose number was checked against the old GROUP_COUNT when its
+  ``u`` arrived can be admitted after a change to a smaller GROUP_COUNT.
+- Both clocks must run while a reset pin is low, since the synchronisers
+  sample the pins. A domain's outputs are unknown after power-up until the
+  second edge of its clock that samples its pin low.
+- The STATUS bound of 10 ``fabric_clk`` cycles after an event has no cycle to
+  spare on the fabric side.
+- The discard times after a reset (15 core and 7 fabric cycles) are derived
+  from the clock frequencies of both grades. They hold for a fabric clock
+  from about 250 MHz up to the core clock.
+- The handshake scenarios cover SCALE at several pin offsets and GROUP_COUNT
+  at one, not INIT_DIAG, and sweep the core reset across the status transfer
+  that reports the settled word only. ``status_core_reset`` passes on the RTL
+  before the mend too, and the core reset sweep of run ``saturate`` is the
+  run that shows the status side of the mend.
+- Four mutants survive at 850 MHz (signoff-11), the same four as in
+  signoff-9 and signoff-10. Three are release 1.2's, traced then as reaching
+  no port (``rtl/mmse_back_subst.sv:312`` and the two overflow-fold
+  conditions in ``rtl/mmse_rotation_array.sv``). The fourth is the test-mode
+  reset stuck at 1 in the cone of back-substitution lane 0 alone, which shows
+  only in a test-mode capture that no RTL bench run makes.
+- The project's own OpenSTA scripts time little of shift mode, which
+  sign-off times itself.
+- The forward and back substitution modules share about 250 lines.
 
 Route-10
 --------

@@ -192,6 +192,15 @@ built. Figures that rest on the macros' typical-only Liberty are estimates.
      - none
      - 334 router violations after the ECO stage, 0 after the routing repair, 0 deck
      - 14,758 without macros (116,189 cells)
+   * - route-11
+     - 9301b25
+     - route-10's RTL with the widened skew step and both Vt trim passes, one clean ``make signoff``: SIGNOFF PASS at 850 and 900 MHz (signoff-11)
+     - +71.2 at 1.176 ns, +6.2 at 1.111 ns
+     - 0.0 at both periods
+     - +2.2 (FF)
+     - none
+     - 103 router violations after the ECO stage, 0 after the routing repair, 0 deck
+     - 14,759 without macros (116,203 cells)
 
 Records:
 
@@ -227,6 +236,8 @@ Records:
 - route-10.rst: the handshake mend in one clean ``make signoff``, its
   hold and 900 MHz misses and their causes, and the Vt trim's hold pass
   that signs it off at 850 MHz
+- route-11.rst: one clean ``make signoff`` of the same RTL with the
+  widened skew step and both Vt trim passes, signed off at both grades
 - eco-1.rst: the saturation-status ECO: the patch and its bench, the ECO
   stage, route-8 rebuilt, and the stage's trial on it with the causes of
   its stops.

@@ -2,9 +2,9 @@
 
 Sezana-MMSE is a Cholesky-update MMSE MIMO detector for a 5G base-station uplink. For each two-RB group and symbol it applies the channel tracker's rank-one update and downdate to the group's stored Cholesky factor with a triangular array of CORDIC cells, then solves the 24 matched-filter vectors by forward and back substitution. The block is hardened flat on ASAP7 as `sezana_mmse` with ten SRAM macros, and is handed to chip integration as GDS, LEF, Liberty (SS, FF), scan netlist, SPEF and SDC. One layout is signed off at two speed grades: 850 MHz and 900 MHz (SS, 0.63 V, 100 C).
 
-![Layout of route-10, cells coloured by unit](runs/routed.png)
+![Layout of route-11, cells coloured by unit](runs/routed.png)
 
-The routed layout route-10 (one clean `make signoff` at commit f57bd99, then the Vt trim's hold pass of 583a08b on its database), 230.0 x 154.7 um, drawn by `make picture` without wires. The factor store's four macros form a comb along the south edge with the array's columns in its channels, the input ring is south-west, the output buffer south-east and the forward results in the north-east corner. Light grey boxes are the SRAM macros, labelled by unit and half or column (`factor` is `u_factor_store`, `input` is `u_input_ring`, `output` is `u_output_buffer` and `forward` is `u_forward_results`). Cells are coloured by unit, and cells without a unit in their name take the unit of the nearest named cell ([doc/usage.rst](doc/usage.rst)).
+The routed layout route-11 (one clean `make signoff` at commit 9301b25), 230.0 x 154.7 um, drawn by `make picture` without wires. The factor store's four macros form a comb along the south edge with the array's columns in its channels, the input ring is south-west, the output buffer south-east and the forward results in the north-east corner. Light grey boxes are the SRAM macros, labelled by unit and half or column (`factor` is `u_factor_store`, `input` is `u_input_ring`, `output` is `u_output_buffer` and `forward` is `u_forward_results`). Cells are coloured by unit, and cells without a unit in their name take the unit of the nearest named cell ([doc/usage.rst](doc/usage.rst)).
 
 | Colour | Cells |
 |---|---|
@@ -24,28 +24,29 @@ The routed layout route-10 (one clean `make signoff` at commit f57bd99, then the
 
 ## Targets and measured results
 
-Route-10 is signed off at 850 MHz and misses 900 MHz. The 850 MHz figures are from signoff-10, the sign-off run on route-10 after the Vt trim's hold pass, and the 900 MHz figures from the sign-off run of route-10's clean `make signoff` ([runs/route-10.rst](runs/route-10.rst), [runs/signoff.csv](runs/signoff.csv)). The project's own checks are from the clean run. Macro timing and power rest on typical-only Liberty views, so they are estimates. Route-9, on the RTL before the handshake mend, passed both grades ([runs/route-9.rst](runs/route-9.rst)).
+Route-11 is signed off at 850 MHz and at 900 MHz. Every figure is from its one clean `make signoff` at commit 9301b25: sign-off figures from signoff-11, the sign-off runs inside it, and the rest from the project's own checks in the same run ([runs/route-11.rst](runs/route-11.rst), [runs/signoff.csv](runs/signoff.csv)). Macro timing and power rest on typical-only Liberty views, so they are estimates.
 
 | Target | Specification | 850 MHz | 900 MHz | Run |
 |---|---|---|---|---|
-| Setup | `core_clk` 1.176 or 1.111 ns at SS, 35 ps uncertainty, 5% OCV | +32.0 ps | -33.0 ps on 4 endpoints, fails | signoff-10, clean run |
-| Rotator loops | one cycle at SS | +95.1 ps, +73.0 ps into them | +30.1 ps, +8.0 ps into them | clean run, `make loop-paths` |
-| Hold | no negative slack at SS, TT, FF | +2.2 ps at FF | -1.7 ps at FF in the clean run, before the hold pass | signoff-10, clean run |
-| Throughput | at most 192 cycles a group | 192.00 | 192.00 | signoff-10, clean run |
-| Size | 102,000 cells planned, bound 1.5 times that | 103,107 at synthesis, 116,189 placed | same | signoff-10 |
-| Die | 3:2, at most 35,700 um2 | 230.040 x 154.710 um (35,589 um2) | same | signoff-10 |
-| Insertion delay | at most 350 ps | 329.9 ps at SS | same | clean run, `make check-clock-tree` |
-| Clock slew | at most 60 ps at TT | 42.3 ps | same | signoff-10 |
-| Signal slew | at most 0.32 ns | 0.2944 ns at SS | same | signoff-10 |
-| SLVT share | at most 35% of cells | 20.8% | same | clean run, `make check-vt` |
-| Power | workload at TT | 36.5 mW | 38.1 mW | signoff-10, clean run |
-| IR drop | at most 3% a rail | 1.04% | 1.10% | signoff-10, clean run |
-| Routing | M2 to M7, no violations | 0 router, 0 deck | same | signoff-10 |
+| Setup | `core_clk` 1.176 or 1.111 ns at SS, 35 ps uncertainty, 5% OCV | +71.2 ps | +6.2 ps | signoff-11 |
+| Rotator loops | one cycle at SS | +95.1 ps, +73.0 ps into them | +30.1 ps, +8.0 ps into them | route-11, `make loop-paths` |
+| Hold | no negative slack at SS, TT, FF | +2.2 ps at FF | +2.2 ps at FF | signoff-11 |
+| Throughput | at most 192 cycles a group | 192.00 | 192.00 | signoff-11 |
+| Size | 102,000 cells planned, bound 1.5 times that | 103,107 at synthesis, 116,203 placed | same | signoff-11 |
+| Die | 3:2, at most 35,700 um2 | 230.040 x 154.710 um (35,589 um2) | same | signoff-11 |
+| Insertion delay | at most 350 ps | 329.6 ps at SS | same | route-11, `make check-clock-tree` |
+| Clock slew | at most 60 ps at TT | 42.3 ps | same | signoff-11 |
+| Signal slew | at most 0.32 ns | 0.2944 ns at SS | same | signoff-11 |
+| SLVT share | at most 35% of cells | 20.8% | same | route-11, `make check-vt` |
+| Power | workload at TT | 36.5 mW | 38.1 mW | signoff-11 |
+| IR drop | at most 3% a rail | 1.04% | 1.10% | signoff-11 |
+| Routing | M2 to M7, no violations | 0 router, 0 deck | same | signoff-11 |
 
 ## Status
 
 | Layout | Tag | Verdict | Record |
 |---|---|---|---|
+| route-11: route-10 with the widened skew step and both Vt trim passes | not tagged | one clean `make signoff` at 9301b25: SIGNOFF PASS at 850 and 900 MHz (signoff-11) | [runs/route-11.rst](runs/route-11.rst) |
 | route-10: the handshake mend of D6 | not tagged | one clean `make signoff` at f57bd99: SIGNOFF FAIL at 850 MHz (hold -1.7 ps at FF) and at 900 MHz (setup -33.0 ps and the same hold); with the Vt trim's hold pass on its database (583a08b): SIGNOFF PASS at 850 MHz (signoff-10) | [runs/route-10.rst](runs/route-10.rst) |
 | route-9: saturation status and the reset and configuration mends of D1 to D5 | not tagged | SIGNOFF PASS at 850 and 900 MHz (signoff-9), from three runs, not one clean `make signoff` | [runs/route-9.rst](runs/route-9.rst) |
 | route-8 | `release-1.2` | SIGNOFF PASS at 850 and 900 MHz, `signoff run --release` passed | [runs/signoff-8.rst](runs/signoff-8.rst) |
@@ -61,11 +62,8 @@ Closed since release 1.2:
 
 Open, each described in [doc/releases.rst](doc/releases.rst):
 
-- No layout of the current RTL is signed off at 900 MHz. Route-10 misses setup at 1.111 ns by 33.0 ps in back-substitution lane 1. The ECO's clock skew step was widened for it (90bb50f), and that change has not been run in a layout.
-- The layout signed off at 850 MHz is not the output of one clean `make signoff`: the clean run at f57bd99 missed hold at FF by 1.7 ps on one path, and the Vt trim's hold pass was added after it and run on its database.
-- Hold at FF is +2.2 ps at 850 MHz, against the 4 to 6 ps that a top's flat timing can take from it.
+- Hold at FF is +2.2 ps, against the 4 to 6 ps that a top's flat timing can take from it.
 - Four mutants survive at 850 MHz: three of release 1.2's four and the test-mode reset stuck at 1 in the cone of back-substitution lane 0, which shows only in test-mode capture.
-- The integration notes ([doc/integration.rst](doc/integration.rst)) still give route-9's views, the last ones signed off at both grades.
 
 ## Using the repository
 
