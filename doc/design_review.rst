@@ -698,8 +698,10 @@ Reset and configuration defects
 
 Rows D1 to D5 are defects found in the RTL that carries the saturation
 status (``ac2a5c0``), each against a rule of ``doc/interface.rst`` or
-``doc/specification.rst``. The mends are in commit 1713db4 and the layout
-that carries them is route-9 (``runs/route-9.rst``).
+``doc/specification.rst``. The mends are in commit 1713db4 and were first
+laid out in route-9 (``runs/route-9.rst``). Row D6 is mended in f57bd99.
+Route-11 (``runs/route-11.rst``) carries all six and is signed off at both
+grades (signoff-11).
 
 .. list-table::
    :header-rows: 1
@@ -783,4 +785,6 @@ that carries them is route-9 (``runs/route-9.rst``).
        run core_reset, the core reset sweep of run saturate, ``make
        bench-reset``, the four-state reset check
      - passed on the RTL (f57bd99); write_fabric_reset and the saturate
-       sweep fail on 8f3c8bc, status_core_reset passes there
+       sweep fail on 8f3c8bc, status_core_reset passes there; SIGNOFF PASS
+       on route-11 at both grades, whose four-state reset check passed
+       (signoff-11)
