@@ -40,10 +40,9 @@ never into the sign-off bench or a netlist run.
      - Regenerates the cases of ``reset_first``, ``reset_transfer`` and the
        cold runs from the model with ``tests/gen_reset_cases.py``.
 
-``make bench-reset`` took 29 s from a clean build directory on 3 threads
-(``RESET_JOBS``), 25 s of it in the Verilator build, and
-``make bench-reset-bad`` 6 s more on the same build. The logs are in
-``build/bench/reset-lanes2/logs``.
+``make bench-reset`` took 40 s from a clean build directory on 3 threads
+(``RESET_JOBS``) in run reset-2, and ``make bench-reset-bad`` 7 s more on
+the same build. The logs are in ``build/bench/reset-lanes2/logs``.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +62,10 @@ never into the sign-off bench or a netlist run.
    * - ``reset_transfer``
      - ``tests/gen_reset_cases.py``
      - Each reset alone and both together, at the minimum length, started in
-       every cycle of a configuration transfer and of a status transfer.
+       every cycle of a configuration transfer and of a status transfer. The
+       status transfer reports a group that fails the definiteness rule
+       (KEPT alone), and its core resets are then repeated on a group kept
+       for overflow alone (KEPT and OVERFLOW in one word).
    * - ``reset_cold_together``, ``reset_cold_core``, ``reset_cold_fabric``
      - ``tests/gen_reset_cases.py``
      - Both pins pulled low from a random start state, and released together,
@@ -221,7 +223,8 @@ Checks
      - After a reset that met the report of a kept group, KEPT is set while
        LAST_KEPT does not name that group, or KEPT is clear while LAST_KEPT
        is not its value before the report (core reset) or 0 (fabric reset or
-       both).
+       both). OVERFLOW differs from KEPT for a group kept for overflow alone,
+       or reads 1 for a group that fails the definiteness rule.
    * - Reset length
      - Monitor
      - A reset pin is low for fewer than two rising edges of its own clock.
@@ -254,9 +257,10 @@ the phase between the clocks.
 Plan and results
 ----------------
 
-Results are from run reset-1: ``make bench-reset``, ``make bench-reset-bad``
-and ``make bench-reset RESET_LANES=3`` on the RTL of commit 7cef884
-(unchanged at 5d087d9).
+Results are from run reset-2: ``make bench-reset``, ``make bench-reset-bad``
+and ``make bench-reset RESET_LANES=3`` on the RTL of commit 3f9ac10, with the
+bench and cases of the commit that adds the overflow sweep to
+``reset_transfer``.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +290,8 @@ and ``make bench-reset RESET_LANES=3`` on the RTL of commit 7cef884
    * - First input beat after a core reset
      - ``reset_first`` (core reset, and both resets)
      - Marked beat held at the port through the reset and taken in the first
-       open cycle, 169 and 171 core cycles after the internal reset ended
-       (168 and 172 at LANES 3), and its group against the model
+       open cycle, 186 and 186 core cycles after the internal reset ended
+       (185 and 187 at LANES 3), and its group against the model
      - Pass
    * - First register access after a core reset
      - ``reset_first``
@@ -303,8 +307,9 @@ and ``make bench-reset RESET_LANES=3`` on the RTL of commit 7cef884
    * - Minimum length, each reset alone and both together
      - All runs, most of all ``reset_transfer``
      - Each reset pin low for at least two edges of its clock. In
-       ``reset_transfer`` 101 core and 70 fabric resets were at exactly two
-       edges (66 core alone, 35 fabric alone, 36 together)
+       ``reset_transfer`` 125 of 126 ``core_rst_n`` and 70 of 71
+       ``fabric_rst_n`` falls were at exactly two edges (90 core resets
+       alone, 35 fabric alone, 36 together)
      - Pass
    * - Random start state
      - ``both_resets`` (default seed), ``reset_cold_together``,
@@ -321,22 +326,31 @@ and ``make bench-reset RESET_LANES=3`` on the RTL of commit 7cef884
    * - Every cycle of a status transfer
      - ``reset_transfer`` (``+cover_status``)
      - 14 of 14 core cycles, 6 of 6 fabric cycles alone and 6 of 6 together
-       met. The kept group's word arrived whole in 17 of 24 core resets and
-       11 of 24 fabric resets, and not at all in the rest and in all 24 with
-       both
+       met. The kept group's word arrived whole in 19 of 24 core resets, for
+       the group that fails the definiteness rule and for the group kept for
+       overflow alone alike, and not at all in the other 5, in the 24 fabric
+       resets and in the 24 with both
      - Pass at LANES 2 and 3
 
 The configuration transfer took 17.500 to 20.008 ns and the status transfer
-16.464 to 19.992 ns in ``reset_transfer`` at LANES 2. The single sweep of
+16.464 to 25.872 ns in ``reset_transfer`` at LANES 2. The single sweep of
 ``both_resets`` meets every configuration cycle at LANES 2 but missed core
-cycles 1 and 3 at LANES 3, which is why the coverage is judged on
+cycles 1 and 13 at LANES 3, which is why the coverage is judged on
 ``reset_transfer``.
+
+A core reset in the one cycle in which a kept group's events are pending
+and not yet loaded into a status word must clear OVERFLOW with KEPT. With
+``overflow_pending`` left out of the core reset in ``rtl/mmse_core_link.sv``
+(a copy of the RTL, not the design), ``reset_transfer`` failed in the
+overflow sweep on "STATUS reads 00000504 after a reset that met the report
+of a group kept for overflow alone, expected OVERFLOW 0", and every other
+reset run passed.
 
 
 Bad inputs
 ----------
 
-``make bench-reset-bad`` gave these failures in reset-1.
+``make bench-reset-bad`` gave these failures in reset-2.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +367,11 @@ Bad inputs
      - hreadyout is high in the fabric reset (1 edges after release)
    * - ``reset_first +mutant=early_open``
      - Input admission forced open for 40 cycles after each core release
-     - the input opens 6 core cycles after the core reset, before the sweep
+     - the input opens 5 core cycles after the core reset, before the sweep
        can have ended
    * - ``reset_first +mutant=stuck_column``
      - Column 0 of the array held busy from 600 cycles after the first reset
-     - Assertion failed at ``mmse_rotation_array.sv:333``, so the assertions
+     - Assertion failed at ``mmse_rotation_array.sv:365``, so the assertions
        are back on after the first reset
    * - ``reset_first +cover_status``
      - A run without a status sweep asked for its coverage
@@ -375,8 +389,13 @@ Bad inputs
        2 after the fabric reset
    * - ``reset_bad_kept``
      - ``KEPT_WHOLE`` with its two outcomes swapped
-     - STATUS reads 00000100 and LAST_KEPT 00000100, expected LAST_KEPT
+     - STATUS reads 00000500 and LAST_KEPT 00000100, expected LAST_KEPT
        00000100 with KEPT and 00000101 without
+   * - ``reset_bad_overflow``
+     - ``KEPT_WHOLE`` of the overflow sweep expecting a group that fails the
+       definiteness rule
+     - STATUS reads 00000505 after a reset that met the report of a group
+       kept by the definiteness rule, expected OVERFLOW 0
    * - ``reset_bad_length``
      - The first core reset of ``reset_first`` one cycle long
      - core reset pin low for 1 of its clock edges, below the minimum of 2
@@ -394,23 +413,25 @@ must fail on "stays high after" its pin falls.
 Misses and limits
 -----------------
 
-The assertions of ``rtl/mmse_rotation_array.sv`` (line 333) are not
-qualified by a reset having been seen. From a random start state the core's
-reset synchroniser can come up released, and an assertion then fails at the
-first core edge (0.588 ns), before the bench pulls any pin. ``both_resets``
-with ``+verilator+rand+reset+2`` stopped there at seeds 4, 5, 8, 11, 13 and 15
+The assertions of ``rtl/mmse_rotation_array.sv`` act only after the array
+has seen its reset (``checks_armed``, commit cadebe8). Before that, in run
+reset-1 on the RTL of commit 7cef884, the core's reset synchroniser could
+come up released from a random start state, and ``both_resets`` with
+``+verilator+rand+reset+2`` stopped on an assertion at the first core edge
+(0.588 ns), before the bench pulled any pin, at seeds 4, 5, 8, 11, 13 and 15
 of 1 to 16 and at the default seed, built with the flags of ``make bench``.
-That is the run listed for the sign-off bench in ``design.json``. The sign-off
-bench itself was not run here. The RTL is frozen, so the reset bench turns the
+That is the run listed for the sign-off bench in ``design.json``. In
+reset-2, on the RTL of commit 3f9ac10 built the same way, it passed at the
+default seed and at seeds 1 to 16. The reset bench still turns the
 assertions off until ``core_rst_n`` first falls, and ``stuck_column`` shows
-that they act again from then on. Behaviour before the first reset is not
-specified.
+that they act after the first reset (line 365). Behaviour before the first
+reset is not specified.
 
 These were not run:
 
 * Four-state (unknown) behaviour of the RTL. Icarus Verilog 13 stops on an
   internal assertion while it elaborates ``mmse_rotation_array.sv`` (line
-  481). The four-state check of the netlist, ``make reset-check``, holds both
+  572). The four-state check of the netlist, ``make reset-check``, holds both
   pins low for 10 ns from an unknown state and looks at the control outputs
   only.
 * The reset runs on the gate-level netlist.

@@ -184,6 +184,22 @@ def kept_group(case, number, column, lost=False):
     assert lost or verdict[0], verdict
 
 
+# A downdate that nearly cancels column 0 of a factor swept with INIT_DIAG = 16384 at UV_SHIFT = 0, so that
+# column 1 overflows in the pre-rotation while the definiteness rule holds
+OVERFLOW_INIT_DIAG = 16384
+OVERFLOW_DOWNDATE = [(16382, 0), (2000, 0), (0, 0), (0, 0)]
+
+
+def overflow_group(case, number, lost=False):
+    """A group kept for overflow alone, whose one status word sets KEPT and OVERFLOW together."""
+    zero = [(0, 0)] * 4
+    factor = case.model.factors[number]
+    assert gen_cases.arith.update_factor(factor, zero, OVERFLOW_DOWNDATE, case.model.configuration.uv_shift) \
+        == (None, 'overflow'), factor
+    _, verdict = case.group(number, zero, OVERFLOW_DOWNDATE, lost=lost)
+    assert lost or verdict == (True, 'overflow'), verdict
+
+
 def config_sweep(case):
     """Write SCALE and reset in every cycle of the configuration transfer that follows."""
     scales = [scale_word(z, x, uv) for z, x, uv in ((9, 7, 0), (6, 11, 1), (10, 10, 2), (8, 9, 0))]
@@ -211,7 +227,12 @@ def config_sweep(case):
 
 
 def status_sweep(case):
-    """Reset in every cycle of the status transfer that reports a kept group."""
+    """Reset in every cycle of the status transfer that reports a kept group.
+
+    The core and fabric sweeps report groups that fail the definiteness rule, which set KEPT alone. The
+    overflow sweep repeats the core resets on groups kept for overflow alone, whose word sets KEPT and
+    OVERFLOW, so that a reset that drops the report must drop OVERFLOW with KEPT.
+    """
 
     # a kept group fully reported, so that LAST_KEPT holds a known group
     kept_group(case, 0, 0)
@@ -222,16 +243,24 @@ def status_sweep(case):
 
     plans = [('core', delay) for delay in STATUS_CORE_DELAYS]
     plans += [(kind, step) for kind in ('fabric', 'both') for step in STATUS_FABRIC_STEPS]
+    plans += [('overflow', delay) for delay in STATUS_CORE_DELAYS]
     for index, (kind, delay) in enumerate(plans):
         if index == 0 or plans[index - 1][0] != kind:
+            if kind == 'overflow':
+                case.configure(scale=scale_word(12, 12, 0), init_diag=OVERFLOW_INIT_DIAG)
+                case.initialise()
             case.note(f'status {kind}')
         number = 1 + index % 120
+        core_side = kind in ('core', 'overflow')
 
         # a kept group sent back to back from an idle block, then the reset
-        kept_group(case, number, index % 4, lost=kind != 'fabric')
+        if kind == 'overflow':
+            overflow_group(case, number, lost=True)
+        else:
+            kept_group(case, number, index % 4, lost=kind != 'fabric')
         case.release()
         case.wait_input(len(case.stimulus))
-        if kind == 'core':
+        if core_side:
             case.idle(delay)
             case.core_reset()
         else:
@@ -245,14 +274,14 @@ def status_sweep(case):
         case.settle()
 
         # the report of the kept group arrived whole or not at all
-        case.op(KEPT_WHOLE, 0x100 | number, previous if kind == 'core' else 0)
+        case.op(KEPT_WHOLE, 0x100 | number, previous if core_side else 0, int(kind == 'overflow'))
         case.budget += 12
         case.drain()
         case.clear_status()
         case.read_back()
 
         # anchor LAST_KEPT again before the next core reset and at the end
-        if index + 1 == len(plans) or plans[index + 1][0] == 'core':
+        if index + 1 == len(plans) or plans[index + 1][0] in ('core', 'overflow'):
             anchor = 121 + index % 16
             kept_group(case, anchor, 3)
             case.drain()
@@ -338,11 +367,15 @@ def bad_cases(first, transfer):
     def one_cycle(entry):
         return (entry[0], 1, *entry[2:])
 
+    def overflow_unexpected(entry):
+        return (*entry[:3], 0, *entry[4:])
+
     return [
         (mutated(first, 'reset_bad_beat', FIRST_BEAT, later_beat), 'not the marked beat'),
         (mutated(first, 'reset_bad_wait', FIRST_BEAT, short_wait), 'is still closed 150 core cycles'),
         (mutated(first, 'reset_bad_access', ACCESS_AFTER, second_edge_taken), 'at fabric edge 2 after the fabric'),
         (mutated(transfer, 'reset_bad_kept', KEPT_WHOLE, swapped), 'expected LAST_KEPT'),
+        (mutated(transfer, 'reset_bad_overflow', KEPT_WHOLE, overflow_unexpected), 'expected OVERFLOW'),
         (mutated(first, 'reset_bad_length', CORE_RESET, one_cycle, first_only=True), 'core reset pin low for 1'),
     ]
 
