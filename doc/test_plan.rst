@@ -37,11 +37,12 @@ never into the sign-off bench or a netlist run.
    * - ``make bench-reset RESET_LANES=3``
      - The same runs at LANES = 3.
    * - ``make reset-cases``
-     - Regenerates the cases of ``reset_first``, ``reset_transfer`` and the
-       cold runs from the model with ``tests/gen_reset_cases.py``.
+     - Regenerates the cases of ``reset_first``, ``reset_transfer``, the
+       cold runs and the power-up runs from the model with
+       ``tests/gen_reset_cases.py``.
 
-``make bench-reset`` took 40 s from a clean build directory on 3 threads
-(``RESET_JOBS``) in run reset-2, and ``make bench-reset-bad`` 7 s more on
+``make bench-reset`` took 64 s from a clean build directory on 3 threads
+(``RESET_JOBS``) in run reset-3, and ``make bench-reset-bad`` 15 s more on
 the same build. The logs are in ``build/bench/reset-lanes2/logs``.
 
 .. list-table::
@@ -64,12 +65,22 @@ the same build. The logs are in ``build/bench/reset-lanes2/logs``.
      - Each reset alone and both together, at the minimum length, started in
        every cycle of a configuration transfer and of a status transfer. The
        status transfer reports a group that fails the definiteness rule
-       (KEPT alone), and its core resets are then repeated on a group kept
-       for overflow alone (KEPT and OVERFLOW in one word).
+       (KEPT alone). Its core resets are repeated twice more: on such a
+       group followed 188 core cycles after its last beat by a beat outside
+       any group, whose framing error enters the same status word (KEPT and
+       FRAMING), and on a group kept for overflow alone (KEPT and OVERFLOW
+       in one word).
    * - ``reset_cold_together``, ``reset_cold_core``, ``reset_cold_fabric``
      - ``tests/gen_reset_cases.py``
-     - Both pins pulled low from a random start state, and released together,
-       core first or fabric first. Each runs at seeds 1 to 4.
+     - Both pins pulled low from a random start state after six core cycles
+       with the clocks running, and released together, core first or fabric
+       first. Each runs at seeds 1 to 4.
+   * - ``reset_power_together``, ``reset_power_core``,
+       ``reset_power_fabric``
+     - ``tests/gen_reset_cases.py``
+     - As the cold runs, with both pins pulled 50 ps after time zero, before
+       the first edge of either clock, so that no part of the start state
+       leaves the core before its reset. Each runs at seeds 1 to 8.
 
 Five runs of ``make bench`` end with scenarios of the reset and configuration
 rules, each after a reset of both domains. Their functions in
@@ -139,8 +150,8 @@ acts before the status word with the event is loaded (a pin fall six cycles
 or more before the beat), and must read 1 from a fall five cycles before it,
 because the word in flight is then always delivered.
 
-``make bench-reset`` runs ``both_resets`` and the cold runs with
-``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
+``make bench-reset`` runs ``both_resets``, the cold runs and the power-up
+runs with ``+verilator+rand+reset+2``, so that each flop and memory bit starts random.
 You give the seed with ``+verilator+seed+N``.
 
 
@@ -223,8 +234,9 @@ Checks
      - After a reset that met the report of a kept group, KEPT is set while
        LAST_KEPT does not name that group, or KEPT is clear while LAST_KEPT
        is not its value before the report (core reset) or 0 (fabric reset or
-       both). OVERFLOW differs from KEPT for a group kept for overflow alone,
-       or reads 1 for a group that fails the definiteness rule.
+       both). FRAMING or OVERFLOW differs from KEPT where that event shares
+       the group's status word (the stray beat's framing error, the overflow
+       of a group kept for overflow alone), or reads 1 where it does not.
    * - Reset length
      - Monitor
      - A reset pin is low for fewer than two rising edges of its own clock.
@@ -257,10 +269,11 @@ the phase between the clocks.
 Plan and results
 ----------------
 
-Results are from run reset-2: ``make bench-reset``, ``make bench-reset-bad``
+Results are from run reset-3: ``make bench-reset``, ``make bench-reset-bad``
 and ``make bench-reset RESET_LANES=3`` on the RTL of commit 3f9ac10, with the
-bench and cases of the commit that adds the overflow sweep to
-``reset_transfer``.
+bench and cases of the commit that adds the framing sweep to
+``reset_transfer`` and the power-up runs. The record is
+``runs/reset-3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -307,15 +320,17 @@ bench and cases of the commit that adds the overflow sweep to
    * - Minimum length, each reset alone and both together
      - All runs, most of all ``reset_transfer``
      - Each reset pin low for at least two edges of its clock. In
-       ``reset_transfer`` 125 of 126 ``core_rst_n`` and 70 of 71
-       ``fabric_rst_n`` falls were at exactly two edges (90 core resets
+       ``reset_transfer`` 149 of 150 ``core_rst_n`` and 70 of 71
+       ``fabric_rst_n`` falls were at exactly two edges (114 core resets
        alone, 35 fabric alone, 36 together)
      - Pass
    * - Random start state
      - ``both_resets`` (default seed), ``reset_cold_together``,
-       ``reset_cold_core``, ``reset_cold_fabric`` (seeds 1 to 4 each)
-     - Register reset values, ID, STATUS and LAST_KEPT, a write at the third
-       fabric edge, then groups against the model from INIT_DIAG
+       ``reset_cold_core``, ``reset_cold_fabric`` (seeds 1 to 4 each), the
+       three power-up runs (seeds 1 to 8 each)
+     - Register reset values, ID, STATUS (0x500 exactly) and LAST_KEPT (0),
+       a write at the third fabric edge, then groups against the model from
+       INIT_DIAG
      - Pass with the RTL assertions off until the first core reset
    * - Every cycle of a configuration transfer
      - ``reset_transfer`` (``+cover_config``), ``both_resets``
@@ -326,31 +341,33 @@ bench and cases of the commit that adds the overflow sweep to
    * - Every cycle of a status transfer
      - ``reset_transfer`` (``+cover_status``)
      - 14 of 14 core cycles, 6 of 6 fabric cycles alone and 6 of 6 together
-       met. The kept group's word arrived whole in 19 of 24 core resets, for
-       the group that fails the definiteness rule and for the group kept for
-       overflow alone alike, and not at all in the other 5, in the 24 fabric
-       resets and in the 24 with both
+       met. The kept group's word arrived whole in 19 of 24 core resets in
+       each of the three core sweeps (KEPT alone, with FRAMING, with
+       OVERFLOW), and not at all in the other 5, in the 24 fabric resets
+       and in the 24 with both
      - Pass at LANES 2 and 3
+   * - Events pending at a core reset
+     - ``reset_transfer`` (the framing and overflow sweeps), the cold and
+       power-up runs
+     - An event not yet in a status word when the internal core reset acts
+       is not reported: FRAMING and OVERFLOW drop with KEPT, and a pending
+       bit set in the start state never reaches STATUS
+     - Pass. Each of the four pending bits (KEPT, FRAMING, OVERFLOW,
+       SATURATED), left out of the core reset in a copy of
+       ``rtl/mmse_core_link.sv``, fails at least one run; the runs each
+       fault fails are in ``runs/reset-3.rst``
 
-The configuration transfer took 17.500 to 20.008 ns and the status transfer
+The configuration transfer took 17.500 to 20.000 ns and the status transfer
 16.464 to 25.872 ns in ``reset_transfer`` at LANES 2. The single sweep of
 ``both_resets`` meets every configuration cycle at LANES 2 but missed core
 cycles 1 and 13 at LANES 3, which is why the coverage is judged on
 ``reset_transfer``.
 
-A core reset in the one cycle in which a kept group's events are pending
-and not yet loaded into a status word must clear OVERFLOW with KEPT. With
-``overflow_pending`` left out of the core reset in ``rtl/mmse_core_link.sv``
-(a copy of the RTL, not the design), ``reset_transfer`` failed in the
-overflow sweep on "STATUS reads 00000504 after a reset that met the report
-of a group kept for overflow alone, expected OVERFLOW 0", and every other
-reset run passed.
-
 
 Bad inputs
 ----------
 
-``make bench-reset-bad`` gave these failures in reset-2.
+``make bench-reset-bad`` gave these failures in reset-3.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +413,11 @@ Bad inputs
        definiteness rule
      - STATUS reads 00000505 after a reset that met the report of a group
        kept by the definiteness rule, expected OVERFLOW 0
+   * - ``reset_bad_framing``
+     - ``KEPT_WHOLE`` of the framing sweep expecting no framing error in the
+       group's word
+     - STATUS reads 00000503 after a reset that met the report of a group
+       kept by the definiteness rule, expected FRAMING 0
    * - ``reset_bad_length``
      - The first core reset of ``reset_first`` one cycle long
      - core reset pin low for 1 of its clock edges, below the minimum of 2

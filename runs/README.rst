@@ -241,3 +241,6 @@ Records:
 - eco-1.rst: the saturation-status ECO: the patch and its bench, the ECO
   stage, route-8 rebuilt, and the stage's trial on it with the causes of
   its stops.
+- reset-3.rst: the reset runs with the framing sweep and the power-up runs,
+  and the runs that each pending-event fault of the core reset fails (a
+  bench run; the layout is not rebuilt).

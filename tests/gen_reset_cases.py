@@ -10,9 +10,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
 from gen_cases import (ALWAYS, BEATS, BOTH_RESETS, CONFIG_APPLIED, CORE_READY, CORE_RELEASE,  # noqa: E402
-                       CORE_RESET, DEFAULT_SCALE, FABRIC_RELEASE, FABRIC_RESET, GROUP_COUNT, INPUT_LIMIT,
-                       LAST_KEPT, READ_ID, READY, SCALE, STATUS, VECTORS, WATCHDOG, Case, SezanaModel,
-                       failing_vector, scale_word)
+                       CORE_RESET, DEFAULT_SCALE, FABRIC_RELEASE, FABRIC_RESET, FRAMING, GROUP_COUNT,
+                       INPUT_LIMIT, LAST_KEPT, OVERFLOW, READ_ID, READY, SCALE, STATUS, VECTORS, WATCHDOG, Case,
+                       SezanaModel, failing_vector, pack, scale_word)
 
 KEPT_WHOLE = 0x1C
 FIRST_BEAT = 0x1D
@@ -43,6 +43,12 @@ CONFIG_FABRIC_DELAYS = range(0, 11)
 STATUS_LEAD = 184
 STATUS_CORE_DELAYS = range(STATUS_LEAD, 208)
 STATUS_FABRIC_STEPS = range(0, 24)
+
+# A beat outside any group, sent STRAY_GAP core cycles after a kept group's last beat, is discarded with a
+# framing error whose event reaches the core's pending bits in the same cycle as the group's, so that one
+# status word carries KEPT and FRAMING. A gap one cycle shorter or longer puts the two events in two words,
+# and the framing sweep then fails on the delivered RTL.
+STRAY_GAP = 188
 
 
 def access_after(case, core_side, edge, address, value):
@@ -230,8 +236,9 @@ def status_sweep(case):
     """Reset in every cycle of the status transfer that reports a kept group.
 
     The core and fabric sweeps report groups that fail the definiteness rule, which set KEPT alone. The
-    overflow sweep repeats the core resets on groups kept for overflow alone, whose word sets KEPT and
-    OVERFLOW, so that a reset that drops the report must drop OVERFLOW with KEPT.
+    framing sweep repeats the core resets on such a group followed by a stray beat whose framing error
+    joins the group's status word, and the overflow sweep on groups kept for overflow alone, whose word
+    sets KEPT and OVERFLOW. A reset that drops the report must drop FRAMING and OVERFLOW with KEPT.
     """
 
     # a kept group fully reported, so that LAST_KEPT holds a known group
@@ -241,8 +248,10 @@ def status_sweep(case):
     case.clear_status()
     previous = 0x100
 
+    core_kinds = ('core', 'framing', 'overflow')
     plans = [('core', delay) for delay in STATUS_CORE_DELAYS]
     plans += [(kind, step) for kind in ('fabric', 'both') for step in STATUS_FABRIC_STEPS]
+    plans += [('framing', delay) for delay in STATUS_CORE_DELAYS]
     plans += [('overflow', delay) for delay in STATUS_CORE_DELAYS]
     for index, (kind, delay) in enumerate(plans):
         if index == 0 or plans[index - 1][0] != kind:
@@ -251,18 +260,22 @@ def status_sweep(case):
                 case.initialise()
             case.note(f'status {kind}')
         number = 1 + index % 120
-        core_side = kind in ('core', 'overflow')
+        core_side = kind in core_kinds
 
         # a kept group sent back to back from an idle block, then the reset
         if kind == 'overflow':
             overflow_group(case, number, lost=True)
         else:
             kept_group(case, number, index % 4, lost=kind != 'fabric')
+        group_end = len(case.stimulus)
+        if kind == 'framing':
+            case.push([[pack(case.vector(3000)), number, 0]], [STRAY_GAP])
         case.release()
-        case.wait_input(len(case.stimulus))
+        case.wait_input(group_end)
         if core_side:
             case.idle(delay)
-            case.core_reset()
+            # a stray beat still waiting when the reset falls is dropped, so that it cannot meet a later step
+            case.core_reset(flush=len(case.stimulus) if kind == 'framing' else None)
         else:
             case.idle(STATUS_LEAD)
             case.op(IDLE_TIME, delay * FABRIC_HALF_PS)
@@ -273,15 +286,16 @@ def status_sweep(case):
                 lose_core(case)
         case.settle()
 
-        # the report of the kept group arrived whole or not at all
-        case.op(KEPT_WHOLE, 0x100 | number, previous if core_side else 0, int(kind == 'overflow'))
+        # the report of the kept group arrived whole or not at all, with the events that share its word
+        companions = {'framing': FRAMING, 'overflow': OVERFLOW}.get(kind, 0)
+        case.op(KEPT_WHOLE, 0x100 | number, previous if core_side else 0, companions)
         case.budget += 12
         case.drain()
         case.clear_status()
         case.read_back()
 
         # anchor LAST_KEPT again before the next core reset and at the end
-        if index + 1 == len(plans) or plans[index + 1][0] in ('core', 'overflow'):
+        if index + 1 == len(plans) or plans[index + 1][0] in core_kinds:
             anchor = 121 + index % 16
             kept_group(case, anchor, 3)
             case.drain()
@@ -299,12 +313,23 @@ def transfer_sweep():
     return case
 
 
-def cold(name, seed, order):
-    """Both pins low from the start state, released together or one of them first."""
+# The power-up runs pull both pins this long after time zero, ahead of the first edge of either clock (core
+# 588 ps, fabric 1620 ps), so that the pins fall where the bench's monitor sees them fall.
+POWER_PIN_PS = 50
+
+
+def cold(name, seed, order, power_up=False):
+    """Both pins low from the start state, released together or one of them first. A cold run lets the
+    clocks run for six core cycles first, so that the block runs from its start state when the pins fall;
+    a power-up run pulls both pins before the first edge of either clock, so that nothing of the start state
+    can leave the core before its reset."""
     case = Case(name, seed)
     case.op(WATCHDOG, 0)
-    case.idle(6)
-    case.note(f'cold, {order}')
+    if power_up:
+        case.op(IDLE_TIME, POWER_PIN_PS)
+    else:
+        case.idle(6)
+    case.note(f'{"power" if power_up else "cold"}, {order}')
     if order == 'together':
         case.op(BOTH_RESETS, 2, 2)
     elif order == 'core':
@@ -368,7 +393,10 @@ def bad_cases(first, transfer):
         return (entry[0], 1, *entry[2:])
 
     def overflow_unexpected(entry):
-        return (*entry[:3], 0, *entry[4:])
+        return (*entry[:3], entry[3] & ~OVERFLOW, *entry[4:])
+
+    def framing_unexpected(entry):
+        return (*entry[:3], entry[3] & ~FRAMING, *entry[4:])
 
     return [
         (mutated(first, 'reset_bad_beat', FIRST_BEAT, later_beat), 'not the marked beat'),
@@ -376,13 +404,17 @@ def bad_cases(first, transfer):
         (mutated(first, 'reset_bad_access', ACCESS_AFTER, second_edge_taken), 'at fabric edge 2 after the fabric'),
         (mutated(transfer, 'reset_bad_kept', KEPT_WHOLE, swapped), 'expected LAST_KEPT'),
         (mutated(transfer, 'reset_bad_overflow', KEPT_WHOLE, overflow_unexpected), 'expected OVERFLOW'),
+        (mutated(transfer, 'reset_bad_framing', KEPT_WHOLE, framing_unexpected), 'expected FRAMING'),
         (mutated(first, 'reset_bad_length', CORE_RESET, one_cycle, first_only=True), 'core reset pin low for 1'),
     ]
 
 
 def builders():
     return (first_access, transfer_sweep, lambda: cold('reset_cold_together', 31, 'together'),
-            lambda: cold('reset_cold_core', 32, 'core'), lambda: cold('reset_cold_fabric', 33, 'fabric'))
+            lambda: cold('reset_cold_core', 32, 'core'), lambda: cold('reset_cold_fabric', 33, 'fabric'),
+            lambda: cold('reset_power_together', 34, 'together', True),
+            lambda: cold('reset_power_core', 35, 'core', True),
+            lambda: cold('reset_power_fabric', 36, 'fabric', True))
 
 
 def main():

@@ -8,6 +8,7 @@ log_dir=$(dirname "$bench")/../logs
 mkdir -p "$log_dir"
 log_dir=$(realpath "$log_dir")
 seeds="1 2 3 4"
+power_seeds="1 2 3 4 5 6 7 8"
 
 # Run one case and demand a pass from the bench and from the monitor
 good() {
@@ -53,6 +54,11 @@ if [ "$mode" = good ]; then
   good reset_transfer "" +cover_config +cover_status
   for name in reset_cold_together reset_cold_core reset_cold_fabric; do
     for seed in $seeds; do
+      good "$name" "_seed$seed" +verilator+rand+reset+2 +verilator+seed+"$seed"
+    done
+  done
+  for name in reset_power_together reset_power_core reset_power_fabric; do
+    for seed in $power_seeds; do
       good "$name" "_seed$seed" +verilator+rand+reset+2 +verilator+seed+"$seed"
     done
   done

@@ -1028,29 +1028,37 @@ module sezana_mmse_tb;
              edge_index, side, data);
   endtask
 
-  // Read KEPT, OVERFLOW and LAST_KEPT after a reset that met the report of a kept group. The status word
-  // must have arrived whole or not at all: LAST_KEPT names the group with KEPT and keeps its earlier value
-  // without it, and OVERFLOW reads as KEPT for a group kept for overflow alone (overflow set) and 0 for a
-  // group that fails the definiteness rule.
-  task automatic kept_whole(input logic [31:0] reported, input logic [31:0] unreported, input logic overflow);
+  // Read KEPT, FRAMING, OVERFLOW and LAST_KEPT after a reset that met the report of a kept group. The status
+  // word must have arrived whole or not at all: LAST_KEPT names the group with KEPT and keeps its earlier
+  // value without it, and each of FRAMING and OVERFLOW reads as KEPT where companions holds its bit (an
+  // event that shares the group's word: a stray beat's framing error, or the overflow of a group kept for
+  // overflow alone) and 0 where it does not.
+  task automatic kept_whole(input logic [31:0] reported, input logic [31:0] unreported, input logic [2:0] companions);
     logic [31:0] status;
     logic [31:0] last_kept;
     string kind;
-    kind = overflow ? "for overflow alone" : "by the definiteness rule";
+    kind = companions[2] ? "for overflow alone" : "by the definiteness rule";
+    if (companions[1]) begin
+      kind = {kind, " with a framing error in its word"};
+    end
     ahb_read(12'h014, status);
     ahb_read(12'h018, last_kept);
     if (last_kept != (status[0] ? reported : unreported)) begin
       fail($sformatf("STATUS reads %08h and LAST_KEPT %08h, expected LAST_KEPT %08h with KEPT and %08h without",
                      status, last_kept, reported, unreported));
     end
-    if (status[2] != (status[0] & overflow)) begin
+    if (status[2] != (status[0] & companions[2])) begin
       fail($sformatf("STATUS reads %08h after a reset that met the report of a group kept %s, expected OVERFLOW %0d",
-                     status, kind, status[0] & overflow));
+                     status, kind, status[0] & companions[2]));
+    end
+    if (status[1] != (status[0] & companions[1])) begin
+      fail($sformatf("STATUS reads %08h after a reset that met the report of a group kept %s, expected FRAMING %0d",
+                     status, kind, status[0] & companions[1]));
     end
     if (status[0]) begin
-      $display("[%0d] kept group reported, LAST_KEPT %08h", cycle, last_kept);
+      $display("[%0d] kept group reported, STATUS %08h, LAST_KEPT %08h", cycle, status, last_kept);
     end else begin
-      $display("[%0d] kept group not reported, LAST_KEPT %08h", cycle, last_kept);
+      $display("[%0d] kept group not reported, STATUS %08h, LAST_KEPT %08h", cycle, status, last_kept);
     end
   endtask
 
@@ -1635,7 +1643,7 @@ module sezana_mmse_tb;
       OP_READS_THROUGH_RESET: reads_through_reset(first[11:0], second, third, int'(fourth));
       OP_PROBE_AFTER_RESET: probe_after_reset(first[11:0], second, int'(third), int'(fourth));
       OP_INPUT_OPENS: input_opens(int'(first));
-      OP_KEPT_WHOLE: kept_whole(first, second, third[0]);
+      OP_KEPT_WHOLE: kept_whole(first, second, third[2:0]);
       OP_FIRST_BEAT: first_beat(int'(first), int'(second), int'(third));
       OP_ACCESS_AFTER: access_after(first[8], int'(first[7:0]), second[11:0], third, fourth);
       OP_IDLE_TIME: #(first * 1ps);
