@@ -436,18 +436,14 @@ Misses and limits
 -----------------
 
 The assertions of ``rtl/mmse_rotation_array.sv`` act only after the array
-has seen its reset (``checks_armed``, commit cadebe8). Before that, in run
-reset-1 on the RTL of commit 7cef884, the core's reset synchroniser could
-come up released from a random start state, and ``both_resets`` with
-``+verilator+rand+reset+2`` stopped on an assertion at the first core edge
-(0.588 ns), before the bench pulled any pin, at seeds 4, 5, 8, 11, 13 and 15
-of 1 to 16 and at the default seed, built with the flags of ``make bench``.
-That is the run listed for the sign-off bench in ``design.json``. In
-reset-2, on the RTL of commit 3f9ac10 built the same way, it passed at the
-default seed and at seeds 1 to 16. The reset bench still turns the
-assertions off until ``core_rst_n`` first falls, and ``stuck_column`` shows
-that they act after the first reset (line 365). Behaviour before the first
-reset is not specified.
+has seen its reset (``checks_armed``), since the core's reset synchroniser
+can come up released from a random start state before the bench pulls any
+pin. ``both_resets`` with ``+verilator+rand+reset+2``, built with the flags
+of ``make bench`` (the run listed for the sign-off bench in
+``design.json``), passed in reset-3 at the default seed and at seeds 1 to
+16. The reset bench still turns the assertions off until ``core_rst_n``
+first falls, and ``stuck_column`` shows that they act after the first reset
+(line 365). Behaviour before the first reset is not specified.
 
 These were not run:
 
